@@ -1,0 +1,72 @@
+# STAVANGER-DICT sign-off limits, from the specification
+kind = "block"
+kit = "asap7"
+cells = 160000                 # ceiling at twice the 80,000-cell estimate
+
+[limits]
+ir_drop_pct = 2.4              # 3% at 1.25 times the larger of full insert load and parallel BIST
+
+[routing]
+top_layer = "M7"               # signals on M1 to M7
+top_supply_layer = "M9"        # M8 and M9 carry power
+
+[power]
+macro_mw.fakeram7_256x256 = 7.0
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0                # scan shift at 200 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture", "bist", "tap"]
+period_ns = 0.851              # 1.175 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "shift", "capture", "bist", "tap"]
+period_ns = 20.0               # 50 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.025]
+
+# PORTS
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func", "shift", "capture", "bist", "tap"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func", "shift", "capture", "bist", "tap"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["scan_*", "test_mode", "tms", "tdi", "tdo", "trst_n"]
+modes = ["func", "shift", "capture", "bist", "tap"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# THROUGHPUT AND TEST TIME
+[[goal]]
+figure = "bench_sustained_lane_pct"
+min = 75
+
+[[goal]]
+figure = "bench_peak_lane_pct"
+min = 100
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 34999
