@@ -1,0 +1,218 @@
+Design review
+=============
+
+The plan was reviewed before design work began, on the requirements and the plan
+alone. Each finding below comes with the case that breaks the plan, and the plan was
+changed for every one. The specification and the interface specification hold the
+fixes. A row marked **open** has no test or run yet.
+
+Bench runs are named by their plusarg (``+test=NAME``), and each has a vector case of
+the same name in ``tests/cases/``. The Murphi models ``probe_pipeline`` and
+``page_protocol`` run under ``make model``.
+
+Round one
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A page of 1,024 values in three-slot beats takes 342 beats. With one buffer
+       word a beat, 256 words wrap and a fallback replays 258 wrong values. The index
+       buffer fails the same way.
+     - high
+     - Packing registers in front of the replay and index buffers, which are addressed
+       by value count divided by four.
+     - ``+test=partial`` (any slot pattern, mid-page too, with a fallback and replay)
+   * - R2
+     - New values a and b fall in one bucket in consecutive groups. The second group
+       read the empty bucket, picks way 0 again, and its whole-word write erases a. A
+       bucket can also take a fifth key.
+     - high
+     - Compare matches bank and bucket, not only value, against the previous group.
+       Allocate ORs that group's ways into the bucket word before the free-way pick,
+       the full check and the merge. Older in-flight inserts likewise.
+     - ``probe_pipeline``, ``+test=same_bucket`` (two new values in one bucket in
+       consecutive groups, a bucket filled to five), ``+test=fallback``
+   * - R3
+     - With one register a lane, a younger group read early has nowhere to keep its
+       words, and the window falls back to one group at a time (59%, under 75%).
+     - medium
+     - A 320-bit lane register for each lane in each of the two window slots, in the
+       cell budget and the band's routing.
+     - ``+test=workload`` (``FIGURE sustained_lane_pct`` at least 75). Band congestion
+       at the first global route: **open**.
+   * - R4
+     - Chunk k's last beat inserts v as index 37 and the next chunk's first beat
+       carries v. Forwarding returns the old index, and the new chunk can write heap
+       row 0 before the old row is read out.
+     - medium
+     - The input stalls at a chunk end until the pipeline drains and the dictionary
+       read-out ends.
+     - ``page_protocol``, ``+test=chunks`` (values repeated across chunk boundaries,
+       a chunk ending with inserts in flight, a generation wrap)
+   * - R5
+     - 4-byte values with stale upper bytes hash to different buckets, so one value
+       is entered twice.
+     - medium
+     - The input stage clears the bytes above the configured width.
+     - ``+test=widths`` (every width with random bytes above it)
+   * - R6
+     - With start and abort as toggles, ``rst_n`` alone after a run makes the
+       synchronized toggle look like a new start, and ``trst_n`` alone flips it.
+     - high
+     - Level requests, acted on when rising while idle. The edge register tracks the
+       synchronized level during reset and after it.
+     - ``+test=resets`` (``rst_n`` alone after a run, ``trst_n`` alone in traffic and
+       in a run)
+   * - R7
+     - After a failing run at macro 12, address 0x7F, ``rst_n`` clears the result
+       fields at once while done stays 1 on the TAP side, so a status read gives done
+       with macro 0 and address 0.
+     - medium
+     - ``rst_n`` clears done only. Pass and the fields clear when a run starts.
+     - ``+test=resets`` (``rst_n`` in each ``tck`` phase of a status read after a run
+       with an injected fault)
+   * - R8
+     - ``rst_n`` falls in a cycle with ``tvalid`` and ``tready`` high. The upstream counts
+       the beat and the input register is cleared.
+     - medium
+     - Superseded by round two, case 5. The handshake outputs come from registers
+       that the synchronized reset clears.
+     - ``+test=resets`` (reset in each phase of an input and an output handshake, beat
+       counts checked at both ends)
+   * - R9
+     - A control beat right after page N's tlast lowers the ratio from 60% to 40%.
+       Page N (45%) is judged at the new setting and falls back. A width change
+       replays at the wrong width.
+     - medium
+     - Configuration takes effect in stream order. A control beat waits until every
+       earlier page is decided and sent.
+     - ``page_protocol``, ``+test=config`` (ratio and width changed on the beat after
+       a tlast)
+   * - R10
+     - VSS bump sites at (50i, 50j) on a 304 x 268 die. 17 of 42 overhang the edge,
+       and without them the south-east corner is fed from one site. VSS drop is about
+       2.4 times VDD, over 3% at 1.25 times load.
+     - high
+     - The block origin sits on a VSS site. Every pad that overlaps the die feeds it
+       over the part inside the die. Each rail's drop is reported on its own.
+     - Sign-off ``ir`` and the per-rail drop report: **open**
+   * - R11
+     - The macro clock pin needs a buffer for the 60 ps slew. Tapping one level up
+       puts the macro level with its input registers, and hold at FF is about 67 ps
+       needed against 67 ps given.
+     - medium
+     - The macro branch taps two levels up for an advance of at least 20 ps at FF,
+       measured. Hold cells are budgeted at the macro inputs.
+     - Sign-off ``slack``, hold at FF in every mode, and the clock report of macro
+       advance at FF: **open**
+   * - R12
+     - The K0/K1 channel carries 1,044 signals against 770 vertical tracks in 12 um,
+       before straps and the clock trunk.
+     - medium
+     - Key channels about 23 um wide (core about 320 x 256 um at 63%, aspect 1.25),
+       with escape over the key macros on M5 and M7.
+     - First global route with no overflow, and the layout picture of the channels:
+       **open**
+
+Also noted in round one, and settled in the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome
+     - covered by
+   * - An empty page, whose encoded size of one byte meets a plain size of 0.
+     - No ratio check for an empty page. Its index page holds the bit-width byte alone.
+     - ``+test=partial`` (a tlast beat with no valid slot)
+   * - Start and abort written in one Update-DR.
+     - The order on ``clk`` is free. Either no run starts, or a run starts and is
+       aborted.
+     - ``+test=bist``
+   * - BIST started during traffic.
+     - Round two, case 2.
+     - ``+test=bist``
+   * - The index-buffer read-out has no slack at full throughput.
+     - It never pauses except under output backpressure.
+     - ``+test=peak`` (``FIGURE peak_lane_pct`` 100), ``+test=backpressure``
+
+Round two
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Bucket X holds a stale way 0 (key A, generation 2, index 5). In generation 3,
+       group n inserts A there as index 8. Group n+1 read X before that landed and
+       inserts B. Allocate ORs n's insert onto the stale way and writes generation 3
+       with index 13, so every later A in the chunk decodes to another value.
+     - high
+     - Every way that fails the valid and generation check is cleared before the OR.
+       The pipeline model holds stale entries of an older generation.
+     - ``probe_pipeline``, ``+test=same_bucket`` (stale entries of an older
+       generation)
+   * - 2
+     - The TAP starts BIST between pages of an open chunk. The march overwrites the
+       heap, while the entry count stays, so the dictionary page carries march data
+       for the first page's indices. The plan said nothing of the ports or the chunk.
+     - high
+     - From an accepted start until the sweep after the run, the datapath is held in
+       reset with both streams closed. Chunk state and configuration are cleared, and
+       the open chunk is lost and must be resent.
+     - ``+test=bist`` (a run started during traffic, both streams checked closed,
+       the next chunk correct)
+   * - 3
+     - ``rst_n`` alone during a run clears the ``clk``-side synchronizer. The level
+       returns two cycles after release, just when the edge register stops tracking,
+       and reads as a new start that blocks traffic for over 32,000 cycles.
+     - medium
+     - The ``clk``-side synchronizers have no reset. The edge register tracks the
+       synchronized level during reset and for 4 cycles after, and the engine ignores
+       both levels in that time.
+     - ``+test=resets`` (``rst_n`` alone with the start level high, during and after a
+       run)
+   * - 4
+     - Done and pass each cross in their own synchronizer. On a good part they can
+       land on successive ``tck`` edges, and a status read in between sees done with
+       no pass. Simulation and timing analysis both miss this.
+     - medium
+     - Pass is a held result field, written at least one ``clk`` cycle before done and
+       captured only under the synchronized done. Done crosses alone.
+     - ``+test=bist`` and ``+test=bist_faults`` (status polled back to back through
+       the end of a run). The crossing itself is left to sign-off's crossing check,
+       because a simulation cannot show it: **open**
+   * - 5
+     - Gating ``tready`` and ``tvalid`` with the asynchronously asserted reset makes
+       them fall at any time, inside the neighbours' setup window, with no timing
+       check on the path.
+     - medium
+     - Reset assertion is synchronized as well as release, and both outputs come from
+       registers that the synchronized reset clears. The minimum ``rst_n`` length is 4
+       ``clk`` cycles to cover the synchronizer.
+     - ``+test=resets`` (reset at its minimum length in each phase of a handshake),
+       ``+test=backpressure``
+   * - 6
+     - The pipeline model has one bucket, so two reads never compete and no bank ever
+       queues two writes. A wrong retirement rule for the in-flight buffer, with a
+       read of Y before an older queued write to Y lands, would pass.
+     - medium
+     - The pipeline model has two buckets in one bank, separate reads and queued
+       writes. An insert stays in the buffer until every lane in the window was read
+       after it landed.
+     - ``probe_pipeline``, ``+test=same_bucket``
