@@ -1,0 +1,122 @@
+# Modes, selected by SIGNOFF_MODE (the layout flow reads the file with none set):
+#
+#   mode     clk period  scan_en  test_mode  purpose
+#   func     851 ps      0        0          mission datapath, streams, TAP
+#   bist     851 ps      0        0          BIST engine to and from every macro
+#   tap      851 ps      0        0          TAP pins and registers, both crossings
+#   shift    5000 ps     1        1          scan chains and scan pins
+#   capture  851 ps      0        1          at-speed capture through the test gating
+#   flow     851 ps      free     free       layout, so that shift paths also get hold repair
+#
+# The BIST select is left free in every mode. It is a register output inside
+# mbist_controller, and with it free both the mission and the BIST paths into
+# each macro are timed in func and bist alike, so a case value would only hide
+# paths. Units are ps and fF, as in the ASAP7 libraries.
+
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+if {$sdc_mode ni {func bist tap shift capture flow}} {
+  error "unknown SIGNOFF_MODE $sdc_mode"
+}
+
+# CLOCKS
+set clk_period 851
+if {$sdc_mode eq "shift"} {
+  set clk_period 5000
+}
+set tck_period 20000
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram models are typical only, so they get twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# TEST MODE CASES
+switch $sdc_mode {
+  func - bist - tap {
+    # Mission and BIST operation: scan shift and the test gating are off.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  shift {
+    # Shift: every scan flop takes its scan input and the macros are gated off.
+    # OpenSTA passes no edge through an ICG whose SE is held at 1, so registers
+    # behind clock gates show as unclocked in this mode outside sign-off.
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+  capture {
+    # Capture: functional paths at speed with the macros gated off.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# INPUT STREAM
+set s_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}[at_mean_arrival clk] -max 340 $s_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $s_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 340 [get_ports s_axis_tready]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports s_axis_tready]
+
+# OUTPUT STREAM
+set m_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}[at_mean_arrival clk] -max 425 $m_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $m_outputs
+set_input_delay {*}[at_mean_arrival clk] -max 425 [get_ports m_axis_tready]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports m_axis_tready]
+
+# SCAN PINS
+set scan_budget [expr {0.4 * $clk_period}]
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -max $scan_budget $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
+
+# TAP PINS
+set tap_budget [expr {0.4 * $tck_period}]
+set tap_inputs [get_ports {tms tdi trst_n}]
+set_input_delay {*}[at_mean_arrival tck] -max $tap_budget $tap_inputs
+set_input_delay {*}[at_mean_arrival tck] -min 0 $tap_inputs
+set_output_delay {*}[at_mean_arrival tck] -max $tap_budget [get_ports tdo]
+set_output_delay {*}[at_mean_arrival tck] -min 0 [get_ports tdo]
+
+# RESET
+# rst_n is asserted asynchronously and released through reset_sync. It takes a
+# zero delay only so that its paths have an arrival. They are bounded to one
+# mission clk period in every mode and carry no hold check.
+set crossing_bound 851
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS BETWEEN CLK AND TCK
+# BIST start and abort enter clk through sync_2ff, and done enters tck the same
+# way. The result fields are held stable while the synchronized done qualifies
+# them. Every crossing is bounded to one mission clk period, so that the bits of a field
+# settle well inside the two tck cycles of the done synchronizer, and takes no
+# hold check because the two clocks are asynchronous.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

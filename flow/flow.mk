@@ -1,0 +1,71 @@
+BUILD ?= build
+RTL_FILES ?= $(wildcard rtl/*.sv)
+SDC = constraints/stavanger_dict.sdc
+SYNTH_NETLIST = $(BUILD)/synth/stavanger_dict.v
+FLOW_WORK = $(abspath $(BUILD)/flow)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/stavanger_dict/base
+FLOORPLAN_HOOKS = $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl layer_rc.tcl)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 and DFFLQx4 have no scan twin. SDFH stays free so that repair can size
+# the scan flops, and the rest is the platform's own list.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) STAVANGER_SDC=$(abspath $(SDC)) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_ARGS)
+
+.PHONY: synth floorplan place groute cts route final
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
+	$(SYNTH_RECIPE)
+
+# FLOORPLAN
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk $(FLOORPLAN_HOOKS)
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-place
+
+# First global route on the placed design, to judge congestion before the tree.
+groute: $(FLOW_RESULTS)/3_groute.odb
+
+$(FLOW_RESULTS)/3_groute.odb: $(FLOW_RESULTS)/3_place.odb flow/groute.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/groute.tcl) RUN_LOG_NAME_STEM=3_groute
+
+# CLOCK TREE
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl
+	$(ORFS) do-cts
+
+# ROUTING
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# FINISHING
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# The global route step also writes the placed design as DEF for the checks.
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_groute.odb
+	test -f $@
