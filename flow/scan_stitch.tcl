@@ -155,3 +155,6 @@ close $chain_file
 set lengths [lmap sequence $order {llength $sequence}]
 puts [format "Scan stitch: %d flops in %d chains of %d to %d, %d lockup latches" \
   $total $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $lockups]
+
+# Lockup latches are new instances, so their supply pins join the grid here.
+global_connect

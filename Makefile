@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+TOP = stavanger_dict
+CONFIG = signoff/$(TOP).toml
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+include murphi/models.mk
+
+.PHONY: help cases model-test function early checks flow-gate equiv ci signoff
+
+help:
+	@echo "make ci        checks of every landing (the README's test command)"
+	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make cases     regenerate the bench vectors from the reference model"
+
+# REFERENCE MODEL
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# BENCH AND SIGN-OFF FUNCTION CHECKS
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# FLOW GATE
+# Slack, constraint gaps, macros, supplies, unrouted nets and router DRC of the
+# last stage, each a failure unless signoff/pending lists it.
+GATE_STAGE ?= 5_route
+
+flow-gate: $(FLOW_RESULTS)/$(GATE_STAGE).odb
+	mkdir -p $(BUILD)/gate
+	-GATE_STAGE=$(GATE_STAGE) $(ORFS) run RUN_SCRIPT=$(abspath scripts/flow_gate.tcl) \
+	  RUN_LOG_NAME_STEM=gate_$(GATE_STAGE) > $(BUILD)/gate/$(GATE_STAGE).txt 2>&1
+	$(PYTHON) scripts/flow_gate.py $(BUILD)/gate/$(GATE_STAGE).txt $(FLOW_RESULTS) signoff/pending $(GATE_STAGE)
+
+# EQUIVALENCE OF THE LAST NETLIST
+equiv: $(FLOW_RESULTS)/$(GATE_STAGE).v
+	$(EQUIV_RECIPE)
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff/early
+
+checks: $(FLOW_RESULTS)/3_place.def
+	$(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# EVERY LANDING
+ci:
+	$(PYTHON) scripts/ci_steps.py
+
+# FULL SIGN-OFF
+signoff: final
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full

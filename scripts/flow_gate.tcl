@@ -1,0 +1,85 @@
+# Reads the last saved layout of the flow and prints one GATE line per check.
+# scripts/flow_gate.py judges the lines against signoff/pending.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set stage $::env(GATE_STAGE)
+load_design $stage.odb $stage.sdc
+set block [ord::get_db_block]
+
+# TIMING
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+
+foreach corner {slow fast} {
+  puts "GATE setup_slack_ps [format %.1f [sta::worst_slack -max -corner $corner]] $corner"
+  puts "GATE hold_slack_ps [format %.1f [sta::worst_slack -min -corner $corner]] $corner"
+}
+
+# CONSTRAINT GAPS
+set gaps_file $::env(REPORTS_DIR)/gate_check_setup.rpt
+check_setup -verbose > $gaps_file
+set stream [open $gaps_file]
+set gaps [string trim [read $stream]]
+close $stream
+puts $gaps
+set warnings [llength [regexp -all -inline -line {^Warning.*$} $gaps]]
+puts "GATE constraint_gaps $warnings"
+
+# MACROS
+set illegal 0
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    puts "unplaced macro [$inst getName]"
+    incr illegal
+  } elseif {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    puts "macro outside the die [$inst getName]"
+    incr illegal
+  }
+}
+puts "GATE illegal_macros $illegal"
+
+# SUPPLIES
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      if {$unconnected < 10} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      incr unconnected
+    }
+  }
+}
+puts "GATE unconnected_supply_pins $unconnected"
+
+# ROUTING
+if {$stage ne "3_place"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "GATE unrouted_nets $unrouted"
+}
+
+# NETLIST
+# The equivalence step proves this netlist against the RTL.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/$stage.v
