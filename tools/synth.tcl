@@ -44,7 +44,8 @@ set_design_rules -same_polarity
 read_rtl -top stavanger_dict $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Stages guide the equivalence proof and leave the netlist unchanged.
+synthesize -stages [file dirname $netlist]/stages
 
 # RESULTS
 report_results

@@ -16,3 +16,29 @@ endef
 # The stock flow runs on the layout tool through OPENROAD_EXE.
 PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 PNR_SCRIPT = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# The netlist of the last stage against the RTL, guided by the synthesis stages.
+define EQUIV_RECIPE
+	$(PYTHON) tools/equiv.py $(FLOW_RESULTS)/$(GATE_STAGE).v $(BUILD)/equiv $(dir $(SYNTH_NETLIST))stages
+endef
+
+# NETLIST SIMULATION
+# Both benches take the netlist of the last stage unless NETLIST names another.
+NETLIST ?= $(FLOW_RESULTS)/$(GATE_STAGE).v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
+.PHONY: scan-sim xprop-sim
+
+scan-sim:
+	$(PYTHON) tools/netlist_sim.py scan $(NETLIST) $(BUILD)/sim/scan $(SCAN_CHAINS)
+
+xprop-sim:
+	$(PYTHON) tools/netlist_sim.py xprop $(NETLIST) $(BUILD)/sim/xprop
+
+# DEF FROM THE LAYOUT DATABASE
+# The layout tool's database reads only in the layout tool, so every stage
+# that the checks or pictures need is also written as DEF.
+define WRITE_DEF_RECIPE
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_SCRIPT) $(FLOW_HOME)/scripts/write_def.tcl
+endef
