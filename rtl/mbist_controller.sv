@@ -26,8 +26,8 @@ module mbist_controller (
   localparam logic [3:0] LastBackground = 4'd8;
   localparam logic [2:0] LastElement    = 3'd5;
   localparam logic [2:0] HoldCycles     = 3'd4;
-  localparam logic [2:0] DrainCycles    = 3'd4;    // a read is recorded five cycles after it issues
-  localparam logic [1:0] GapCycles      = 2'd2;    // a read is checked two cycles after it issues
+  localparam logic [2:0] DrainCycles    = 3'd6;    // a read is recorded seven cycles after it issues
+  localparam logic [1:0] GapCycles      = 2'd3;    // a read is compared three cycles after it issues
   localparam logic [4:0] AbortMacro     = 5'd31;
 
   typedef enum logic [2:0] {
@@ -41,6 +41,7 @@ module mbist_controller (
   state_t       state;
   logic [2:0]   drain_count;
   logic [2:0]   hold_count;
+  logic         hold_done;         // hold_count is zero
   logic         start_synced;
   logic         abort_synced;
   logic         start_previous;
@@ -65,12 +66,19 @@ module mbist_controller (
   logic         op_invert;
   logic [7:0]   background_bits;   // background 8 - j follows bit j of the bit position
 
+  logic         issue_read;
+  logic         issue_invert;
+  logic [7:0]   issue_addr;
   logic [2:0]   issue_element;
   logic [3:0]   issue_background;
   logic         check_delayed;
   logic         invert_delayed;
-  logic [14:0]  tag_delay [4];     // address, element and background of each checked read
-  logic [25:0]  fail_received;
+  logic [14:0]  tag_delay [6];     // address, element and background of each checked read
+  logic         running;           // state is RUN
+  logic         recording;         // state is RUN or DRAIN
+  logic         run_first;         // first cycle of a run
+  logic         fail_found;
+  logic [4:0]   fail_source;
   logic         fail_seen;
   logic         aborted;
   logic         record_fail;
@@ -93,20 +101,25 @@ module mbist_controller (
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_count <= HoldCycles;
-    end else if (hold_count != 3'd0) begin
-      hold_count <= hold_count - 3'd1;
+      hold_done  <= 1'b0;
+    end else begin
+      if (hold_count != 3'd0) begin
+        hold_count <= hold_count - 3'd1;
+      end
+      hold_done <= (hold_count <= 3'd1);
     end
   end
 
-  assign start_accept = ~rst & (hold_count == 3'd0) & (state == IDLE) & start_synced & ~start_previous & ~abort_synced;
-  assign abort_accept = ~rst & (hold_count == 3'd0) & (state == RUN || state == DRAIN) & abort_synced & ~abort_previous;
+  assign start_accept = ~rst & hold_done & (state == IDLE) & start_synced & ~start_previous & ~abort_synced;
+  assign abort_accept = ~rst & hold_done & recording & abort_synced & ~abort_previous;
 
   // RUN CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= IDLE;
       drain_count <= 3'd0;
-      bist_sel    <= 1'b0;
+      running     <= 1'b0;
+      recording   <= 1'b0;
       bist_active <= 1'b0;
       done        <= 1'b0;
     end else begin
@@ -114,7 +127,8 @@ module mbist_controller (
         IDLE: begin
           if (start_accept) begin
             state       <= RUN;
-            bist_sel    <= 1'b1;
+            running     <= 1'b1;
+            recording   <= 1'b1;
             bist_active <= 1'b1;
             done        <= 1'b0;
           end
@@ -122,12 +136,14 @@ module mbist_controller (
         RUN: begin
           if (abort_accept || march_end) begin
             state       <= DRAIN;
+            running     <= 1'b0;
             drain_count <= DrainCycles;
           end
         end
         DRAIN: begin
           if (drain_count == 3'd0) begin
-            state <= RESULT;
+            state     <= RESULT;
+            recording <= 1'b0;
           end else begin
             drain_count <= drain_count - 3'd1;
           end
@@ -137,7 +153,6 @@ module mbist_controller (
         end
         COMPLETE: begin
           state       <= IDLE;
-          bist_sel    <= 1'b0;
           bist_active <= 1'b0;
           done        <= 1'b1;
         end
@@ -145,6 +160,18 @@ module mbist_controller (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The select reaches every wrapper, so it is loaded from the state alone and
+  // never through its own heavily loaded output.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_sel <= 1'b0;
+    end else if (state == IDLE) begin
+      bist_sel <= start_accept;
+    end else begin
+      bist_sel <= (state != COMPLETE);
     end
   end
 
@@ -159,15 +186,17 @@ module mbist_controller (
   );
 
   // MARCH SEQUENCER
-  assign issuing     = (state == RUN) & (gap == 2'd0);
+  assign issuing     = running & (gap == 2'd0);
   assign last_step   = (element == 3'd0 || element == LastElement) ? 1'b1 : (step == 2'd2);
   assign element_end = last_step & (count == 8'hFF);
   assign march_end   = issuing & element_end & (element == LastElement) & (background == LastBackground);
 
   // The background may change only after the last read of the old one has been
-  // checked, because every wrapper compares against the broadcast pattern.
+  // compared, because every wrapper compares against the broadcast pattern. The
+  // wrappers register the rest of the bus, so a read reaches its macro a cycle
+  // after issue and its data is compared two cycles after that.
   always_ff @(posedge engine_clk) begin
-    if (rst || start_accept) begin
+    if (rst || state == IDLE) begin
       background <= 4'd0;
       element    <= 3'd0;
       count      <= 8'd0;
@@ -188,7 +217,7 @@ module mbist_controller (
           element <= element + 3'd1;
         end
       end
-    end else if (state == RUN && gap != 2'd0) begin
+    end else if (running && gap != 2'd0) begin
       gap <= gap - 2'd1;
       if (gap == 2'd1) begin
         background <= background + 4'd1;
@@ -218,19 +247,25 @@ module mbist_controller (
   end
 
   // ISSUE
+  // The bus registers drive every wrapper, so the check pipeline below takes
+  // its own copies of the read flag, polarity and address.
   always_ff @(posedge engine_clk) begin
     if (rst) begin
-      bist_ce <= 1'b0;
-      bist_we <= 1'b0;
+      bist_ce    <= 1'b0;
+      bist_we    <= 1'b0;
+      issue_read <= 1'b0;
     end else begin
-      bist_ce <= issuing;
-      bist_we <= issuing & op_write;
+      bist_ce    <= issuing;
+      bist_we    <= issuing & op_write;
+      issue_read <= issuing & ~op_write;
     end
   end
 
   always_ff @(posedge engine_clk) begin
     bist_addr         <= op_addr;
     bist_write_invert <= op_invert;
+    issue_addr        <= op_addr;
+    issue_invert      <= op_invert;
     issue_element     <= element;
     issue_background  <= background;
   end
@@ -242,35 +277,33 @@ module mbist_controller (
   end
 
   // CHECK PIPELINE
+  // The check leaves here two cycles after its read, and each wrapper registers
+  // it once more to meet the read data.
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       check_delayed <= 1'b0;
       bist_check    <= 1'b0;
     end else begin
-      check_delayed <= bist_ce & ~bist_we;
+      check_delayed <= issue_read;
       bist_check    <= check_delayed;
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    invert_delayed     <= bist_write_invert;
+    invert_delayed     <= issue_invert;
     bist_expect_invert <= invert_delayed;
   end
 
   always_ff @(posedge engine_clk) begin
-    tag_delay[0] <= {bist_addr, issue_element, issue_background};
+    tag_delay[0] <= {issue_addr, issue_element, issue_background};
     tag_delay[1] <= tag_delay[0];
     tag_delay[2] <= tag_delay[1];
     tag_delay[3] <= tag_delay[2];
+    tag_delay[4] <= tag_delay[3];
+    tag_delay[5] <= tag_delay[4];
   end
 
-  // The fail bits come from all over the die, so they are registered here
-  // before the priority pick. DrainCycles covers this extra stage.
-  always_ff @(posedge engine_clk) begin
-    fail_received <= bist_fail;
-  end
-
-  // RESULT
+  // FAIL COLLECTION
   function automatic logic [4:0] lowest_set(input logic [25:0] bits);
     lowest_set = 5'd0;
     for (int i = 25; i >= 0; i--) begin
@@ -280,20 +313,28 @@ module mbist_controller (
     end
   endfunction
 
-  assign record_fail = ~rst & (state == RUN || state == DRAIN) & ~aborted & ~fail_seen & (|fail_received);
+  // The fail bits come from registers all over the die and leave most of the
+  // cycle free, so the priority pick is done before this stage and not in the
+  // result logic behind it. DrainCycles covers this extra stage.
+  always_ff @(posedge engine_clk) begin
+    fail_found  <= |bist_fail;
+    fail_source <= lowest_set(bist_fail);
+  end
+
+  // RESULT
+  assign record_fail = ~rst & recording & ~aborted & ~fail_seen & fail_found;
+
+  // The result is cleared in the first cycle of a run rather than on the start
+  // itself, to keep the start decision off the enable of every result register.
+  // No read can be recorded in that cycle, and an abort in it wins.
+  always_ff @(posedge engine_clk) begin
+    run_first <= start_accept;
+  end
 
   // An abort overwrites any miscompare with macro 31 and the march position
   // reached, that is the next operation that would have been issued.
   always_ff @(posedge engine_clk) begin
-    if (start_accept) begin
-      fail_seen       <= 1'b0;
-      aborted         <= 1'b0;
-      pass            <= 1'b0;
-      fail_macro      <= 5'd0;
-      fail_addr       <= 8'd0;
-      fail_background <= 4'd0;
-      fail_element    <= 3'd0;
-    end else if (abort_accept) begin
+    if (abort_accept) begin
       aborted         <= 1'b1;
       fail_macro      <= AbortMacro;
       fail_addr       <= op_addr;
@@ -301,10 +342,18 @@ module mbist_controller (
       fail_element    <= element;
     end else if (record_fail) begin
       fail_seen       <= 1'b1;
-      fail_macro      <= lowest_set(fail_received);
-      fail_addr       <= tag_delay[3][14:7];
-      fail_element    <= tag_delay[3][6:4];
-      fail_background <= tag_delay[3][3:0];
+      fail_macro      <= fail_source;
+      fail_addr       <= tag_delay[5][14:7];
+      fail_element    <= tag_delay[5][6:4];
+      fail_background <= tag_delay[5][3:0];
+    end else if (run_first) begin
+      fail_seen       <= 1'b0;
+      aborted         <= 1'b0;
+      pass            <= 1'b0;
+      fail_macro      <= 5'd0;
+      fail_addr       <= 8'd0;
+      fail_background <= 4'd0;
+      fail_element    <= 3'd0;
     end else if (state == RESULT && !rst) begin
       pass <= ~fail_seen & ~aborted;
     end

@@ -18,24 +18,59 @@ module sram_256x256 (
   output logic         bist_fail
 );
 
-  localparam int DW = 256;
+  localparam int DW         = 256;
+  localparam int SliceWidth = 64;    // data bits behind one copy of the write controls
+  localparam int Slices     = DW / SliceWidth;
+  localparam int PartWidth  = 16;    // data bits reduced into one compare register
+  localparam int Parts      = DW / PartWidth;
 
-  logic          macro_ce;
-  logic          macro_we;
-  logic [7:0]    macro_addr;
-  logic [DW-1:0] macro_wdata;
-  logic [DW-1:0] macro_rdata;
-  logic          access_pending;    // macro enabled in the previous cycle
-  logic [DW-1:0] difference;
-  logic          any_difference;
-  logic          all_difference;
+  logic              local_sel;
+  logic [Slices-1:0] local_data_sel;
+  logic              local_ce;
+  logic              local_we;
+  logic [7:0]        local_addr;
+  logic [Slices-1:0] local_write_invert;
+  logic              local_check;
+  logic              local_expect_invert;
+
+  logic              macro_ce;
+  logic              macro_we;
+  logic [7:0]        macro_addr;
+  logic [DW-1:0]     macro_wdata;
+  logic [DW-1:0]     macro_rdata;
+  logic              access_pending;    // macro enabled in the previous cycle
+  logic [DW-1:0]     difference;
+  logic [Parts-1:0]  part_fail;
+
+  // BIST CONTROL STAGE
+  // The bus from the controller is registered here before it reaches the
+  // macro, so it has a whole cycle to cross the die. The pattern is used as it
+  // comes because it holds still for a whole background. The select and write
+  // polarity are copied once per slice to keep their fan-out local.
+  always_ff @(posedge clk) begin
+    local_sel           <= bist_sel;
+    local_data_sel      <= {Slices{bist_sel}};
+    local_ce            <= bist_ce;
+    local_we            <= bist_we;
+    local_addr          <= bist_addr;
+    local_write_invert  <= {Slices{bist_write_invert}};
+    local_check         <= bist_check;
+    local_expect_invert <= bist_expect_invert;
+  end
 
   // MACRO INPUTS
   // test_mode blocks both owners so that scan capture never writes the array.
-  assign macro_ce    = ~test_mode & (bist_sel ? bist_ce : ce);
-  assign macro_we    = ~test_mode & (bist_sel ? bist_we : we);
-  assign macro_addr  = bist_sel ? bist_addr : addr;
-  assign macro_wdata = bist_sel ? (bist_pattern ^ {DW{bist_write_invert}}) : wdata;
+  assign macro_ce   = ~test_mode & (local_sel ? local_ce : ce);
+  assign macro_we   = ~test_mode & (local_sel ? local_we : we);
+  assign macro_addr = local_sel ? local_addr : addr;
+
+  always_comb begin
+    for (int s = 0; s < Slices; s++) begin
+      macro_wdata[s*SliceWidth +: SliceWidth] = local_data_sel[s]
+        ? (bist_pattern[s*SliceWidth +: SliceWidth] ^ {SliceWidth{local_write_invert[s]}})
+        : wdata[s*SliceWidth +: SliceWidth];
+    end
+  end
 
   fakeram7_256x256 u_macro (
     .clk     (clk),
@@ -59,13 +94,21 @@ module sram_256x256 (
 
   // BIST COMPARE
   // The inverted pattern is matched as a word that differs from the pattern in
-  // every bit, so the expect polarity drives one mux here instead of DW gates.
-  assign difference     = rdata ^ bist_pattern;
-  assign any_difference = |difference;
-  assign all_difference = &difference;
+  // every bit, so the expect polarity drives one mux per part instead of DW gates.
+  assign difference = rdata ^ bist_pattern[DW-1:0];
+
+  // Each part is reduced into a register of its own and the parts are joined a
+  // cycle later, because the whole word does not fit in one cycle behind the
+  // broadcast pattern.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < Parts; p++) begin
+      part_fail[p] <= local_check & (local_expect_invert ? ~(&difference[p*PartWidth +: PartWidth])
+                                                         : (|difference[p*PartWidth +: PartWidth]));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    bist_fail <= bist_check & (bist_expect_invert ? ~all_difference : any_difference);
+    bist_fail <= |part_fail;
   end
 
 endmodule
