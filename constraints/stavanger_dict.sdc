@@ -8,8 +8,8 @@
 #   capture  851 ps      0        1          at-speed capture through the test gating
 #   flow     851 ps      free     free       layout, so that shift paths also get hold repair
 #
-# The BIST select is left free in every mode. It is a register output inside
-# mbist_controller, and with it free both the mission and the BIST paths into
+# The BIST select is left free in every mode. It is a register inside each
+# memory wrapper, and with it free both the mission and the BIST paths into
 # each macro are timed in func and bist alike, so a case value would only hide
 # paths. Units are ps and fF, as in the ASAP7 libraries.
 
@@ -92,6 +92,14 @@ set_input_delay {*}[at_mean_arrival clk] -max $scan_budget $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_out[*]}]
+
+# Every sign-off mode holds scan_en and test_mode by case analysis. They change
+# only between shift and capture, while the 5 ns shift clock runs, so the layout
+# flow, which leaves them free, times them over five mission cycles.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+}
 
 # TAP PINS
 set tap_budget [expr {0.4 * $tck_period}]

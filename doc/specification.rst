@@ -21,16 +21,21 @@ Names
 item                         name
 ============================ ==========================================================
 top module, sign-off level   ``stavanger_dict`` (one level, flat)
-sizing parameter             ``LANES``, 2 to 4, planned 4
+sizing parameter             ``LANES``, 2 to 4, set to 2
 clocks (SDC name = port)     ``clk``, ``tck``
 modes                        ``func``, ``shift``, ``capture``, ``bist``, ``tap``
 bench figures                ``FIGURE sustained_lane_pct``, ``FIGURE peak_lane_pct``,
                              ``FIGURE bist_cycles``
 ============================ ==========================================================
 
-We plan ``LANES`` at 4, which our estimate puts nearest the 80,000-cell target. The
-first synthesis sets it, and the measured cell count is recorded in the runs table.
-At 4 lanes a whole beat is one group, and lane ``i`` takes slot ``i``.
+The plan put ``LANES`` at 4, by an estimate of 11,000 cells a lane. The first
+synthesis gave 166,985 cells at 4 lanes and 98,738 at 2 (run r01), because the
+compare and allocate stages match every lane against every lane of both window
+slots and of the previous group, which grows faster than linearly. ``LANES`` is
+therefore 2, which comes nearest the 80,000-cell estimate, and the planned size is
+corrected to about 95,000 cells. At 2 lanes a beat is split into two groups in
+consecutive cycles, slots 0 and 1 first. Figures in percent of peak are per lane,
+so the throughput targets are unchanged.
 
 Throughput
 ~~~~~~~~~~
@@ -303,24 +308,29 @@ unit                     function
 ``reset_sync``           Reset synchronizer for assertion and release.
 ======================== ==================================================================
 
-The cell counts are the plan's estimates at ``LANES`` = 4.
+The first column is the plan's estimate at ``LANES`` = 4. The second is the first
+synthesis at ``LANES`` = 2 (run r01), with the hierarchy kept for counting.
 
-=========================================================== ===========
-units                                                       cells
-=========================================================== ===========
-table banks with their wrappers                             20,000
-``read_crossbar``, two window slots                         17,000
-``probe_compare`` and forwarding                            10,000
-``allocator`` and write merge                               10,000
-heap, replay and index buffers                              8,000
-estimator, page controller, encoder, packer, output         8,000
-input, configuration, hash, arbiter                         6,000
-``mbist_controller``, ``jtag_tap``                          3,000
-total (about 15,000 registers)                              82,000
-=========================================================== ===========
+=========================================================== =========== ===========
+units                                                       plan, 4     r01, 2
+=========================================================== =========== ===========
+table banks with their wrappers                             20,000      26,400
+``read_crossbar``, two window slots                         17,000      7,900
+``probe_compare`` and forwarding                            10,000      8,000
+``allocator`` and write merge                               10,000      10,100
+heap, replay and index buffers with their wrappers          8,000       12,500
+estimator, page controller, encoder, packer, output         8,000       22,900
+input, configuration, hash, arbiter                         6,000       7,600
+``mbist_controller``, ``jtag_tap``                          3,000       1,200
+top-level buffers and glue                                  \-          2,300
+total                                                       82,000      98,738
+registers                                                   15,000      20,748
+=========================================================== =========== ===========
 
-The lane-dependent part is about 11,000 cells a lane, so 3 lanes give about 71,000
-and 2 lanes about 60,000.
+The memory wrappers hold a 256-bit read capture register, the BIST mux and the
+comparator for each macro, about 2,000 cells for a key macro, which the plan did
+not count. The page engine's packing registers and output queues (6,400 cells in
+queues alone) take most of the rest of the difference.
 
 Hold buffers at the macro inputs come on top in layout, at most one for each of the
 3,972 macro inputs (266 on each key macro, 138 on each 256x128 and 74 on each
@@ -474,11 +484,11 @@ Area and outline
 item                         derivation
 ============================ ===============================================================
 macros                       8 x 2,793 + 8 x 1,404 + 10 x 702 = 40,600 um2
-cells                        about 11,000 um2 (82,000 cells, estimate)
-core at 63% utilization      (40,600 + 11,000) / 0.63 = 82,000 um2
-outline                      320 x 256 um, aspect 1.25 (at most 1.3)
+cells                        13,900 um2 at ``LANES`` = 2 (synthesis, run r03)
+core at 63% utilization      (40,600 + 13,900) / 0.63 = 86,500 um2 with scan flops
+outline                      319.4 x 278.6 um, aspect 1.15 (at most 1.3)
 macro rows                   2 x 84 um
-band                         256 - 2 x 84 = 88 um
+band                         278.6 - 2 x 84 = 110.6 um
 ============================ ===============================================================
 
 The first synthesis gives the real cell area, and the floorplan script derives the
