@@ -151,14 +151,20 @@ module hybrid_encoder (
   );
 
   // RUN SCANNER
+  // The run starts of one chunk of 32 blocks are loaded into scan_flags when
+  // the previous chunk is used up, and each step takes the lowest flag left.
+  // A job starts at chunk 7 with no flags, so that its first step loads chunk 0.
   logic [7:0]  scan_start;
   logic [2:0]  scan_chunk;
   logic [7:0]  scan_blocks;
   logic [10:0] scan_values;
   logic        scan_slot;
-  logic [31:0] window;
+  logic [31:0] scan_flags;
+  logic [2:0]  next_chunk;
+  logic [31:0] chunk_flags;
   logic        window_found;
   logic [4:0]  window_first;
+  logic        final_run;
   logic [7:0]  scan_end;
   logic        scan_step;
   logic        found_valid;
@@ -166,31 +172,37 @@ module hybrid_encoder (
   logic [7:0]  found_end;
   logic [2:0]  run_count;
 
+  assign next_chunk = scan_chunk + 3'd1;
+
+  // Block 0 always starts the first run, and the block count itself ends the last one.
   always_comb begin
-    window = '0;
     for (int i = 0; i < 32; i++) begin
       logic [7:0] position;
-      position = {scan_chunk, 5'(i)};
-      if (position > scan_start) begin
-        if (position == scan_blocks) begin
-          window[i] = 1'b1;
-        end else if (position < scan_blocks) begin
-          window[i] = scan_slot ? run_start_1[position[6:0]] : run_start_0[position[6:0]];
-        end
+      position = {next_chunk, 5'(i)};
+      if (position == 8'd0 || position > scan_blocks) begin
+        chunk_flags[i] = 1'b0;
+      end else if (position == scan_blocks) begin
+        chunk_flags[i] = 1'b1;
+      end else begin
+        chunk_flags[i] = scan_slot ? run_start_1[position[6:0]] : run_start_0[position[6:0]];
       end
     end
-    window_found = |window;
+  end
+
+  always_comb begin
     window_first = '0;
     for (int i = 31; i >= 0; i--) begin
-      if (window[i]) begin
+      if (scan_flags[i]) begin
         window_first = 5'(i);
       end
     end
   end
 
-  assign scan_end  = {scan_chunk, window_first};
-  assign scan_done = ~scan_active & ~found_valid;
-  assign scan_step = scan_active & (3'(run_count) + 3'(found_valid) < 3'(RUN_DEPTH));
+  assign window_found = |scan_flags;
+  assign scan_end     = {scan_chunk, window_first};
+  assign final_run    = (scan_chunk == scan_blocks[7:5]) & (window_first == scan_blocks[4:0]);
+  assign scan_done    = ~scan_active & ~found_valid;
+  assign scan_step    = scan_active & (3'(run_count) + 3'(found_valid) < 3'(RUN_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,18 +213,21 @@ module hybrid_encoder (
       if (job_take) begin
         scan_active <= (job_values != 11'd0);
         scan_start  <= '0;
-        scan_chunk  <= '0;
+        scan_chunk  <= 3'd7;
+        scan_flags  <= '0;
         scan_blocks <= 8'((12'(job_values) + 12'd7) >> 3);
         scan_values <= job_values;
         scan_slot   <= job_slot;
       end else if (scan_step) begin
         if (window_found) begin
           scan_start <= scan_end;
-          if (scan_end == scan_blocks) begin
+          scan_flags <= scan_flags & (scan_flags - 32'd1);
+          if (final_run) begin
             scan_active <= 1'b0;
           end
         end else begin
-          scan_chunk <= scan_chunk + 3'd1;
+          scan_chunk <= next_chunk;
+          scan_flags <= chunk_flags;
         end
       end
     end

@@ -103,6 +103,8 @@ module plain_packer (
   logic [2:0]  delay_heap;
   logic [2:0]  delay_values [3];
   logic [19:0] delay_info [3];
+  logic [5:0]  delay_bytes;
+  logic [5:0]  delay_chunk_bytes;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,17 +124,18 @@ module plain_packer (
     delay_info[0]   <= job_info;
     delay_info[1]   <= delay_info[0];
     delay_info[2]   <= delay_info[1];
+    delay_bytes       <= 6'(delay_values[1]) << delay_info[1][19:18];
+    delay_chunk_bytes <= 6'd4 << delay_info[1][19:18];
   end
 
   // FORMAT
   logic [255:0] chunk_data;
   logic [63:0]  value [4];
-  logic [255:0] packed_chunk;
+  logic [255:0] placed_chunk;
   logic [1:0]   code;
   logic [255:0] accumulator;
   logic [4:0]   offset;
   logic [255:0] merged;
-  logic [5:0]   chunk_bytes;
   logic [5:0]   end_offset;
   logic [5:0]   used_bytes;
   logic [11:0]  info_count;
@@ -145,21 +148,24 @@ module plain_packer (
   assign code        = delay_info[2][19:18];
   assign info_count  = delay_info[2][11:0];
   assign info_length = 16'(info_count) << code;
-  assign chunk_bytes = 6'd4 << code;
-  assign end_offset  = 6'(offset) + chunk_bytes;
-  assign used_bytes  = 6'(offset) + (6'(delay_values[2]) << code);
+  assign end_offset  = 6'(offset) + delay_chunk_bytes;
+  assign used_bytes  = 6'(offset) + delay_bytes;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       value[j] = (3'(j) < delay_values[2]) ? chunk_data[j*64 +: 64] : 64'd0;
     end
-    case (code)
-      2'd0:    packed_chunk = 256'({value[3][7:0], value[2][7:0], value[1][7:0], value[0][7:0]});
-      2'd1:    packed_chunk = 256'({value[3][15:0], value[2][15:0], value[1][15:0], value[0][15:0]});
-      2'd2:    packed_chunk = 256'({value[3][31:0], value[2][31:0], value[1][31:0], value[0][31:0]});
-      default: packed_chunk = {value[3], value[2], value[1], value[0]};
-    endcase
-    merged = accumulator | (packed_chunk << {offset, 3'b000});
+    // The offset is always a whole number of chunks of the job's width, so
+    // each output byte has one possible source byte for each width.
+    for (int index = 0; index < 32; index++) begin
+      placed_chunk[index*8 +: 8] = '0;
+      for (int size_code = 0; size_code < 4; size_code++) begin
+        if (code == 2'(size_code) && offset == 5'(index / (4 << size_code) * (4 << size_code))) begin
+          placed_chunk[index*8 +: 8] = value[index % (4 << size_code) >> size_code][(index % (1 << size_code))*8 +: 8];
+        end
+      end
+    end
+    merged = accumulator | placed_chunk;
 
     descriptor        = '0;
     descriptor[1:0]   = delay_info[2][15:14];
@@ -168,19 +174,14 @@ module plain_packer (
     descriptor[27:16] = info_count;
     descriptor[47:32] = info_length;
 
-    beat_push      = 1'b0;
-    beat_push_data = '0;
-    if (delay_valid[2]) begin
-      if (delay_token[2]) begin
-        beat_push      = 1'b1;
-        beat_push_data = {info_count == 12'd0, 2'd1, 32'hffff_ffff, descriptor};
-      end else if (delay_last[2]) begin
-        beat_push      = 1'b1;
-        beat_push_data = {1'b1, 2'd0, 32'((64'd1 << used_bytes) - 64'd1), merged};
-      end else if (end_offset == 6'd32) begin
-        beat_push      = 1'b1;
-        beat_push_data = {1'b0, 2'd0, 32'hffff_ffff, merged};
-      end
+    // The beat is chosen apart from the push, which only enables the write.
+    beat_push = delay_valid[2] & (delay_token[2] | delay_last[2] | end_offset == 6'd32);
+    if (delay_token[2]) begin
+      beat_push_data = {info_count == 12'd0, 2'd1, 32'hffff_ffff, descriptor};
+    end else if (delay_last[2]) begin
+      beat_push_data = {1'b1, 2'd0, 32'((64'd1 << used_bytes) - 64'd1), merged};
+    end else begin
+      beat_push_data = {1'b0, 2'd0, 32'hffff_ffff, merged};
     end
   end
 

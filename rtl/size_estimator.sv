@@ -96,14 +96,20 @@ module size_estimator (
   end
 
   // BLOCK EVENTS
+  // A uniform run goes on while each block starts with the first index of the
+  // block before it. That compare is made here against the last block sent to
+  // the run tracking, to keep it off the run tracking's loop.
+  logic        block_a;
+  logic        block_b;
+  logic [10:0] last_first;
   logic        event_a;
   logic        event_a_uniform;
-  logic [10:0] event_a_first;
+  logic        event_a_same;
   logic [6:0]  event_a_block;
   logic [3:0]  event_a_size;
   logic        event_b;
   logic        event_b_uniform;
-  logic [10:0] event_b_first;
+  logic        event_b_same;
   logic [3:0]  event_b_size;
   logic        event_close;
   logic        event_slot;
@@ -111,25 +117,36 @@ module size_estimator (
   logic [11:0] event_entries;
   logic [1:0]  event_fail;
 
+  assign block_a = est_valid & ((sum >= 4'd8) | (est_last & sum != 4'd0));
+  assign block_b = est_valid & est_last & (remainder != 4'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_a     <= 1'b0;
       event_b     <= 1'b0;
       event_close <= 1'b0;
     end else begin
-      event_a     <= est_valid & ((sum >= 4'd8) | (est_last & sum != 4'd0));
-      event_b     <= est_valid & est_last & (remainder != 4'd0);
+      event_a     <= block_a;
+      event_b     <= block_b;
       event_close <= est_valid & est_last;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (block_b) begin
+      last_first <= remainder_first;
+    end else if (block_a) begin
+      last_first <= reference;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     event_a_uniform <= current_uniform;
-    event_a_first   <= reference;
+    event_a_same    <= (reference == last_first);
     event_a_block   <= est_position[9:3];
     event_a_size    <= (sum >= 4'd8) ? 4'd8 : sum;
     event_b_uniform <= remainder_uniform;
-    event_b_first   <= remainder_first;
+    event_b_same    <= (remainder_first == reference);
     event_b_size    <= remainder;
     event_slot      <= est_slot;
     event_values    <= est_position + 11'(est_count);
@@ -138,9 +155,10 @@ module size_estimator (
   end
 
   // RUN TRACKING
+  // The run still open at a page close is counted in the first size stage,
+  // from the run registers, which hold it for one cycle after the close.
   logic        run_active;
   logic        run_uniform;
-  logic [10:0] run_value;
   logic [10:0] run_count;
   logic [7:0]  run_blocks;
   logic [8:0]  header_bytes;
@@ -151,7 +169,6 @@ module size_estimator (
   logic        continue_b;
   logic        next_active;
   logic        next_uniform;
-  logic [10:0] next_value;
   logic [10:0] next_count;
   logic [7:0]  next_blocks;
   logic [8:0]  next_header;
@@ -167,10 +184,8 @@ module size_estimator (
   endfunction
 
   assign continue_a = run_active
-                    & ((run_uniform & event_a_uniform & (event_a_first == run_value))
-                       | (~run_uniform & ~event_a_uniform));
-  assign continue_b = (event_a_uniform & event_b_uniform & (event_a_first == event_b_first))
-                    | (~event_a_uniform & ~event_b_uniform);
+                    & ((run_uniform & event_a_uniform & event_a_same) | (~run_uniform & ~event_a_uniform));
+  assign continue_b = (event_a_uniform & event_b_uniform & event_b_same) | (~event_a_uniform & ~event_b_uniform);
 
   // Closed runs are summed into small increments first, so that each counter
   // takes a single addition per cycle.
@@ -178,19 +193,16 @@ module size_estimator (
   logic [1:0]  rle_add;
   logic [7:0]  packed_add_a;
   logic [7:0]  packed_add_b;
-  logic [7:0]  packed_add_c;
 
   always_comb begin
     next_active  = run_active;
     next_uniform = run_uniform;
-    next_value   = run_value;
     next_count   = run_count;
     next_blocks  = run_blocks;
     header_add   = '0;
     rle_add      = '0;
     packed_add_a = '0;
     packed_add_b = '0;
-    packed_add_c = '0;
 
     // block A
     if (event_a) begin
@@ -205,7 +217,6 @@ module size_estimator (
         end
         next_active  = 1'b1;
         next_uniform = event_a_uniform;
-        next_value   = event_a_first;
         next_count   = 11'(event_a_size);
         next_blocks  = 8'd1;
       end
@@ -221,22 +232,14 @@ module size_estimator (
         rle_add      = rle_add + 2'(next_uniform);
         packed_add_b = next_uniform ? 8'd0 : next_blocks;
         next_uniform = event_b_uniform;
-        next_value   = event_b_first;
         next_count   = 11'(event_b_size);
         next_blocks  = 8'd1;
       end
     end
 
-    // final run
-    if (event_close && next_active) begin
-      header_add   = header_add + 3'(run_header(next_uniform, next_count, next_blocks));
-      rle_add      = rle_add + 2'(next_uniform);
-      packed_add_c = next_uniform ? 8'd0 : next_blocks;
-    end
-
     next_header = header_bytes + 9'(header_add);
     next_rle    = rle_runs + 8'(rle_add);
-    next_packed = packed_blocks + packed_add_a + packed_add_b + packed_add_c;
+    next_packed = packed_blocks + packed_add_a + packed_add_b;
   end
 
   always_ff @(posedge clk) begin
@@ -260,7 +263,6 @@ module size_estimator (
 
   always_ff @(posedge clk) begin
     run_uniform <= next_uniform;
-    run_value   <= next_value;
     run_count   <= next_count;
     run_blocks  <= next_blocks;
   end
@@ -297,6 +299,7 @@ module size_estimator (
   logic [8:0]  close_header;
   logic [7:0]  close_rle;
   logic [7:0]  close_packed;
+  logic        close_run;
   logic [11:0] chunk_entries;
 
   always_ff @(posedge clk) begin
@@ -322,6 +325,7 @@ module size_estimator (
     close_header  <= next_header;
     close_rle     <= next_rle;
     close_packed  <= next_packed;
+    close_run     <= next_active;
   end
 
   // SIZE PIPELINE
@@ -336,12 +340,16 @@ module size_estimator (
 
   logic [1:0]  value_bytes_1;
   logic [11:0] added_1;
-  logic [13:0] plain_1;
+  logic [14:0] share_low_1;
+  logic [13:0] share_high_1;
   logic [9:0]  head_1;
   logic [7:0]  rle_1;
   logic [7:0]  packed_1;
   logic [3:0]  bit_width;
   logic [10:0] largest_index;
+  logic [1:0]  final_header;
+
+  assign final_header = run_header(run_uniform, run_count, run_blocks);
 
   always_comb begin
     largest_index = 11'(close_entries - 12'd1);
@@ -385,27 +393,28 @@ module size_estimator (
   always_ff @(posedge clk) begin
     value_bytes_1 <= (bit_width == 4'd0) ? 2'd0 : (bit_width > 4'd8) ? 2'd2 : 2'd1;
     added_1       <= close_entries - close_start;
-    plain_1       <= 14'(close_values) << width_code;
-    head_1        <= 10'd1 + 10'(close_header);
-    rle_1         <= close_rle;
-    packed_1      <= close_packed;
+    share_low_1   <= 15'(close_values) * 15'(ratio[3:0]);
+    share_high_1  <= 14'(close_values) * 14'(ratio[6:4]);
+    head_1        <= 10'd1 + 10'(close_header) + (close_run ? 10'(final_header) : 10'd0);
+    rle_1         <= close_rle + 8'(close_run & run_uniform);
+    packed_1      <= close_packed + ((close_run & ~run_uniform) ? run_blocks : 8'd0);
   end
 
   // stage 2
+  // The ratio is applied to the value count in stage 1 and scaled to bytes
+  // here, so that no stage holds both a product and a sum.
   logic [11:0] packed_bytes_2;
   logic [9:0]  rle_bytes_2;
   logic [9:0]  head_2;
   logic [14:0] dictionary_bytes_2;
-  logic [17:0] ratio_low_2;
-  logic [16:0] ratio_high_2;
+  logic [20:0] plain_share_2;
 
   always_ff @(posedge clk) begin
     packed_bytes_2     <= 12'(packed_1) * 12'(stage_width[0]);
     rle_bytes_2        <= 10'(rle_1) * 10'(value_bytes_1);
     head_2             <= head_1;
     dictionary_bytes_2 <= 15'(added_1) << width_code;
-    ratio_low_2        <= 18'(plain_1) * 18'(ratio[3:0]);
-    ratio_high_2       <= 17'(plain_1) * 17'(ratio[6:4]);
+    plain_share_2      <= (21'(share_low_1) + (21'(share_high_1) << 4)) << width_code;
   end
 
   // stage 3
@@ -415,7 +424,7 @@ module size_estimator (
 
   always_ff @(posedge clk) begin
     length_3        <= 13'(head_2) + 13'(rle_bytes_2) + 13'(packed_bytes_2);
-    plain_share_3   <= 21'(ratio_low_2) + (21'(ratio_high_2) << 4);
+    plain_share_3   <= plain_share_2;
     dictionary_25_3 <= (19'(dictionary_bytes_2) << 4) + (19'(dictionary_bytes_2) << 3)
                      + 19'(dictionary_bytes_2);
   end

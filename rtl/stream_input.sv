@@ -71,7 +71,6 @@ module stream_input #(
   logic         skid_control;
   logic         skid_last;
   logic         beat_valid;
-  logic [255:0] beat_data;
   logic [3:0]   beat_slots;
   logic         beat_control;
   logic         beat_last;
@@ -108,20 +107,6 @@ module stream_input #(
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
-    if (skid_valid) begin
-      beat_data    <= skid_data;
-      beat_slots   <= skid_slots;
-      beat_control <= skid_control;
-      beat_last    <= skid_last;
-    end else begin
-      beat_data    <= port_data;
-      beat_slots   <= port_slots;
-      beat_control <= s_axis_tuser[0];
-      beat_last    <= s_axis_tlast;
-    end
-  end
-
   always_ff @(posedge skid_clk) begin
     skid_data    <= port_data;
     skid_slots   <= port_slots;
@@ -147,74 +132,181 @@ module stream_input #(
     end
   end
 
+  // BEAT REGISTER
+  // The probe core hashes grp_value in the cycle it arrives, so grp_value is
+  // the register of the current part itself. With two parts a beat loads both
+  // and the second moves down when the first group is taken (LANES is 2 to 4).
+  logic [255:0]         load_data;
+  logic [PADDED*64-1:0] load_row;
+  logic [LANES*64-1:0]  first_part;
+  logic                 advance;
+  logic                 beat_valid_next;
+  logic [3:0]           beat_slots_next;
+  logic                 beat_control_next;
+  logic                 beat_last_next;
+
+  assign load_data = skid_valid ? skid_data : port_data;
+  assign load_row  = (PADDED*64)'(load_data);
+
+  always_ff @(posedge beat_clk) begin
+    beat_slots   <= beat_slots_next;
+    beat_control <= beat_control_next;
+    beat_last    <= beat_last_next;
+  end
+
+  if (PARTS == 1) begin : gen_whole
+    always_ff @(posedge beat_clk) begin
+      first_part <= load_row[LANES*64-1:0];
+    end
+  end else begin : gen_halves
+    logic                row_clk;
+    logic [LANES*64-1:0] second_part;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (beat_load | advance),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      second_part <= load_row[LANES*64 +: LANES*64];
+    end
+
+    // A load and a move never meet, because a beat is done only at its last part.
+    always_ff @(posedge row_clk) begin
+      first_part <= advance ? second_part : load_row[LANES*64-1:0];
+    end
+  end
+
+  assign beat_valid_next   = beat_free ? (skid_valid | take) : beat_valid;
+  assign beat_slots_next   = ~beat_load ? beat_slots : skid_valid ? skid_slots : port_slots;
+  assign beat_control_next = ~beat_load ? beat_control : skid_valid ? skid_control : s_axis_tuser[0];
+  assign beat_last_next    = ~beat_load ? beat_last : skid_valid ? skid_last : s_axis_tlast;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_q    <= 1'b0;
     end else begin
-      if (beat_free) begin
-        beat_valid <= skid_valid | take;
-      end
+      beat_valid <= beat_valid_next;
       skid_valid <= skid_valid_next;
       ready_q    <= ~skid_valid_next & ~control_next & ~sweep_busy;
     end
   end
 
   // GROUP SELECT
-  logic [PW-1:0]       part;
-  logic                last_part;
-  logic [PADDED*64-1:0] padded_data;
-  logic [PADDED-1:0]   padded_slots;
-  logic [LANES-1:0]    part_slots;
-  logic [3:0]          part_count;
-  logic [3:0]          beat_count;
+  logic [PW-1:0]     part;
+  logic              last_part;
+  logic [LANES-1:0]  part_slots;
+  logic [3:0]        part_count;
+  logic [PW-1:0]     part_next;
+  logic              last_part_next;
+  logic [LANES-1:0]  part_slots_next;
+  logic [3:0]        beat_count_next;
 
-  assign padded_data  = (PADDED*64)'(beat_data);
-  assign padded_slots = PADDED'(beat_slots);
-  assign last_part    = (part == PW'(PARTS - 1));
-  assign grp_value    = padded_data[part*LANES*64 +: LANES*64];
-  assign part_slots   = padded_slots[part*LANES +: LANES];
+  function automatic logic [LANES-1:0] slots_of_part(input logic [3:0] slots, input logic [PW-1:0] index);
+    logic [PADDED-1:0] padded;
+    padded = PADDED'(slots);
+    return padded[index*LANES +: LANES];
+  endfunction
+
+  assign grp_value       = first_part;
+  assign last_part       = (part == PW'(PARTS - 1));
+  assign part_slots      = slots_of_part(beat_slots, part);
+  assign last_part_next  = (part_next == PW'(PARTS - 1));
+  assign part_slots_next = slots_of_part(beat_slots_next, part_next);
 
   always_comb begin
     part_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       part_count = part_count + 4'(part_slots[lane]);
     end
-    beat_count = '0;
+    beat_count_next = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      beat_count = beat_count + 4'(beat_slots[slot]);
+      beat_count_next = beat_count_next + 4'(beat_slots_next[slot]);
     end
   end
 
   // PAGE FRAMING
+  // Every grp_ output is a register loaded with the value that the framing
+  // state of the next cycle gives, so the page limit check, the slot check and
+  // the lane select all sit in front of these registers.
   logic        page_open;
   logic [10:0] page_count;
   logic        in_slot;
   logic        overflow;
-  logic        data_beat;
-  logic        slot_ready;
   logic        group_taken;
   logic [10:0] count_next;
   logic [3:0]  room;            // bit k: exactly k more values fit in the page
-  logic        beat_fits;
+  logic [3:0]  room_reached;
+  logic        page_open_next;
+  logic [10:0] page_count_next;
+  logic [3:0]  room_next;
+  logic        in_slot_next;
+  logic [1:0]  slot_busy_next;
+  logic [PW-1:0] part_step;
+  logic        beat_fits_next;
+  logic        overflow_next;
 
-  assign data_beat   = beat_valid & ~beat_control;
-  assign slot_ready  = page_open | ~slot_busy[in_slot];
-  // The whole beat moves to the next page, so the limit is checked before its
-  // first group. The room flags are kept in registers to keep the compare off
-  // the path into the probe core and the replay buffer.
-  assign count_next  = page_count + 11'(part_count);
-  assign beat_fits   = ~((room[0] & beat_count >= 4'd1) | (room[1] & beat_count >= 4'd2)
-                       | (room[2] & beat_count >= 4'd3) | (room[3] & beat_count >= 4'd4));
-  assign overflow    = page_open & (part == '0) & ~beat_fits;
-  assign grp_valid   = data_beat & slot_ready;
-  assign grp_lane_valid = overflow ? '0 : part_slots;
-  assign grp_last    = overflow | (beat_last & last_part);
   assign grp_bypass  = chunk_plain;
   assign grp_slot    = in_slot;
   assign group_taken = grp_valid & grp_ready;
   assign page_start  = group_taken & ~page_open;
+  assign advance     = group_taken & ~overflow & ~last_part;
+  assign count_next  = page_count + 11'(part_count);
+  assign part_step   = last_part ? '0 : part + 1'b1;
+
+  // The page count is compared with each sum that the part can make, so the
+  // room flags do not wait for the addition.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room_reached[k] = 1'b0;
+      for (int values = 0; values <= LANES; values++) begin
+        if (part_count == 4'(values) && page_count == 11'(1024 - k - values)) begin
+          room_reached[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    page_open_next  = page_open;
+    page_count_next = page_count;
+    room_next       = room;
+    in_slot_next    = in_slot;
+    part_next       = part;
+    if (group_taken) begin
+      if (grp_last) begin
+        page_open_next  = 1'b0;
+        page_count_next = '0;
+        room_next       = '0;
+        in_slot_next    = ~in_slot;
+      end else begin
+        page_open_next  = 1'b1;
+        page_count_next = count_next;
+        room_next       = room_reached;
+      end
+      if (!overflow) begin
+        part_next = part_step;
+      end
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_busy_next[slot] = slot_busy[slot];
+      if (page_start && in_slot == slot[0]) begin
+        slot_busy_next[slot] = 1'b1;
+      end else if (slot_release[slot]) begin
+        slot_busy_next[slot] = 1'b0;
+      end
+    end
+  end
+
+  // The whole beat moves to the next page, so the limit is checked before its
+  // first group.
+  assign beat_fits_next = ~((room_next[0] & beat_count_next >= 4'd1) | (room_next[1] & beat_count_next >= 4'd2)
+                          | (room_next[2] & beat_count_next >= 4'd3) | (room_next[3] & beat_count_next >= 4'd4));
+  assign overflow_next  = page_open_next & (part_next == '0) & ~beat_fits_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,32 +316,23 @@ module stream_input #(
       in_slot    <= 1'b0;
       part       <= '0;
       slot_busy  <= '0;
+      overflow   <= 1'b0;
+      grp_valid  <= 1'b0;
     end else begin
-      if (group_taken) begin
-        if (grp_last) begin
-          page_open  <= 1'b0;
-          page_count <= '0;
-          room       <= '0;
-          in_slot    <= ~in_slot;
-        end else begin
-          page_open  <= 1'b1;
-          page_count <= count_next;
-          for (int k = 0; k < 4; k++) begin
-            room[k] <= (count_next == 11'(1024 - k));
-          end
-        end
-        if (!overflow) begin
-          part <= last_part ? '0 : part + 1'b1;
-        end
-      end
-      for (int slot = 0; slot < 2; slot++) begin
-        if (page_start && in_slot == slot[0]) begin
-          slot_busy[slot] <= 1'b1;
-        end else if (slot_release[slot]) begin
-          slot_busy[slot] <= 1'b0;
-        end
-      end
+      page_open  <= page_open_next;
+      page_count <= page_count_next;
+      room       <= room_next;
+      in_slot    <= in_slot_next;
+      part       <= part_next;
+      slot_busy  <= slot_busy_next;
+      overflow   <= overflow_next;
+      grp_valid  <= beat_valid_next & ~beat_control_next & (page_open_next | ~slot_busy_next[in_slot_next]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    grp_lane_valid <= overflow_next ? '0 : part_slots_next;
+    grp_last       <= overflow_next | (beat_last_next & last_part_next);
   end
 
   // CONTROL DECODE
@@ -257,11 +340,11 @@ module stream_input #(
   logic       known_opcode;
   logic       control_drop;
 
-  assign opcode       = beat_data[7:0];
+  assign opcode       = first_part[7:0];
   assign known_opcode = (opcode == 8'h01) | (opcode == 8'h02) | (opcode == 8'h03);
   assign control_drop = beat_valid & beat_control & (page_open | ~known_opcode);
   assign cmd_valid    = beat_valid & beat_control & ~page_open & known_opcode;
-  assign cmd_data     = beat_data[63:0];
+  assign cmd_data     = first_part[63:0];
 
   assign beat_done = control_drop
                    | (cmd_valid & cmd_done)
