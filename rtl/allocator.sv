@@ -25,8 +25,8 @@ module allocator #(
   input  logic [LANES-1:0][255:0]           cmp_key,
   input  logic [LANES-1:0][63:0]            cmp_index,
   input  logic [LANES-1:0][3:0]             cmp_live,
-  input  logic [LANES-1:0]                  cmp_found,
-  input  logic [LANES-1:0][10:0]            cmp_found_index,
+  input  logic [LANES-1:0][3:0][3:0]        cmp_read_equal,
+  input  logic [LANES-1:0][3:0][3:0]        cmp_forward_equal,
   input  logic [LANES-1:0][LANES-1:0]       cmp_same_value,
   input  logic [LANES-1:0][LANES-1:0]       cmp_same_bucket,
   input  logic                              cmp_prev_valid,
@@ -41,9 +41,7 @@ module allocator #(
   output logic [1:0][LANES-1:0][63:0]       write_index,
   output logic                              write_older,
 
-  output logic [ENTRIES-1:0]                entry_valid,
-  output logic [ENTRIES-1:0]                entry_written,
-  output logic [ENTRIES-1:0][2:0]           entry_age,
+  output logic [ENTRIES-1:0]                entry_pending,   // insert not yet in the words read by the compare
   output logic [ENTRIES-1:0][2:0]           entry_bank,
   output logic [ENTRIES-1:0][7:0]           entry_bucket,
   output logic [ENTRIES-1:0][1:0]           entry_way,
@@ -86,12 +84,25 @@ module allocator #(
   assign prev_ok = cmp_prev_valid && alloc_valid_q;
 
   // LOOKUP RESULT
+  logic [LANES-1:0][3:0]     hit;
+  logic [LANES-1:0]          found;
   logic [LANES-1:0]          active;
   logic [LANES-1:0]          first;
   logic [LANES-1:0]          prev_same;
   logic [LANES-1:0][10:0]    prev_same_index;
   logic [LANES-1:0][2:0]     prev_taken;
   logic [LANES-1:0]          is_new;
+
+  // A way holds the value when the four 16-bit parts of its table key, or of
+  // its forwarded key, all match.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int w = 0; w < 4; w++) begin
+        hit[i][w] = &cmp_read_equal[i][w] || &cmp_forward_equal[i][w];
+      end
+      found[i] = |hit[i];
+    end
+  end
 
   // A value that the previous group also holds takes the index that group gave
   // it, whatever the outcome there, so only the previous group's inserts into
@@ -119,7 +130,7 @@ module allocator #(
         end
       end
 
-      is_new[i] = first[i] && !cmp_found[i] && !prev_same[i]
+      is_new[i] = first[i] && !found[i] && !prev_same[i]
                   && insert_enable && !failed_q && !count_load;
     end
   end
@@ -207,6 +218,8 @@ module allocator #(
   // LANE INDICES
   // A repeat within the group takes the index of its first lane. The insert
   // decision arrives last, so it only clears the index of a value not added.
+  // A found value takes the index of its way in the merged bucket word.
+  logic [LANES-1:0][10:0]    found_index;
   logic [LANES-1:0][10:0]    own_index;
   logic [LANES-1:0][10:0]    lane_index;
   logic [LANES-1:0]          dropped;
@@ -214,9 +227,15 @@ module allocator #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
+      found_index[i] = '0;
+      for (int w = 0; w < 4; w++) begin
+        if (hit[i][w]) begin
+          found_index[i] = found_index[i] | cmp_index[i][16*w +: 11];
+        end
+      end
       own_index[i] = '0;
-      if (cmp_found[i]) begin
-        own_index[i] = own_index[i] | cmp_found_index[i];
+      if (found[i]) begin
+        own_index[i] = own_index[i] | found_index[i];
       end
       if (prev_same[i]) begin
         own_index[i] = own_index[i] | prev_same_index[i];
@@ -446,7 +465,15 @@ module allocator #(
   end
 
   // FORWARDING ENTRIES
-  logic [ENTRIES-1:0] entry_landed;
+  // An insert written at edge w is in every read issued after w. The compare
+  // runs three edges after the exit edge of its group, so the insert is in this
+  // group's words once it has been written for at least four edges, and its
+  // entry stops forwarding then.
+  localparam logic [2:0] VISIBLE_AGE = 3'd4;
+
+  logic [ENTRIES-1:0]      entry_landed;
+  logic [ENTRIES-1:0]      entry_written;
+  logic [ENTRIES-1:0][2:0] entry_age;
 
   always_comb begin
     entry_landed = '0;
@@ -465,13 +492,13 @@ module allocator #(
 
   always_ff @(posedge clk) begin
     if (rst || table_clear) begin
-      entry_valid <= '0;
+      entry_pending <= '0;
       entry_written <= '0;
       entry_age <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (cmp_valid && alloc_position == RW'(e / LANES)) begin
-          entry_valid[e] <= insert[e % LANES];
+          entry_pending[e] <= insert[e % LANES];
           entry_written[e] <= 1'b0;
           entry_age[e] <= '0;
         end else if (entry_landed[e]) begin
@@ -479,6 +506,9 @@ module allocator #(
           entry_age[e] <= '0;
         end else if (entry_written[e] && entry_age[e] != 3'd7) begin
           entry_age[e] <= entry_age[e] + 3'd1;
+          if (entry_age[e] + 3'd1 >= VISIBLE_AGE) begin
+            entry_pending[e] <= 1'b0;
+          end
         end
       end
     end
@@ -543,11 +573,12 @@ module allocator #(
     res_new <= added;
     res_count <= count_next;
     res_prompt <= cmp_prompt;
-    for (int i = 0; i < LANES; i++) begin
-      heap_index[i] <= new_index[i][10:0];
-      heap_value[i] <= cmp_value[i];
-    end
   end
+
+  // The merge registers hold the lane values and new indices whenever heap_we
+  // is set, so they also drive the heap.
+  assign heap_index = merge_new_index;
+  assign heap_value = merge_value;
 
   // WRITE REGISTER REUSE
   // The arbiter holds exits so that a write register is empty before reuse.

@@ -89,18 +89,13 @@ module bank_arbiter #(
   logic                   move;
   logic                   move_slot;
 
+  logic                         head_waited;
   logic [LANES-1:0][63:0]       head_value;
   logic [LANES-1:0]             head_lane_valid;
   logic [LANES-1:0][2:0]        head_bank;
   logic [LANES-1:0][7:0]        head_bucket;
   logic                         head_last;
   logic                         head_bypass;
-  logic [LANES-1:0][63:0]       second_value;
-  logic [LANES-1:0]             second_lane_valid;
-  logic [LANES-1:0][2:0]        second_bank;
-  logic [LANES-1:0][7:0]        second_bucket;
-  logic                         second_last;
-  logic                         second_bypass;
 
   // REQUESTS
   always_comb begin
@@ -385,13 +380,16 @@ module bank_arbiter #(
   end
 
   // INPUT BUFFER
-  // Two groups wait here while both window slots are taken. The head moves into
-  // the slot of the oldest group on the edge where that group exits, so a full
-  // window refills without a gap and grp_ready comes from registers.
+  // Two groups wait here while both window slots are taken. The two entries
+  // load straight from the hash and are read as a ring, so no logic follows the
+  // hash. The head moves into the slot of the oldest group on the edge where
+  // that group exits, so a full window refills without a gap and grp_ready
+  // comes from registers.
   logic [1:0]                   buffer_count;
-  logic                         head_waited;
+  logic                         write_pointer;
+  logic                         read_pointer;
+  logic [1:0]                   entry_fresh;    // loaded at the last edge
   logic [1:0]                   buffer_load;
-  logic [1:0]                   count_after_move;
 
   assign grp_ready = buffer_count != 2'd2 && !accept_hold;
   assign accept = grp_valid && grp_ready;
@@ -400,60 +398,71 @@ module bank_arbiter #(
     free_slot = slot_valid[0];
     move = buffer_count != 2'd0 && (!(slot_valid[0] && slot_valid[1]) || exit_now);
     move_slot = (slot_valid[0] && slot_valid[1]) ? oldest : free_slot;
-    count_after_move = move ? buffer_count - 2'd1 : buffer_count;
-    buffer_load[0] = accept && count_after_move == 2'd0;
-    buffer_load[1] = accept && count_after_move == 2'd1;
+    buffer_load[0] = accept && !write_pointer;
+    buffer_load[1] = accept && write_pointer;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_count <= '0;
-      head_waited <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      entry_fresh <= '0;
     end else begin
-      buffer_count <= count_after_move + {1'b0, accept};
-      if (buffer_load[0]) begin
-        head_waited <= 1'b0;
-      end else if (move) begin
-        head_waited <= 1'b1;
-      end else begin
-        head_waited <= head_waited || buffer_count != 2'd0;
-      end
+      buffer_count <= buffer_count - {1'b0, move} + {1'b0, accept};
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ move;
+      entry_fresh <= buffer_load;
     end
   end
 
-  logic [1:0] buffer_clk;
+  logic [1:0][LANES-1:0][63:0]  entry_value;
+  logic [1:0][LANES-1:0]        entry_lane_valid;
+  logic [1:0][LANES-1:0][2:0]   entry_bank;
+  logic [1:0][LANES-1:0][7:0]   entry_bucket;
+  logic [1:0]                   entry_last;
+  logic [1:0]                   entry_bypass;
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (buffer_load[0] || (move && buffer_count == 2'd2)),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk[0])
-  );
+  for (genvar k = 0; k < 2; k++) begin : gen_entry
+    logic                   entry_clk;
+    logic [LANES-1:0][63:0] value_q;
+    logic [LANES-1:0]       lane_valid_q;
+    logic [LANES-1:0][2:0]  bank_q;
+    logic [LANES-1:0][7:0]  bucket_q;
+    logic                   last_q;
+    logic                   bypass_q;
 
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (buffer_load[1]),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk[1])
-  );
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (buffer_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge buffer_clk[0]) begin
-    head_value <= buffer_load[0] ? grp_value : second_value;
-    head_lane_valid <= buffer_load[0] ? grp_lane_valid : second_lane_valid;
-    head_bank <= buffer_load[0] ? grp_bank : second_bank;
-    head_bucket <= buffer_load[0] ? grp_bucket : second_bucket;
-    head_last <= buffer_load[0] ? grp_last : second_last;
-    head_bypass <= buffer_load[0] ? grp_bypass : second_bypass;
+    always_ff @(posedge entry_clk) begin
+      value_q <= grp_value;
+      lane_valid_q <= grp_lane_valid;
+      bank_q <= grp_bank;
+      bucket_q <= grp_bucket;
+      last_q <= grp_last;
+      bypass_q <= grp_bypass;
+    end
+
+    assign entry_value[k] = value_q;
+    assign entry_lane_valid[k] = lane_valid_q;
+    assign entry_bank[k] = bank_q;
+    assign entry_bucket[k] = bucket_q;
+    assign entry_last[k] = last_q;
+    assign entry_bypass[k] = bypass_q;
   end
 
-  always_ff @(posedge buffer_clk[1]) begin
-    second_value <= grp_value;
-    second_lane_valid <= grp_lane_valid;
-    second_bank <= grp_bank;
-    second_bucket <= grp_bucket;
-    second_last <= grp_last;
-    second_bypass <= grp_bypass;
-  end
+  assign head_value = entry_value[read_pointer];
+  assign head_lane_valid = entry_lane_valid[read_pointer];
+  assign head_bank = entry_bank[read_pointer];
+  assign head_bucket = entry_bucket[read_pointer];
+  assign head_last = entry_last[read_pointer];
+  assign head_bypass = entry_bypass[read_pointer];
+  assign head_waited = !entry_fresh[read_pointer];
 
   // WINDOW
   assign window_busy = (|slot_valid) || buffer_count != 2'd0;

@@ -21,9 +21,7 @@ module probe_compare #(
   input  logic [1:0][LANES-1:0][63:0]       lane_index,
   input  logic [1:0][LANES-1:0][3:0]        lane_live,
 
-  input  logic [ENTRIES-1:0]                entry_valid,
-  input  logic [ENTRIES-1:0]                entry_written,
-  input  logic [ENTRIES-1:0][2:0]           entry_age,
+  input  logic [ENTRIES-1:0]                entry_pending,
   input  logic [ENTRIES-1:0][2:0]           entry_bank,
   input  logic [ENTRIES-1:0][7:0]           entry_bucket,
   input  logic [ENTRIES-1:0][1:0]           entry_way,
@@ -42,8 +40,8 @@ module probe_compare #(
   output logic [LANES-1:0][255:0]           cmp_key,          // bucket word, live ways only
   output logic [LANES-1:0][63:0]            cmp_index,
   output logic [LANES-1:0][3:0]             cmp_live,
-  output logic [LANES-1:0]                  cmp_found,
-  output logic [LANES-1:0][10:0]            cmp_found_index,
+  output logic [LANES-1:0][3:0][3:0]        cmp_read_equal,   // live table way, 16-bit part equal to the value
+  output logic [LANES-1:0][3:0][3:0]        cmp_forward_equal,
   output logic [LANES-1:0][LANES-1:0]       cmp_same_value,
   output logic [LANES-1:0][LANES-1:0]       cmp_same_bucket,
   output logic                              cmp_prev_valid,
@@ -51,11 +49,6 @@ module probe_compare #(
   output logic [LANES-1:0][LANES-1:0]       cmp_prev_same_bucket,
   output logic                              stages_busy
 );
-
-  // An insert written at edge w is in every read issued after w. The compare
-  // runs three edges after the exit edge of its group, so the insert is in this
-  // group's words once it has been written for at least four edges.
-  localparam logic [2:0] VISIBLE_AGE = 3'd4;
 
   // GROUP STAGES
   logic                         stage_valid [4];
@@ -178,8 +171,8 @@ module probe_compare #(
 
   // COMPARE
   // Forwarded inserts only take ways that were free in this group's read, so the
-  // table ways and the forwarded ways are compared apart and merged after.
-  logic [ENTRIES-1:0]            entry_pending;
+  // table ways and the forwarded ways are compared apart and merged after. Only
+  // 16-bit parts are compared here, and the allocator joins them.
   logic [LANES-1:0][255:0]       read_key;
   logic [LANES-1:0][63:0]        read_index;
   logic [LANES-1:0][255:0]       forward_key;
@@ -187,16 +180,10 @@ module probe_compare #(
   logic [LANES-1:0][3:0]         forward_way;
   logic [LANES-1:0][ENTRIES-1:0] forward;
   logic [LANES-1:0][3:0]         live;
-  logic [LANES-1:0][3:0]         hit_read;
-  logic [LANES-1:0][3:0]         hit_forward;
-  logic [LANES-1:0]              found;
-  logic [LANES-1:0][10:0]        found_index;
+  logic [LANES-1:0][3:0][3:0]    read_equal;
+  logic [LANES-1:0][3:0][3:0]    forward_equal;
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_pending[e] = entry_valid[e] && !(entry_written[e] && entry_age[e] >= VISIBLE_AGE);
-    end
-
     for (int i = 0; i < LANES; i++) begin
       // stale ways cleared before in-flight inserts are merged in
       for (int w = 0; w < 4; w++) begin
@@ -223,21 +210,15 @@ module probe_compare #(
         end
       end
 
-      found[i] = 1'b0;
-      found_index[i] = '0;
       for (int w = 0; w < 4; w++) begin
         live[i][w] = lane_live[stage_slot[3]][i][w] || forward_way[i][w];
-        hit_read[i][w] = lane_live[stage_slot[3]][i][w]
-                         && lane_key[stage_slot[3]][i][64*w +: 64] == stage_value[3][i];
-        hit_forward[i][w] = forward_way[i][w]
-                            && forward_key[i][64*w +: 64] == stage_value[3][i];
-        if (hit_read[i][w]) begin
-          found[i] = 1'b1;
-          found_index[i] = found_index[i] | read_index[i][16*w +: 11];
-        end
-        if (hit_forward[i][w]) begin
-          found[i] = 1'b1;
-          found_index[i] = found_index[i] | forward_index[i][16*w +: 11];
+        for (int part = 0; part < 4; part++) begin
+          read_equal[i][w][part] = lane_live[stage_slot[3]][i][w]
+                                   && lane_key[stage_slot[3]][i][64*w+16*part +: 16]
+                                      == stage_value[3][i][16*part +: 16];
+          forward_equal[i][w][part] = forward_way[i][w]
+                                      && forward_key[i][64*w+16*part +: 16]
+                                         == stage_value[3][i][16*part +: 16];
         end
       end
     end
@@ -267,8 +248,8 @@ module probe_compare #(
       cmp_index[i] <= read_index[i] | forward_index[i];
     end
     cmp_live <= live;
-    cmp_found <= found;
-    cmp_found_index <= found_index;
+    cmp_read_equal <= read_equal;
+    cmp_forward_equal <= forward_equal;
     cmp_same_value <= same_value_q[2];
     cmp_same_bucket <= same_bucket_q[2];
     cmp_prev_valid <= prev_valid_q[2];

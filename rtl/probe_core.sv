@@ -229,9 +229,7 @@ module probe_core #(
   );
 
   // COMPARE
-  logic [ENTRIES-1:0]              entry_valid;
-  logic [ENTRIES-1:0]              entry_written;
-  logic [ENTRIES-1:0][2:0]         entry_age;
+  logic [ENTRIES-1:0]              entry_pending;
   logic [ENTRIES-1:0][2:0]         entry_bank;
   logic [ENTRIES-1:0][7:0]         entry_bucket;
   logic [ENTRIES-1:0][1:0]         entry_way;
@@ -250,8 +248,8 @@ module probe_core #(
   logic [LANES-1:0][255:0]         cmp_key;
   logic [LANES-1:0][63:0]          cmp_index;
   logic [LANES-1:0][3:0]           cmp_live;
-  logic [LANES-1:0]                cmp_found;
-  logic [LANES-1:0][10:0]          cmp_found_index;
+  logic [LANES-1:0][3:0][3:0]      cmp_read_equal;
+  logic [LANES-1:0][3:0][3:0]      cmp_forward_equal;
   logic [LANES-1:0][LANES-1:0]     cmp_same_value;
   logic [LANES-1:0][LANES-1:0]     cmp_same_bucket;
   logic                            cmp_prev_valid;
@@ -274,9 +272,7 @@ module probe_core #(
     .lane_key             (lane_key),
     .lane_index           (lane_index),
     .lane_live            (lane_live),
-    .entry_valid          (entry_valid),
-    .entry_written        (entry_written),
-    .entry_age            (entry_age),
+    .entry_pending        (entry_pending),
     .entry_bank           (entry_bank),
     .entry_bucket         (entry_bucket),
     .entry_way            (entry_way),
@@ -294,8 +290,8 @@ module probe_core #(
     .cmp_key              (cmp_key),
     .cmp_index            (cmp_index),
     .cmp_live             (cmp_live),
-    .cmp_found            (cmp_found),
-    .cmp_found_index      (cmp_found_index),
+    .cmp_read_equal       (cmp_read_equal),
+    .cmp_forward_equal    (cmp_forward_equal),
     .cmp_same_value       (cmp_same_value),
     .cmp_same_bucket      (cmp_same_bucket),
     .cmp_prev_valid       (cmp_prev_valid),
@@ -331,8 +327,8 @@ module probe_core #(
     .cmp_key              (cmp_key),
     .cmp_index            (cmp_index),
     .cmp_live             (cmp_live),
-    .cmp_found            (cmp_found),
-    .cmp_found_index      (cmp_found_index),
+    .cmp_read_equal       (cmp_read_equal),
+    .cmp_forward_equal    (cmp_forward_equal),
     .cmp_same_value       (cmp_same_value),
     .cmp_same_bucket      (cmp_same_bucket),
     .cmp_prev_valid       (cmp_prev_valid),
@@ -345,9 +341,7 @@ module probe_core #(
     .write_key            (write_key),
     .write_index          (write_index),
     .write_older          (write_older),
-    .entry_valid          (entry_valid),
-    .entry_written        (entry_written),
-    .entry_age            (entry_age),
+    .entry_pending        (entry_pending),
     .entry_bank           (entry_bank),
     .entry_bucket         (entry_bucket),
     .entry_way            (entry_way),
@@ -377,7 +371,8 @@ module probe_core #(
 
   // INDEX LATENCY CHECK
   // A group that never waited in the input buffer or the window met no bank
-  // conflict, and its result must follow its handshake within 9 edges.
+  // conflict. Its result must come within 9 edges of the input handshake, which
+  // is one edge before the handshake here, so at most 8 edges after it.
   logic [4:0]         edge_count;
   logic [15:0][4:0]   accept_stamp;
   logic [3:0]         accept_tail;
@@ -405,7 +400,7 @@ module probe_core #(
 
   always_ff @(posedge clk) begin
     if (!rst && res_valid && res_prompt) begin
-      assert (result_latency <= 5'd9);
+      assert (result_latency <= 5'd8);
     end
   end
 

@@ -28,22 +28,45 @@ module read_crossbar #(
     end
   end
 
-  // LANE REGISTERS
+  // LANDING FLAGS
+  // Each lane clock gate takes its enable from a register of its own, because
+  // the flags of land_stage fan out to every bit of the select.
+  logic [1:0][1:0][LANES-1:0] lane_land;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_land <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < LANES; i++) begin
+          lane_land[0][s][i] <= 1'b0;
+          for (int b = 0; b < 8; b++) begin
+            if (land_stage[0][b][s * LANES + i]) begin
+              lane_land[0][s][i] <= 1'b1;
+            end
+          end
+        end
+      end
+      lane_land[1] <= lane_land[0];
+    end
+  end
+
+  // LANE SELECT
   // A way is live when it is valid and of this generation, taken as the word lands.
   logic [1:0][LANES-1:0]         land_now;
   logic [1:0][LANES-1:0][255:0]  key_select;
   logic [1:0][LANES-1:0][63:0]   index_select;
   logic [1:0][LANES-1:0][3:0]    live_select;
 
+  assign land_now = lane_land[1];
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int i = 0; i < LANES; i++) begin
-        land_now[s][i] = 1'b0;
         key_select[s][i] = '0;
         index_select[s][i] = '0;
         for (int b = 0; b < 8; b++) begin
           if (land_stage[2][b][s * LANES + i]) begin
-            land_now[s][i] = 1'b1;
             key_select[s][i] = key_select[s][i] | read_key[b];
             index_select[s][i] = index_select[s][i] | read_index[b];
           end
