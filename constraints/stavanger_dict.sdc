@@ -109,6 +109,15 @@ set_input_delay {*}[at_mean_arrival tck] -min 0 $tap_inputs
 set_output_delay {*}[at_mean_arrival tck] -max $tap_budget [get_ports tdo]
 set_output_delay {*}[at_mean_arrival tck] -min 0 [get_ports tdo]
 
+# BIST DATA BACKGROUND
+# The background registers change only at a switch of background, with no macro
+# access and no compare in the cycle after (an assertion in mbist_controller
+# checks it), so their paths into the wrappers' write data and comparators get
+# two cycles. The hold check stays on the launch edge.
+set background_registers [get_cells {u_mbist.bist_pattern*}]
+set_multicycle_path -setup 2 -from $background_registers
+set_multicycle_path -hold 1 -from $background_registers
+
 # RESET
 # rst_n is asserted asynchronously and released through reset_sync. It takes a
 # zero delay only so that its paths have an arrival. They are bounded to one

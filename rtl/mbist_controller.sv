@@ -276,6 +276,12 @@ module mbist_controller (
     end
   end
 
+  // The constraints give the pattern two cycles to reach every wrapper. That
+  // holds because no macro access and no compare falls in the cycle after a
+  // change: the wrappers register ce and check once more before using them.
+  assert property (@(posedge clk) disable iff (rst)
+    (bist_pattern != $past(bist_pattern)) |-> (!$past(bist_ce) && !$past(bist_check)));
+
   // CHECK PIPELINE
   // The check leaves here two cycles after its read, and each wrapper registers
   // it once more to meet the read data.

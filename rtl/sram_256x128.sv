@@ -19,7 +19,7 @@ module sram_256x128 (
 );
 
   localparam int DW         = 128;
-  localparam int SliceWidth = 64;    // data bits behind one copy of the write controls
+  localparam int SliceWidth = 16;    // data bits behind one copy of the write controls
   localparam int Slices     = DW / SliceWidth;
   localparam int PartWidth  = 16;    // data bits reduced into one compare register
   localparam int Parts      = DW / PartWidth;

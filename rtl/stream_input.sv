@@ -174,8 +174,14 @@ module stream_input #(
     end
 
     // A load and a move never meet, because a beat is done only at its last part.
+    // While a data beat waits on an earlier part the only event is a move, so the
+    // select comes from registers and the handshake reaches the clock gate alone.
+    logic move_pending;
+
+    assign move_pending = beat_valid & ~beat_control & ~last_part;
+
     always_ff @(posedge row_clk) begin
-      first_part <= advance ? second_part : load_row[LANES*64-1:0];
+      first_part <= move_pending ? second_part : load_row[LANES*64-1:0];
     end
   end
 
