@@ -6,9 +6,26 @@ alone. Each finding below comes with the case that breaks the plan, and the plan
 changed for every one. The specification and the interface specification hold the
 fixes. A row marked **open** has no test or run yet.
 
-Bench runs are named by their plusarg (``+test=NAME``), and each has a vector case of
-the same name in ``tests/cases/``. The Murphi models ``probe_pipeline`` and
-``page_protocol`` run under ``make model``.
+Bench runs are named by their plusargs. Most of them run one or more of the vector
+cases in ``tests/cases/``, named in parentheses:
+
+* ``+test=fallback`` (fallback_full, fallback_limit, fallback_ratio, partial)
+* ``+test=table`` (same_bucket, chunks)
+* ``+test=configuration`` (config, widths)
+* ``+test=backpressure +seed=3`` (full_insert and workload with input gaps and output
+  backpressure)
+* ``+test=workload`` and ``+test=peak`` (the case of the same name, with the rate
+  measured)
+
+``+test=bist`` covers IDCODE, BYPASS, start then abort, start and abort in one
+Update-DR, a full run, and ``rst_n`` after a run and during a run with start held at 1.
+The three fault runs are ``+test=bist`` with ``+sram_fault`` and ``+expect_fail``: a
+stuck-at in key bank 3, a coupling fault in heap macro 1 and an address-decoder fault
+in index buffer 0. Each also pulses ``trst_n`` in mid-run and drops ``rst_n`` around a
+status read. ``+test=resets +seed=1`` and ``+seed=2`` drop ``rst_n`` in seven episodes
+(each phase of an input and an output handshake, the sweep, and once with ``trst_n``),
+at 4 cycles and longer, then run the workload with ``trst_n`` pulses. The Murphi models
+``probe_pipeline`` and ``page_protocol`` run under ``make model``.
 
 Round one
 ---------
@@ -29,7 +46,7 @@ Round one
      - high
      - Packing registers in front of the replay and index buffers, which are addressed
        by value count divided by four.
-     - ``+test=partial`` (any slot pattern, mid-page too, with a fallback and replay)
+     - ``+test=fallback`` (partial)
    * - R2
      - New values a and b fall in one bucket in consecutive groups. The second group
        read the empty bucket, picks way 0 again, and its whole-word write erases a. A
@@ -38,8 +55,8 @@ Round one
      - Compare matches bank and bucket, not only value, against the previous group.
        Allocate ORs that group's ways into the bucket word before the free-way pick,
        the full check and the merge. Older in-flight inserts likewise.
-     - ``probe_pipeline``, ``+test=same_bucket`` (two new values in one bucket in
-       consecutive groups, a bucket filled to five), ``+test=fallback``
+     - ``probe_pipeline``, ``+test=table`` (same_bucket), ``+test=fallback``
+       (fallback_full)
    * - R3
      - With one register a lane, a younger group read early has nowhere to keep its
        words, and the window falls back to one group at a time (59%, under 75%).
@@ -55,38 +72,36 @@ Round one
      - medium
      - The input stalls at a chunk end until the pipeline drains and the dictionary
        read-out ends.
-     - ``page_protocol``, ``+test=chunks`` (values repeated across chunk boundaries,
-       a chunk ending with inserts in flight, a generation wrap)
+     - ``page_protocol``, ``+test=table`` (chunks)
    * - R5
      - 4-byte values with stale upper bytes hash to different buckets, so one value
        is entered twice.
      - medium
      - The input stage clears the bytes above the configured width.
-     - ``+test=widths`` (every width with random bytes above it)
+     - ``+test=configuration`` (widths)
    * - R6
      - With start and abort as toggles, ``rst_n`` alone after a run makes the
        synchronized toggle look like a new start, and ``trst_n`` alone flips it.
      - high
      - Level requests, acted on when rising while idle. The edge register tracks the
        synchronized level during reset and after it.
-     - ``+test=resets`` (``rst_n`` alone after a run, ``trst_n`` alone in traffic and
-       in a run)
+     - ``+test=bist`` (``rst_n`` after a run with start held), the three fault runs
+       (``trst_n`` in mid-run), ``+test=resets`` (``trst_n`` in traffic)
    * - R7
      - After a failing run at macro 12, address 0x7F, ``rst_n`` clears the result
        fields at once while done stays 1 on the TAP side, so a status read gives done
        with macro 0 and address 0.
      - medium
      - ``rst_n`` clears done only. Pass and the fields clear when a run starts.
-     - ``+test=resets`` (``rst_n`` in each ``tck`` phase of a status read after a run
-       with an injected fault)
+     - The three fault runs (``rst_n`` at a seeded instant around a status read after
+       the failing run)
    * - R8
      - ``rst_n`` falls in a cycle with ``tvalid`` and ``tready`` high. The upstream counts
        the beat and the input register is cleared.
      - medium
      - Superseded by round two, case 5. The handshake outputs come from registers
        that the synchronized reset clears.
-     - ``+test=resets`` (reset in each phase of an input and an output handshake, beat
-       counts checked at both ends)
+     - ``+test=resets +seed=1``, ``+seed=2``
    * - R9
      - A control beat right after page N's tlast lowers the ratio from 60% to 40%.
        Page N (45%) is judged at the new setting and falls back. A width change
@@ -94,8 +109,7 @@ Round one
      - medium
      - Configuration takes effect in stream order. A control beat waits until every
        earlier page is decided and sent.
-     - ``page_protocol``, ``+test=config`` (ratio and width changed on the beat after
-       a tlast)
+     - ``page_protocol``, ``+test=configuration`` (config)
    * - R10
      - VSS bump sites at (50i, 50j) on a 304 x 268 die. 17 of 42 overhang the edge,
        and without them the south-east corner is fed from one site. VSS drop is about
@@ -111,16 +125,15 @@ Round one
      - medium
      - The macro branch taps two levels up for an advance of at least 20 ps at FF,
        measured. Hold cells are budgeted at the macro inputs.
-     - Sign-off ``slack``, hold at FF in every mode, and the clock report of macro
-       advance at FF: **open**
+     - Hold at FF in every mode, and the project's clock report of macro advance at
+       FF: **open**
    * - R12
      - The K0/K1 channel carries 1,044 signals against 770 vertical tracks in 12 um,
        before straps and the clock trunk.
      - medium
      - Key channels about 23 um wide (core about 320 x 256 um at 63%, aspect 1.25),
        with escape over the key macros on M5 and M7.
-     - First global route with no overflow, and the layout picture of the channels:
-       **open**
+     - First global route with no overflow: **open**
 
 Also noted in round one, and settled in the specification:
 
@@ -133,17 +146,17 @@ Also noted in round one, and settled in the specification:
      - covered by
    * - An empty page, whose encoded size of one byte meets a plain size of 0.
      - No ratio check for an empty page. Its index page holds the bit-width byte alone.
-     - ``+test=partial`` (a tlast beat with no valid slot)
+     - ``+test=fallback`` (fallback_ratio, partial)
    * - Start and abort written in one Update-DR.
      - The order on ``clk`` is free. Either no run starts, or a run starts and is
        aborted.
      - ``+test=bist``
    * - BIST started during traffic.
      - Round two, case 2.
-     - ``+test=bist``
+     - See round two, case 2
    * - The index-buffer read-out has no slack at full throughput.
      - It never pauses except under output backpressure.
-     - ``+test=peak`` (``FIGURE peak_lane_pct`` 100), ``+test=backpressure``
+     - ``+test=peak`` (``FIGURE peak_lane_pct`` 100), ``+test=backpressure +seed=3``
 
 Round two
 ---------
@@ -165,8 +178,8 @@ Round two
      - high
      - Every way that fails the valid and generation check is cleared before the OR.
        The pipeline model holds stale entries of an older generation.
-     - ``probe_pipeline``, ``+test=same_bucket`` (stale entries of an older
-       generation)
+     - ``probe_pipeline``, ``+test=table`` (same_bucket), ``+test=fallback``
+       (fallback_full)
    * - 2
      - The TAP starts BIST between pages of an open chunk. The march overwrites the
        heap, while the entry count stays, so the dictionary page carries march data
@@ -175,8 +188,9 @@ Round two
      - From an accepted start until the sweep after the run, the datapath is held in
        reset with both streams closed. Chunk state and configuration are cleared, and
        the open chunk is lost and must be resent.
-     - ``+test=bist`` (a run started during traffic, both streams checked closed,
-       the next chunk correct)
+     - ``+test=bist`` and the fault runs (both streams checked closed through every
+       run, status beats answered after it). A run started inside an open chunk:
+       **open**
    * - 3
      - ``rst_n`` alone during a run clears the ``clk``-side synchronizer. The level
        returns two cycles after release, just when the edge register stops tracking,
@@ -185,8 +199,7 @@ Round two
      - The ``clk``-side synchronizers have no reset. The edge register tracks the
        synchronized level during reset and for 4 cycles after, and the engine ignores
        both levels in that time.
-     - ``+test=resets`` (``rst_n`` alone with the start level high, during and after a
-       run)
+     - ``+test=bist`` (``rst_n`` after a run and during a run, start held at 1)
    * - 4
      - Done and pass each cross in their own synchronizer. On a good part they can
        land on successive ``tck`` edges, and a status read in between sees done with
@@ -194,9 +207,9 @@ Round two
      - medium
      - Pass is a held result field, written at least one ``clk`` cycle before done and
        captured only under the synchronized done. Done crosses alone.
-     - ``+test=bist`` and ``+test=bist_faults`` (status polled back to back through
-       the end of a run). The crossing itself is left to sign-off's crossing check,
-       because a simulation cannot show it: **open**
+     - ``+test=bist`` and the fault runs (status polled back to back through the end
+       of a run). The crossing itself is left to sign-off's crossing check, because
+       a simulation cannot show it: **open**
    * - 5
      - Gating ``tready`` and ``tvalid`` with the asynchronously asserted reset makes
        them fall at any time, inside the neighbours' setup window, with no timing
@@ -205,8 +218,7 @@ Round two
      - Reset assertion is synchronized as well as release, and both outputs come from
        registers that the synchronized reset clears. The minimum ``rst_n`` length is 4
        ``clk`` cycles to cover the synchronizer.
-     - ``+test=resets`` (reset at its minimum length in each phase of a handshake),
-       ``+test=backpressure``
+     - ``+test=resets +seed=1``, ``+seed=2``, ``+test=backpressure +seed=3``
    * - 6
      - The pipeline model has one bucket, so two reads never compete and no bank ever
        queues two writes. A wrong retirement rule for the in-flight buffer, with a
@@ -215,4 +227,79 @@ Round two
      - The pipeline model has two buckets in one bank, separate reads and queued
        writes. An insert stays in the buffer until every lane in the window was read
        after it landed.
-     - ``probe_pipeline``, ``+test=same_bucket``
+     - ``probe_pipeline``, ``+test=table`` (same_bucket)
+
+Round three
+-----------
+
+The protocol models reproduced R2 and round two's cases 1 and 6, and found the page
+rules below. Their writer's decisions are rules in the specification, section
+"Protocol models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - R2 reproduced. Without the previous-group path, G1 = (a, a) and G2 = (a, a) in
+       consecutive groups give a the indices 0 and 1, both in way 0 of X.
+     - high
+     - Previous-group match by bank and bucket, ORed in before the free-way pick.
+     - ``probe_pipeline``, ``+test=table`` (same_bucket)
+   * - M2
+     - Round two, case 1 reproduced. Stale b and a sit in ways 0 and 1 of X. G1 and
+       G2 = (a, a) read X one edge apart, and G2 ORs G1's insert onto stale b, giving
+       key a | b with index 2.
+     - high
+     - Stale ways cleared in the lane word before any OR.
+     - ``probe_pipeline``, ``+test=table`` (same_bucket), ``+test=fallback``
+       (fallback_full)
+   * - M3
+     - Round two, case 6 reproduced. G3 reads X six edges before G1's write to X lands
+       and waits for Y behind G1's and G2's writes. An entry dropped five edges after
+       landing gives a the new index 3.
+     - high
+     - An entry stays until no window lane holds a word read before it landed. Built
+       as a re-read of a bucket with a pending write and a 4-edge lifetime after issue.
+     - ``probe_pipeline``, ``+test=table`` (same_bucket, bank conflict),
+       ``+test=workload``
+   * - M4
+     - Deciding a later page first sends it ahead of page p (two empty pages, the
+       second decided first).
+     - medium
+     - Pages decided in close order. After a fallback of p, page p + 1 is plain with
+       cause 0.
+     - ``page_protocol``, ``+test=fallback`` (fallback_ratio)
+   * - M5
+     - Without the count load, a page with one new value and then a failure sends a
+       dictionary page with one entry instead of none.
+     - medium
+     - The page-start count is taken before the page's first result and loaded at a
+       fallback.
+     - ``page_protocol``, ``+test=fallback`` (fallback_full, fallback_limit)
+   * - M6
+     - A slot freed at the decision is overwritten by a third page before the
+       fallback replays it (two empty pages, the first decided but not sent, then a
+       value of a third page).
+     - medium
+     - A page slot is freed when its page has been read out.
+     - ``page_protocol``, ``+test=fallback`` (partial), ``+test=backpressure +seed=3``
+   * - M7
+     - Releasing CHUNK_END when its dictionary page is queued lets a new value of the
+       next chunk write heap row 0 before the read-out.
+     - medium
+     - A command waits until no page is held and the output queue is empty. CHUNK_END
+       holds the input until its dictionary page has been read out.
+     - ``page_protocol``, ``+test=table`` (chunks), ``+test=backpressure +seed=3``
+   * - M8
+     - A fallback in the first page of a chunk has no entries to send, and an empty
+       page has a plain size of 0.
+     - low
+     - An empty dictionary page goes out before the plain page. An empty page gets no
+       ratio check.
+     - ``page_protocol``, ``+test=fallback`` (fallback_ratio)

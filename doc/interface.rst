@@ -72,7 +72,9 @@ A control beat (``s_axis_tuser[0]`` high) carries a command in ``tdata[7:0]``.
 ``tkeep`` and ``tlast`` are ignored. A control beat is legal only between pages. One
 that arrives inside an open page is dropped and sets the protocol error flag. A legal
 control beat waits at the input until every earlier page has been decided and its
-output sent, and then takes effect, so configuration always follows stream order.
+output sent, and then takes effect, so configuration always follows stream order. No
+beat behind it is accepted in that time. A chunk end in dictionary mode holds the input
+until the dictionary page has been read out.
 
 ======= ============= ===========================================================
 opcode  name          action
@@ -162,8 +164,13 @@ the page's index page (below) plus ``W`` times the number of entries that the pa
 added. The plain size is ``W`` times the page's value count.
 
 When a page falls back, the dictionary is cut back to its size at the start of the
-page, the dictionary page is sent with those entries (even when there are none), and the page is sent again as a
-plain page, read from the replay buffer. Every later page of the chunk is a plain page.
+page, the dictionary page is sent with those entries (even when there are none), and
+the page is sent again as a plain page, read from the replay buffer. Every later page
+of the chunk is a plain page with cause 0.
+
+Pages are judged in the order in which they closed. A later page that closed before
+the fallback was decided is plain as well, even when one of its own values failed,
+and the entries it added are dropped with the cut-back.
 
 Output stream
 -------------
@@ -277,6 +284,8 @@ clears the BIST done flag, and leaves the BIST result fields and the TAP as they
 ``trst_n`` resets the TAP controller and its registers alone. It is asserted
 asynchronously and released through a two-stage synchronizer on ``tck``, so it must stay
 low for at least one ``tck`` cycle. It neither starts nor aborts a BIST run.
+A Test-Logic-Reset entered through ``tms`` also clears BIST_CTRL. Both levels fall, so
+this too never starts or aborts a run.
 
 Memory BIST and TAP
 -------------------
@@ -309,7 +318,7 @@ field          bits     meaning
 done           [0]      the last run has ended
 pass           [1]      the last run ended with no miscompare and was not aborted
 macro          [6:2]    first failing memory, 31 when aborted, 0 on a pass
-address        [14:7]   its word address
+address        [14:7]   its word address, or the position reached by an abort
 background     [18:15]  its data background, 0 to 8
 element        [21:19]  its march element, 0 to 5
 (zero)         [22]     0
@@ -318,6 +327,10 @@ element        [21:19]  its march element, 0 to 5
 Done crosses to ``tck`` through a synchronizer. Pass and the result fields are written
 at least one ``clk`` cycle before done rises, hold still until the next run starts, and
 are captured only under the synchronized done: while it is 0, bits [22:1] capture as 0.
+They are cleared in the first cycle of a run. After an abort, macro is 31, pass is 0,
+and address, background and element give the march position reached, which is the
+next operation that would have been issued. ``rst_n`` clears done and leaves the rest,
+so a status read around it captures either done with the whole result or all zeros.
 
 A run holds the datapath in reset, with both streams closed, from its start until the
 table sweep after it ends. The open chunk and any packet in progress are lost, and

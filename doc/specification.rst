@@ -33,7 +33,7 @@ synthesis gave 166,985 cells at 4 lanes and 98,738 at 2 (run r01), because the
 compare and allocate stages match every lane against every lane of both window
 slots and of the previous group, which grows faster than linearly. ``LANES`` is
 therefore 2, which comes nearest the 80,000-cell estimate, and the planned size is
-corrected to about 95,000 cells. At 2 lanes a beat is split into two groups in
+corrected to about 93,000 cells. At 2 lanes a beat is split into two groups in
 consecutive cycles, slots 0 and 1 first. Figures in percent of peak are per lane,
 so the throughput targets are unchanged.
 
@@ -165,63 +165,105 @@ data cannot write a macro.
 Pipeline
 --------
 
-A group is the set of values that the lanes take in one cycle. Edges are counted from
-the input handshake.
+A group is the set of values that the lanes take in one cycle. At ``LANES`` = 2 a beat
+gives two groups, and the second is taken one edge after the first. Edges are counted
+from the input handshake (edge 0), for a group that meets no bank conflict.
 
 ==== =========== ==============================================================================
 edge stage       work
 ==== =========== ==============================================================================
-1    input       skid buffer, control-beat decode, width mask, slot valid, replay-buffer write
-2    hash        H3 hash of each lane's 64-bit value to bank[2:0] and bucket[7:0]
-3    arbitrate   one access per bank per cycle: writes first, then reads of the oldest two groups
-4    macro       key and index macros sample the read address
-5    capture     320 bits of read data registered at each bank
-6    crossbar    bank-to-lane select, a distributed AND-OR along the band
-7    compare     four-way key compare, valid and generation check, match against in-flight inserts
-8    allocate    duplicates dropped, new values numbered, free way picked, overflow flagged,
-                 index known
-9    write       merged bucket words to the key and index macros (sampled here at the earliest),
-                 heap staging row, index buffer
+0    input       skid buffer and beat register, width mask, control-beat decode, page framing
+1    hash        probe handshake, H3 hash of each lane's value into the two-entry input buffer
+2    window      group moves into a free window slot
+3    arbitrate   one access per bank into the bank's access registers, the group leaves the
+                 window with its last read
+4    macro       key and index macros sample the read
+5    capture     320 bits of read data registered in the wrappers
+6    crossbar    bank-to-lane select into the slot's lane register, way liveness (valid and
+                 generation) taken
+7    compare     stale ways cleared, 16-bit part matches for each table way and each forwarded
+                 way, lane relations with the group and the previous group
+8    allocate    part matches joined, found index picked, the whole group numbered, free ways,
+                 overflow, results and heap entries registered
+9    merge       bucket words completed with the inserts of this group and the previous one,
+                 into a write register
+10   write       write granted into the access registers, sampled by the macros at edge 11
 ==== =========== ==============================================================================
 
-An index is known at edge 8 when its group met no bank conflict, one edge inside the
-9-cycle bound. An assertion in ``probe_core`` checks the bound for each such group.
+The hash has no register of its own. The input buffer loads straight from it and so
+serves as the hash stage, and ``grp_ready`` comes from registers (buffer not full, no
+sweep running).
+
+The first group of a beat gives its indices at edge 8, which is 7 edges after its
+probe handshake. The second group is taken one edge later and gives them at edge 9.
+Both meet the 9-cycle bound. The bucket words are merged in the cycle after allocate,
+which the indices do not wait for. An assertion in ``probe_core`` checks that every
+group that waited neither in the input buffer nor in the window gives its results at
+most 8 edges after its probe handshake.
 
 Window
 ~~~~~~
 
-The arbiter issues reads for the oldest two groups that are not yet fully read, so a
-conflict in one group does not stop the next. The crossbar and compare stages hold a
-320-bit lane register for each lane in each of the two window slots. Groups leave
-compare and allocate in order.
+The input buffer holds up to two groups while both window slots are taken. Its head
+moves into the slot of the oldest group on the edge where that group leaves, so a full
+window refills without a gap. The arbiter serves the two groups in the window and
+chooses one access per bank and cycle:
+
+* Writes go first, from the older write register and then the lower lane. A bank with
+  a pending write serves no read.
+* Reads of the older group go before those of the younger, and lower lanes before
+  higher ones. Lanes that read the same bank and bucket share one access.
+* A window lane that has read a bucket while a write to that bucket is pending reads
+  it again after the write has issued. A group leaves the window with its last read, so
+  a read can only miss writes issued after its group has left.
+
+Each lane has a 320-bit lane register in each window slot, loaded through the crossbar.
+Groups leave the window, compare and allocate in order.
+
+Two write registers take turns, one for each group. Every distinct bucket of a group
+can need one write, and the arbiter keeps for each bank the last edge at which the
+groups already out could still write. A write throttle holds a group in the window
+until the write register that it will reuse, that of the group two exits back, has
+issued its last write. An assertion in ``allocator`` checks that a write register is
+empty when it is loaded again.
 
 Forwarding
 ~~~~~~~~~~
 
 The table macros are single-port and have no write mask, so an insert writes the
-whole bucket word. A read sampled at edge ``e`` sees all writes sampled before ``e``.
-A group therefore reads a stale word when an older group's insert into the same bucket
-lands at or after its read, which at full rate is the case for the five younger
-groups. The design corrects the word as follows.
+whole bucket word. A group's read misses the inserts of older groups whose writes
+issue after it has left the window. Two paths correct the word:
 
-* Compare matches each lane's bank, bucket and value against the lanes of the
-  previous group, whose allocation is not yet registered when compare runs, and
-  against the in-flight insert buffer, which holds the inserts of older groups, each
-  tagged with the edge at which its write lands.
-* Every way of the read word that fails the valid and generation check is cleared
-  (key, index, generation and valid set to 0) before anything is ORed into it.
-* The in-flight inserts to the lane's bucket whose writes landed at or after its read,
-  and the previous group's registered ways, keys and indices, are then ORed in. Only
-  then does allocate pick free ways, check for a full bucket and merge the group's
-  inserts into one write.
+* The previous group, which allocates in the cycle before this one, is matched lane by
+  lane on value and on bank and bucket. Its inserts are not yet in the forwarding
+  entries when this group is compared.
+* The forwarding entries hold the inserts of the last six groups allocated
+  (``6 x LANES`` entries), each with bank, bucket, way, key and index. They are matched
+  by bank and bucket one stage before compare.
+
+Compare clears every way of the read word that fails the valid and generation check
+(key, index, generation and valid set to 0) before anything is ORed into it. The
+forwarded ways are then ORed in. A forwarded insert takes only a way that was free in
+this group's read, so the value is matched against the table ways and the forwarded
+ways apart, and compare registers a match for each 16-bit part of each way.
+
+Allocate joins the four part matches of each way and takes the index of the way that
+holds the value. A value that the previous group also holds takes the index given
+there. New values are numbered in lane order, the whole group in one cycle, and take
+the free ways in order after those that earlier lanes and the previous group took in
+the same bucket. The full-bucket and entry-limit checks follow from the same counts.
+In the next cycle the inserts of the group and of the previous group are merged into
+the compared word. Lanes of one bucket share one write, made by the lowest of them.
 
 Clearing the stale ways first matters. A stale way counts as free, so an in-flight
 insert can sit in a way whose old contents the younger group still reads. ORing onto
 those old contents would corrupt key, generation and index together.
 
-An insert stays in the buffer until every lane held in the window was read after the
-insert landed. Writes to one bank land in group order, so a later merged word always
-contains the earlier one. When the buffer is full the arbiter issues no new reads.
+An entry forwards from its allocation until 4 edges after its write has issued. By
+then every group that left the window before the write issued has been compared, and
+every later group has read the bucket after the write, because of the re-read rule.
+Writes to one bank issue in group order, so a later merged word always contains the
+earlier one. The entries are dropped when the generation changes and during a sweep.
 
 A new column chunk increments the 4-bit generation, so the table needs no clearing
 between chunks. The table is swept after ``rst_n``, after a BIST run and when the
@@ -273,18 +315,19 @@ Units
 unit                     function
 ======================== ==================================================================
 ``probe_core``           Table lookup. One result a group, in group order, never stalled.
+                         Table sweep.
 ``lane_hash``            H3 hash of each lane's value to bank and bucket.
-``bank_arbiter``         One access per bank per cycle: writes first, then reads of the
-                         oldest two groups, lower lane first. Same-bucket reads in one
-                         cycle share the access. Holds the in-flight insert buffer.
+``bank_arbiter``         Input buffer, the two-group window, one access per bank per
+                         cycle with writes first, re-reads behind pending writes, and the
+                         write throttle.
 ``table_bank``           One bank: ``sram_256x256`` for keys, ``sram_256x64`` for index
                          words, read capture at the channel mouth. Eight instances.
 ``read_crossbar``        Bank-to-lane select of 320-bit words for both window slots.
-``probe_compare``        Four-way compare, valid and generation check, match against the
-                         previous group and the in-flight inserts.
-``allocator``            Stale-way clear, forwarding merge, duplicate drop, numbering of
-                         the whole group, free-way pick, full-bucket and entry-limit
-                         check, merged write, heap entries.
+``probe_compare``        Stale-way clear, part matches against table and forwarded ways,
+                         lane relations with the group and the previous group.
+``allocator``            Duplicate drop, numbering of the whole group, free-way pick,
+                         full-bucket and entry-limit check, word merge, write registers,
+                         forwarding entries, heap entries.
 ``page_engine``          Stream side, buffers and page logic.
 ``stream_input``         Skid buffer, control-beat decode, width mask, page length check,
                          groups to the probe core, replay packing.
@@ -358,7 +401,9 @@ The ratio is a percentage of the plain size (0 is taken as 100). After reset it 
 100% and the entry limit is 2,048. A fallback loads the entry count with its value at
 page start, sends the dictionary page with those entries, replays the page plain from the
 replay buffer and keeps the rest of the chunk plain. The heap read-out takes at most
-512 beats (2,048 entries of 8 bytes), and the input stalls while it runs.
+512 beats (2,048 entries of 8 bytes). At a fallback the input is not stalled for it,
+because from the decision on the chunk is plain and nothing more is inserted. At a
+chunk end the input waits until it has ended.
 
 The index read-out of a page starts at its close, because the bit width is known only
 then. It reads 4 indices a cycle while the next page fills the other index buffer at
@@ -381,49 +426,62 @@ Where requests meet
 case                      outcome
 ========================= ==================================================================
 same bucket, one group    Reads share one access. Duplicates take the index of the lowest
-                          lane. New values take the lowest free ways in lane order and go
-                          out as one merged write. The first new value that finds no free
-                          way sets cause 1.
-same bucket, next group   The younger group sees the older group's ways through the
-                          previous-group match. A repeat hits without a stall, and a new
-                          value takes another way.
-same bucket, window       Older inserts come from the in-flight buffer by bank and bucket,
-                          after the stale ways are cleared. The result is as if all writes
-                          had landed before the read.
+                          lane. New values take the free ways in lane order and go out as
+                          one merged write. The first new value that fails sets the cause
+                          (2 if it meets the limit, else 1), and no later lane is added.
+same bucket, next group   The younger group takes the older group's ways and indices through
+                          the previous-group match. A repeat hits without a stall, and a new
+                          value takes the next free way.
+same bucket, window       Inserts of the six groups before come from the forwarding entries
+                          by bank and bucket, after the stale ways are cleared. A lane that
+                          read the bucket while a write to it was pending reads it again.
+                          The result is as if all writes had landed before the read.
 bank conflict             Lanes in one bank at different buckets are read in successive
-                          cycles, writes first, then the older group, then lower lanes.
-                          Only timing changes. Writes of one group to two buckets of one
-                          bank land one cycle apart.
+                          cycles, writes first, then the older group, then lower lanes. A
+                          bank with a pending write serves no read. Only timing changes.
+                          Writes of one group to two buckets of one bank issue one cycle
+                          apart.
+write register reuse      A group stays in the window until the write register it will
+                          take has issued its last write. Only timing changes.
 page close and overflow   An overflow in the page's last group gives cause 1 or 2, not the
                           ratio. The ratio is checked only for a page that closed without a
-                          failure.
-later page fails first    Pages are decided in order. If the earlier page falls back on
-                          ratio, the later one is plain with cause 0, and what it added is
-                          discarded with the cut-back. If the earlier page passes, the later
-                          page falls back with its cause.
-chunk end                 The control beat waits until every earlier page is decided and
-                          sent. Then the dictionary page goes out (dictionary mode), the
+                          failure and holds a value.
+later page fails first    Pages are decided in close order, and a failure of a later page
+                          waits in its record. If the earlier page falls back, the later one
+                          is plain with cause 0, even when one of its own values failed,
+                          and what it added is discarded with the cut-back. If the earlier
+                          page passes, the later page falls back with its cause.
+chunk end                 The control beat waits until no page is held and the output is
+                          empty. Then the dictionary page goes out (dictionary mode), and the
+                          input stays held until it has been read out of the heap. The
                           generation increments, and on a wrap the table is swept. No
                           forwarding or heap write crosses the boundary.
-control beat and data     A control beat between pages waits as above and takes effect in
-                          stream order. One inside an open page is dropped and sets the
-                          protocol error flag.
+control beat and data     A control beat between pages waits as above, and no beat behind
+                          it is taken until it is done, so it takes effect in stream order.
+                          One inside an open page, or with an unknown opcode, is dropped and
+                          sets the protocol error flag.
 heap write and read-out   The read-out starts only after the staging row is written and no
                           insert is in flight.
 empty page                No ratio check. In dictionary mode its index page holds the
                           bit-width byte alone. In plain mode the payload is empty.
+fallback in first page    The dictionary page goes out with no entries (empty payload),
+                          then the plain page.
 BIST start in traffic     Accepted if the engine is idle. The datapath is held in reset from
                           the start until the sweep after the run, both streams close at
                           once, the open chunk and any packet in progress are lost, and
                           configuration returns to its defaults. The upstream must resend
                           the chunk.
 start and abort together  Written in one Update-DR, their order on the ``clk`` side is
-                          free. Either no run starts, or a run starts and is aborted (done,
-                          no pass, macro 31).
+                          free. Seen in one cycle, the start is refused. Seen apart, the run
+                          starts and is aborted (done, no pass, macro 31).
 start during ``rst_n``    Ignored, as is a start that rises in the 4 cycles after the
                           release.
 ``rst_n`` during a run    The run stops without done, so the TAP reads the status as 0
                           until a later run ends.
+``rst_n`` at a status     Done clears and the fields stay. A status read captures either
+read                      done with the whole result, or all zeros.
+``trst_n`` during a run   The TAP levels fall, which neither starts nor aborts anything. The
+                          run goes on, and its result is read after it ends.
 ========================= ==================================================================
 
 Test
@@ -456,20 +514,45 @@ decoder faults. It runs over the logarithmic data backgrounds of the same lectur
 order, background encoding and failure report are given in the interface
 specification.
 
-The bench counts ``FIGURE bist_cycles`` from the TAP's start to the first status read
-that shows done, polling back to back.
+The engine drives one bus to all 26 wrappers, and each wrapper registers it on entry
+(select, enable, write, address, write polarity, check and expect polarity), so the
+bus has a whole cycle to cross the die. The 256-bit pattern is used as it arrives,
+because it holds still for a whole background. A read issued at edge ``e`` (the
+engine's bus register) is sampled by its macro at ``e + 2``, captured at ``e + 3`` and
+compared in the cycle after, 3 cycles after issue. The comparator reduces each 16-bit
+part of the word into a register of its own and ORs the parts a cycle later. The
+engine then registers the 26 fail bits and picks the lowest failing macro, and records
+it at ``e + 7`` with the address, element and background of the read.
 
-====================================================== ==================
-step                                                   ``clk`` cycles
-====================================================== ==================
-start level through synchronizer and edge register     4
-march, 14 x 256 x 9 operations                         32,256
-pattern held for the last check at each background     27
-done through the ``tck`` synchronizer (3 ``tck``)      71
-one status poll, 28 ``tck`` (560 ns)                   658
-total                                                  33,016
-limit                                                  35,000
-====================================================== ==================
+Every wrapper compares against the broadcast pattern, so the engine idles for 3 cycles
+before each background change, until the last read of the old background has been
+compared. After the last operation it waits 7 cycles for that read to be recorded,
+writes pass, and raises done one cycle later.
+
+The result fields and pass are cleared in the first cycle of a run, and an abort in
+that cycle wins. An abort sets macro 31 and pass 0, and address, background and
+element keep the march position reached, which is the next operation that would have
+issued. A Test-Logic-Reset entered through TMS clears BIST_CTRL as ``trst_n`` does.
+Both levels only fall, so this never starts or aborts a run.
+
+The bench counts ``FIGURE bist_cycles`` from the Update-DR that writes start to the
+first status read that shows done, polling back to back. A status poll that finds done
+at 0 takes 7 ``tck``.
+
+============================================================ ==================
+step                                                         ``clk`` cycles
+============================================================ ==================
+start level through the synchronizer and edge register       3
+march, 14 x 256 x 9 operations                               32,256
+idle before each background change, 8 x 3                    24
+last read recorded, pass and done                            9
+run, first march cycle to done                               32,289
+done through the ``tck`` synchronizer to the next status     47 to 235
+capture (2 to 10 ``tck``)
+worst case                                                   32,527
+bench measurement                                            32,398
+limit                                                        35,000
+============================================================ ==================
 
 The TAP has a 4-bit instruction register with IDCODE, BYPASS, BIST_CTRL and
 BIST_STATUS, as given in the interface specification.
@@ -500,9 +583,9 @@ SRAM read stage
 The read takes 218 ps x 1.10 = 240 ps (estimate). Out of 851 - 25 = 826 ps this leaves
 586 ps for at most 90 um of wire and the capture register's setup, so nothing but that
 register follows the macro. The crossbar gets a cycle of its own because it spans the
-band. Compare and allocate are the deepest stages, at about 13 gate levels at SS. They
-get LVT or SLVT cells first, within the 35% SLVT cap. The spare ninth cycle of the
-index bound can split allocate if placed timing asks for it.
+band. Compare registers 16-bit part matches, and allocate joins them, so neither
+carries a whole 64-bit compare. The bucket words are merged in the cycle after
+allocate. These stages get LVT or SLVT cells first, within the 35% SLVT cap.
 
 Clock tree
 ~~~~~~~~~~
@@ -622,26 +705,75 @@ the channels to the macro clock pins.
 Protocol models
 ---------------
 
-Two Murphi models run by ``make model`` check ownership, data, order and deadlock.
+Two Murphi models, run by ``make model``, check ownership, data, order and deadlock.
+Each is translated to C, compiled with ``-O2 -mcx16`` and run on two threads. A model
+that runs past five minutes fails.
 
-* ``probe_pipeline`` runs the probe pipeline cycle by cycle with two lanes, one bank
-  with two buckets of two ways (so that reads conflict and writes queue), three values,
-  two generations with stale ways, the two-group window, single-port banks and the
-  planned write latency. It holds only the stalls and bypasses stated above.
-* ``page_protocol`` runs the messages between page close, probe results, estimator
-  decision, fallback, replay, chunk end, control beats and output. A message that a
-  state does not expect is an error.
+================== ===================================================== ========= ===========
+model              size                                                  states    verifier
+================== ===================================================== ========= ===========
+``probe_pipeline`` 2 lanes, one bank of two buckets of two ways, three   616,374   24 s
+                   values, two generations, two window slots
+``page_protocol``  pages of up to two values, entry limit 2, three       210,016   1 s
+                   probe results in flight, two page slots
+================== ===================================================== ========= ===========
 
-The models leave out hashing, value widths, BIST and the size arithmetic. In
-``page_protocol`` the ratio decision at page close is a free choice. Each
-counterexample becomes a bench test, and the run records give what the models found.
+The C compile adds about 30 s to each.
+
+``probe_pipeline`` runs the pipeline edge by edge from arbitration on, with the table,
+the lane registers and the forwarding entries. Bucket X starts with stale ways of an
+older generation. It leaves out the input and hash stages, partial groups, more than
+one bank, the entry limit, page boundaries and the count load, bypass groups, widths
+and the sweep timing. A chunk ends only with the pipeline drained. The model follows
+the plan's arbiter, in which a read waits while a write to its bank is queued, and
+retires a landed entry by the rule in item 2 below. The built re-read, write throttle
+and fixed 4-edge lifetime are not in it.
+
+``page_protocol`` runs the messages between the input, the probe results, the page
+controller, the replay and index buffers, the heap read-out and the output. A message
+that a state does not expect is an error. The ratio decision is a free choice, and
+CONFIGURE acts as CHUNK_END. It leaves out value contents, sizes and the ratio
+arithmetic, pages over the size limit, output beats, backpressure, resets and BIST.
+
+The models found the following, and the design keeps each as a rule.
+
+1. Stale ways are cleared in the lane word before any forwarded or previous-group
+   insert is ORed in. Without the clear, a stale b in way 0 and a new a ORed onto it
+   give key a | b.
+2. A forwarding entry stays until no window lane holds a word read before its write
+   landed. In the model a fixed lifetime needed at least six edges after landing. The
+   RTL meets the rule by the re-read in the window and by keeping an entry 4 edges after
+   its write.
+3. The landing time serves only to retire an entry. Applying a landed entry again ORs
+   the same key and index into a live way and does no harm.
+4. At two lanes and one bank the model never held more than three entries. The RTL
+   keeps six groups of entries, which the write throttle makes enough.
+5. Without the previous-group path, two groups of (a, a) give a the indices 0 and 1,
+   both in way 0.
+6. Pages are decided in close order. A failure of page p + 1 that arrives before p is
+   judged waits in the record of p + 1. If p falls back, p + 1 goes plain with cause 0.
+7. The page-start count is the entry count before the page's first probe result. The
+   count load at a fallback returns to it and so also drops what p + 1 added before the
+   decision of p. Those entries stay in the table until the chunk ends, which is
+   harmless because the chunk is plain.
+8. A page slot is freed when its page has been read out, never at the decision,
+   because a fallback replays the page after the dictionary page.
+9. A command takes effect only when no page is held and the output queue is empty.
+   CHUNK_END in dictionary mode holds the input until its dictionary page has been read
+   out, so that no value of the next chunk writes heap row 0 first. STATUS is released
+   once its beat is queued.
+10. A fallback in the first page of a chunk sends an empty dictionary page first. An
+    empty page gets no ratio check.
+
+The design review lists the bench test that covers each of them.
 
 Verification
 ------------
 
 A Python reference model gives the output stream bit for bit for any input stream,
 and the self-checking testbench compares the design against it in at most 12 runs.
-The testbench runs each reset at its minimum length, alone and together, in
-mid-traffic and in each cycle of a transfer between the clocks, with an access in the
-first cycle after each reset ends. The design review table lists the run that covers
-each finding.
+The testbench runs ``rst_n`` at its minimum length and longer, alone and with
+``trst_n``, in each phase of an input and an output handshake and during the sweep,
+with the first beat already waiting when the streams open. ``trst_n`` is pulsed in
+traffic and in a BIST run, and ``rst_n`` at a seeded instant around a status read
+after a run. The design review table lists the run that covers each finding.
