@@ -102,9 +102,19 @@ module stream_output (
 
   always_ff @(posedge out_clk) begin
     if (skid_valid) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} <= skid_beat;
+      {m_axis_tkeep, m_axis_tdata} <= skid_beat[287:0];
     end else begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} <= source_beat;
+      {m_axis_tkeep, m_axis_tdata} <= source_beat[287:0];
+    end
+  end
+
+  // The framing bits are reset, so that no control output is unknown while
+  // m_axis_tvalid is low after a reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {m_axis_tlast, m_axis_tuser} <= '0;
+    end else if (out_load) begin
+      {m_axis_tlast, m_axis_tuser} <= skid_valid ? skid_beat[290:288] : source_beat[290:288];
     end
   end
 
