@@ -54,9 +54,44 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 19,521
      - not routed
      - 62,643 (synthesis)
+   * - r03 first placement at LANES = 2
+     - a7b248e
+     - 2
+     - global route
+     - 93,496
+     - -149 placed, -176 routed globally
+     - -14.3 placed
+     - -5.1 (ideal clocks)
+     - 1,495
+     - not routed
+     - 53,746 (synthesis)
+   * - r04 after the first timing round
+     - 2cb21f0
+     - 2
+     - global route
+     - 95,187
+     - -74 placed, -102 routed globally
+     - -0.95 placed
+     - -5.2 (ideal clocks)
+     - 195
+     - not routed
+     - 54,262 (synthesis)
+   * - r05 after the second timing round
+     - 060886d
+     - 2
+     - global route
+     - 96,695
+     - +6 placed, -64 routed globally
+     - 0 placed, -0.09 routed globally
+     - -5.6 (ideal clocks)
+     - 170
+     - not routed
+     - 54,430 (synthesis)
 
 Records
 -------
 
 * ``r01_first_synthesis.rst``: the cell count that set ``LANES``.
 * ``r02_first_placement.rst``: the first full-size placement and global route.
+* ``r03_lanes2_placement.rst``: placement at two lanes and the paths behind its misses.
+* ``r04_r05_timing_rounds.rst``: two rounds of RTL fixes from the placed paths.
