@@ -11,14 +11,16 @@ cases in ``tests/cases/``, named in parentheses:
 
 * ``+test=fallback`` (fallback_full, fallback_limit, fallback_ratio, partial)
 * ``+test=table`` (same_bucket, chunks)
-* ``+test=configuration`` (config, widths)
+* ``+test=configuration`` (config, widths, runs, with the rate of the plain pages of
+  runs measured)
 * ``+test=backpressure +seed=3`` (full_insert and workload with input gaps and output
   backpressure)
 * ``+test=workload`` and ``+test=peak`` (the case of the same name, with the rate
   measured)
 
 ``+test=bist`` covers IDCODE, BYPASS, start then abort, start and abort in one
-Update-DR, a full run, and ``rst_n`` after a run and during a run with start held at 1.
+Update-DR, a full run started inside an open chunk (open_chunk, then fresh_chunk after
+the run), and ``rst_n`` after a run and during a run with start held at 1.
 The three fault runs are ``+test=bist`` with ``+sram_fault`` and ``+expect_fail``: a
 stuck-at in key bank 3, a coupling fault in heap macro 1 and an address-decoder fault
 in index buffer 0. Each also pulses ``trst_n`` in mid-run and drops ``rst_n`` around a
@@ -189,8 +191,7 @@ Round two
        reset with both streams closed. Chunk state and configuration are cleared, and
        the open chunk is lost and must be resent.
      - ``+test=bist`` and the fault runs (both streams checked closed through every
-       run, status beats answered after it). A run started inside an open chunk:
-       **open**
+       run, status beats answered after it), ``+test=bist`` (open_chunk, fresh_chunk)
    * - 3
      - ``rst_n`` alone during a run clears the ``clk``-side synchronizer. The level
        returns two cycles after release, just when the edge register stops tracking,

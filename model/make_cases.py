@@ -366,33 +366,84 @@ def case_same_bucket(rng):
             conflict = [first, second]
     filler = spread_values(rng, 16, avoid=bucket_x + bucket_z + conflict)
 
-    # generation 0: x0 gets index 5, z0 and z1 new in consecutive groups, z2 and z3 in one group
+    # generation 0: x0 gets index 5, z0 and z1 new in consecutive groups of one beat,
+    # then z2 and z3 in consecutive groups across a beat boundary
     values = filler[:5] + [bucket_x[0], filler[5], filler[6]]
-    values += [bucket_z[0], filler[7], filler[8], filler[9]]
-    values += [filler[10], bucket_z[1], filler[0], filler[1]]
-    values += [bucket_z[0], bucket_z[1], bucket_z[2], bucket_z[3]]
+    values += [bucket_z[0], filler[7], bucket_z[1], filler[8]]
+    values += [filler[9], filler[10], filler[0], bucket_z[2]]
+    values += [bucket_z[3], filler[1], bucket_z[0], bucket_z[1]]
     values += conflict + [bucket_x[0], bucket_z[2]]
     beats = page(values * 3) + [chunk_end()]
 
     # generation 1: x0 is stale at index 5, new here at index 8, x1 new in the next group
     values = filler[8:16]
-    values += [bucket_x[0], filler[8], filler[9], filler[10]]
-    values += [filler[11], bucket_x[1], filler[12], filler[13]]
+    values += [bucket_x[0], filler[8], bucket_x[1], filler[9]]
+    values += [filler[10], filler[11], filler[12], filler[13]]
     values += [bucket_x[0], bucket_x[1], filler[14], filler[15]]
     beats += page(values + [rng.choice(values) for _ in range(36)])
     beats += page([rng.choice([bucket_x[0], bucket_x[1]] + filler[8:16]) for _ in range(64)])
     beats += [chunk_end(), status()]
 
-    # generation 2: bucket x filled to five over consecutive groups
+    # generation 2: bucket x filled to five in consecutive groups
     values = filler[:8] * 2
-    values += [bucket_x[0], filler[0], filler[1], filler[2]]
-    values += [filler[3], bucket_x[1], filler[4], filler[5]]
-    values += [filler[6], filler[7], bucket_x[2], filler[0]]
-    values += [filler[1], filler[2], filler[3], bucket_x[3]]
+    values += [bucket_x[0], filler[0], bucket_x[1], filler[1]]
+    values += [filler[2], bucket_x[2], bucket_x[3], filler[3]]
     values += [bucket_x[4], filler[4], filler[5], filler[6]]
     values += filler[:8]
     beats += page(values) + page(filler[:8] * 2)
     return beats + [chunk_end(), status()]
+
+
+def case_runs(rng):
+    beats = []
+
+    # index runs late in pages of both page slots, at every width
+    for code, entries in ((0, 5), (1, 40), (2, 130), (3, 600)):
+        bits = 8 << code
+        pool = distinct(rng, entries, bits=bits)
+        beats += [configure(code, 100)]
+        for count in (1024, 777, 1000, 513):
+            values = [rng.choice(pool) for _ in range(rng.randint(150, 300))]
+            while len(values) < count:
+                if rng.random() < 0.25:
+                    values += [rng.choice(pool) for _ in range(rng.randint(1, 12))]
+                else:
+                    values += [rng.choice(pool)] * rng.choice((8, 9, 16, 24, 40, 64, 100))
+            beats += page(values[:count])
+        beats += [chunk_end(), status()]
+
+    # One lone value leads each page, so a group takes the last value of block k - 1
+    # and the single value of block k, which ends the page.
+    pool = distinct(rng, 50)
+    beats += [configure(3, 100)]
+    for block in (40, 20, 97, 70, 63, 90, 31, 120, 64, 5, 101, 127):
+        values = [rng.choice(pool) for _ in range(8 * block + 1)]
+        for start in range(8, 8 * block - 8, 64):
+            if rng.random() < 0.5:
+                values[start:start + 8] = [rng.choice(pool)] * 8
+        beats += [data(values[:1])] + page(values[1:])
+    beats += [chunk_end(), status()]
+
+    # a chunk that falls back on its first page, then plain pages at full rate
+    pool = distinct(rng, 64)
+    beats += [configure(3, 50)]
+    beats += page(distinct(rng, 256, avoid=pool))
+    for _ in range(8):
+        beats += page([rng.choice(pool) for _ in range(512)])
+    return beats + [chunk_end(), status()]
+
+
+def case_open_chunk(rng):
+    pool = distinct(rng, 40, bits=16)
+    beats = [configure(1, 90, 300)]
+    beats += page([rng.choice(pool) for _ in range(200)])
+    return beats + page([rng.choice(pool) for _ in range(96)])
+
+
+def case_fresh_chunk(rng):
+    pool = distinct(rng, 30)
+    beats = [status()] + page([rng.choice(pool) for _ in range(120)])
+    return beats + [status(), chunk_end(), status()]
 
 
 CASES_BUILT = [
@@ -407,6 +458,9 @@ CASES_BUILT = [
     ("chunks", case_chunks),
     ("config", case_config),
     ("same_bucket", case_same_bucket),
+    ("runs", case_runs),
+    ("open_chunk", case_open_chunk),
+    ("fresh_chunk", case_fresh_chunk),
 ]
 
 
@@ -439,6 +493,10 @@ def expect(name, encoder):
         assert found[:2] == [0, 3], name
     if name == "same_bucket":
         assert found == [0, 0, 0, 1, 0], name
+    if name == "runs":
+        assert found == [0] * 28 + [3] + [0] * 8, name
+    if name == "open_chunk":
+        assert found == [0, 0], name
     if name == "chunks":
         assert causes(encoder).count(3) == 1, name
 
@@ -453,7 +511,15 @@ def main():
         for beat in beats:
             encoder.push(beat)
         out = encoder.pop_output()
-        parquet_check.check(beats, out)
+
+        # a case that leaves its chunk open is decoded with the chunk closed
+        if name == "open_chunk":
+            closed = Encoder()
+            for beat in beats + [chunk_end()]:
+                closed.push(beat)
+            parquet_check.check(beats + [chunk_end()], closed.pop_output())
+        else:
+            parquet_check.check(beats, out)
         expect(name, encoder)
 
         write_hex(os.path.join(CASES, name + ".in.hex"), beats)

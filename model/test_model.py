@@ -277,7 +277,11 @@ def test_committed_cases():
         beats = read_hex(os.path.join(CASES, name + ".in.hex"))
         _, out = run(beats)
         assert out == read_hex(os.path.join(CASES, name + ".out.hex")), name
-        parquet_check.check(beats, out)
+
+        # a chunk left open is closed before the decode, and a closed one ignores it
+        closing = [{"tdata": 0x02, "tkeep": 0, "tuser": 1, "tlast": 0}]
+        _, closed = run(beats + closing)
+        parquet_check.check(beats + closing, closed)
 
 
 if __name__ == "__main__":

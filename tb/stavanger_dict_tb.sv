@@ -12,6 +12,7 @@ module stavanger_dict_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam longint BIST_CYCLE_LIMIT = 35000;
   localparam longint SUSTAINED_MIN_PCT = 75;
+  localparam longint PLAIN_MIN_PCT = 100;
   localparam longint WATCHDOG_CYCLES = 300000;
   localparam int ABORT_MACRO = 31;
   localparam int STATUS_BITS = 23;
@@ -782,7 +783,8 @@ module stavanger_dict_tb;
     bist_window = 1'b0;
     write_control(2'b00, update_cycle);
 
-    // full run
+    // full run, started with a configured chunk still open
+    run_case("open_chunk", 0, 100, 1'b0);
     bist_window = 1'b1;
     write_control(2'b01, update_cycle);
     poll_done(int'(BIST_CYCLE_LIMIT) + 5000, update_cycle, status, capture_cycle);
@@ -795,6 +797,9 @@ module stavanger_dict_tb;
     wait_streams_open(SWEEP_CYCLES + 400, "the streams to open after BIST");
     bist_window = 1'b0;
     note({"full run: ", status_text(status)});
+
+    // the open chunk is lost, so the next one starts from defaults and generation 0
+    run_case("fresh_chunk", 0, 100, 1'b0);
 
     // rst_n after the run, with start still 1
     pulse_rst_n(RESET_MIN_CYCLES);
@@ -984,10 +989,53 @@ module stavanger_dict_tb;
     join
   endtask
 
+  // Groups of a chunk in plain mode bypass the table, so they must flow at the lane rate.
+  // The meter starts at the third page after the last CONFIGURE, once the fallback is decided.
+  task automatic run_plain_rate_case(input string name);
+    longint cycles;
+    longint percent;
+    int pages;
+    start_case(name, 0, 100);
+    meter_first = -1;
+    meter_last = -1;
+    pages = -1;
+    for (int index = 0; index < in_length; index++) begin
+      if (!is_data_beat(in_mem[index]) && in_mem[index][7:0] == 8'h01) begin
+        pages = 0;
+        meter_first = -1;
+      end else if (is_data_beat(in_mem[index]) && pages >= 0) begin
+        if (pages >= 2) begin
+          if (meter_first < 0)
+            meter_first = index;
+          meter_last = index;
+        end
+        if (in_mem[index][288] === 1'b1)
+          pages++;
+      end
+    end
+    if (meter_first < 0)
+      fail({"no plain pages to measure in case ", name});
+    meter_values = 0;
+    meter_first_cycle = -1;
+    meter_last_cycle = -1;
+    meter_enable = 1'b1;
+    finish_case(100);
+    meter_enable = 1'b0;
+    cycles = meter_last_cycle - meter_first_cycle + 1;
+    percent = 100 * meter_values / (LANE_COUNT * cycles);
+    note($sformatf("plain pages: %0d values in %0d cycles", meter_values, cycles));
+    $display("FIGURE plain_lane_pct %0d", percent);
+    if (percent < PLAIN_MIN_PCT)
+      fail($sformatf("plain rate %0d%%, expected %0d%%", percent, PLAIN_MIN_PCT));
+  endtask
+
   task automatic test_cases(input string names [$], input int gaps, input int readiness);
     power_on();
     foreach (names[index])
-      run_case(names[index], gaps, readiness);
+      if (names[index] == "runs")
+        run_plain_rate_case(names[index]);
+      else
+        run_case(names[index], gaps, readiness);
   endtask
 
   // MAIN
@@ -1039,7 +1087,7 @@ module stavanger_dict_tb;
       "resets": test_resets();
       "fallback": test_cases('{"fallback_full", "fallback_limit", "fallback_ratio", "partial"}, 0, 100);
       "table": test_cases('{"same_bucket", "chunks"}, 0, 100);
-      "configuration": test_cases('{"config", "widths"}, 0, 100);
+      "configuration": test_cases('{"config", "widths", "runs"}, 0, 100);
       "backpressure": test_cases('{"full_insert", "workload"}, 30, 50);
       default: test_cases('{test_name}, 0, 100);
     endcase
