@@ -1,3 +1,224 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# The clock net one level above a tree net, through its buffer.
+proc parent_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  $input getNet
+}
+
+# Registers that reach the macro's data, address and enable pins through
+# combinational logic (the BIST muxes and the test gating).
+proc input_registers {macro} {
+  set registers [dict create]
+  set seen [dict create]
+  set frontier {}
+  foreach term [$macro getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "clk" && [$term getNet] ne "NULL"} {
+      lappend frontier [$term getNet]
+    }
+  }
+  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend next [$term getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict values $registers
+}
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner $pin
+  }
+  if {[regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+# UNGATED TREE NETS
+# Every net of the register tree that no clock gate lies above, with the place
+# of its driver, is a possible tap for a macro branch.
+proc ungated_nets {root} {
+  set result {}
+  set frontier [list $root]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      lappend result $net
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+          set output [$inst findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $result
+}
+
+proc net_arrival {net corner} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $corner
+}
+
+# The tap is the nearest ungated net that arrives within 20 ps before the
+# bound at FF, or else the nearest one before it.
+proc choose_tap {taps x y bound} {
+  set best {}
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    if {$arrival > $bound} {
+      continue
+    }
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set outside [expr {$arrival < $bound - 20.0}]
+    lappend best [list $outside $distance $net]
+  }
+  if {[llength $best] == 0} {
+    return ""
+  }
+  lindex [lsort -index 0 -integer [lsort -index 1 -real $best]] 0 2
+}
+
+# MACRO CLOCK BRANCHES
+# Each macro clock pin gets a buffer beside it, driven over the channel by a
+# second buffer beside the tap, so that the tree net sees one small load. The
+# tap is taken early enough for the longest branch, and buffers are then added
+# beside the pin until the macro clock leads the registers that drive its
+# inputs by 25 to 60 ps at FF, which keeps hold at the macro inputs.
+set min_advance 20.0
+set max_advance 60.0
+set branch_delay 90.0
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set root [$block findNet [lindex $::macro_clock_pins 0 1]]
+set taps {}
+foreach net [ungated_nets $root] {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+  } else {
+    set box [[$driver getInst] getBBox]
+  }
+  lappend taps [list $net [$box xMin] [$box yMin] [net_arrival $net fast]]
+}
+puts "Ungated tree nets: [llength $taps]"
+
+proc place_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set branches {}
+set index 0
+foreach entry $::macro_clock_pins {
+  set macro [$block findInst [lindex $entry 0]]
+  set registers [input_registers $macro]
+  set earliest ""
+  foreach register $registers {
+    set arrival [clock_arrival [$register getName]/CLK fast]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+
+  set halo [expr {$dbu / 2}]
+  if {[$macro getHalo] ne "NULL"} {
+    set halo [expr {$halo + [[$macro getHalo] xMin]}]
+  }
+  set pin [$macro findITerm clk]
+  set pin_box [$pin getBBox]
+  set macro_box [$macro getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $halo - [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$macro_buffer getHeight])}]
+
+  set bound [expr {$earliest - $min_advance - $branch_delay}]
+  set tap [choose_tap $taps $x $y $bound]
+  if {$tap eq ""} {
+    set tap $root
+  }
+  set tap_x $x
+  set tap_y $y
+  set tap_driver [driver_of $tap]
+  if {$tap_driver ne ""} {
+    set tap_box [[$tap_driver getInst] getBBox]
+    set tap_x [$tap_box xMin]
+    set tap_y [$tap_box yMin]
+  }
+
+  set trunk [odb::dbNet_create $block clknet_macro_${index}_trunk]
+  set branch [odb::dbNet_create $block clknet_macro_$index]
+  $trunk setSigType CLOCK
+  $branch setSigType CLOCK
+  set feeder [place_buffer clkbuf_macro_${index}_tap $macro_buffer $tap_x $tap_y $tap $trunk]
+  set last [place_buffer clkbuf_macro_$index $macro_buffer $x $y $trunk $branch]
+  $pin connect $branch
+  lappend branches [list $macro $feeder $last $earliest]
+  puts [format "Macro %s: %d input registers from %.1f ps at FF, tapped at %s" \
+    [$macro getName] [llength $registers] $earliest [$tap getName]]
+  incr index
+}
+
+# CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again before repair.
 set ::clock_tree_built 1
@@ -5,9 +226,59 @@ read_sdc $::env(STAVANGER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_latency
+# MACRO ADVANCE AT FF
+# A branch that leads by over 60 ps gets one more buffer beside the pin each
+# round. One that leads by under 25 ps moves one level up the tree.
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  set updated {}
+  foreach branch $branches {
+    lassign $branch macro feeder last earliest
+    set macro_arrival [clock_arrival [$macro getName]/clk fast]
+    set advance [expr {$earliest - $macro_arrival}]
+    puts [format "Round %d macro %s: clock %.1f ps, registers from %.1f ps, advance %.1f ps at FF" \
+      $round [$macro getName] $macro_arrival $earliest $advance]
+    if {$advance > $max_advance} {
+      set input [$last findITerm A]
+      set net [$input getNet]
+      set padded [odb::dbNet_create $block clknet_macro_pad_$added]
+      $padded setSigType CLOCK
+      $input disconnect
+      set box [$last getBBox]
+      place_buffer clkbuf_macro_pad_$added $macro_buffer [$box xMin] [$box yMin] $net $padded
+      $input connect $padded
+      incr added
+      incr changed
+    } elseif {$advance < $min_advance + 5.0} {
+      set input [$feeder findITerm A]
+      set tap [parent_net [$input getNet]]
+      if {$tap ne ""} {
+        $input disconnect
+        $input connect $tap
+        set driver [driver_of $tap]
+        if {$driver ne ""} {
+          set tap_box [[$driver getInst] getBBox]
+          $feeder setLocation [$tap_box xMin] [$tap_box yMin]
+        }
+        incr changed
+      }
+    }
+    lappend updated [list $macro $feeder $last $earliest]
+  }
+  set branches $updated
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Macro branches padded with $added buffers"
+
+report_clock_latency -corner slow
+report_clock_latency -corner fast
 report_clock_skew
 
+# SETUP AND HOLD REPAIR
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -15,4 +286,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
+report_tns -max
 report_worst_slack -min
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+
+write_def $::env(RESULTS_DIR)/4_cts.def

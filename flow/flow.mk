@@ -39,7 +39,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk $(FL
 # PLACEMENT
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/channel_blockages.tcl
 	$(ORFS) do-place
 
 # First global route on the placed design, to judge congestion before the tree.
@@ -49,23 +49,55 @@ $(FLOW_RESULTS)/3_groute.odb: $(FLOW_RESULTS)/3_place.odb flow/groute.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/groute.tcl) RUN_LOG_NAME_STEM=3_groute
 
 # CLOCK TREE
+CTS_HOOKS = $(addprefix flow/,cts_prepare.tcl cts.tcl)
+
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(ORFS) do-cts
 
 # ROUTING
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+ROUTE_HOOKS = $(addprefix flow/,route_layers.tcl route_check.tcl)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ORFS) do-route
 
 # FINISHING
-final: $(FLOW_RESULTS)/6_final.odb
+# Metal fill, the final report (which writes 6_final.def) and the GDS merge.
+final: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/5_route.def
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-# The global route step also writes the placed design as DEF for the checks.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# DEF COPIES
+# The checks and pictures read DEF, since the layout tool's database is its own.
+# The global route step writes the placed design, and the clock tree step and
+# the final report write theirs.
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_groute.odb
 	test -f $@
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
+	test -f $@
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb
+	$(WRITE_DEF_RECIPE)
+
+# CLOCK REPORT
+# Insertion delay and skew at SS and FF in func and bist, and the macro advance
+# at FF, on the final layout with its extracted parasitics.
+CLOCK_REPORT = $(BUILD)/clock
+.PHONY: clock-report
+
+clock-report: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(CLOCK_REPORT)
+	status=0; for mode in func bist; do for corner in slow fast; do \
+	  CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl \
+	  > $(CLOCK_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|$$mode )' $(CLOCK_REPORT)/$$mode.$$corner.log | grep -v ' advance '; \
+	done; done; exit $$status
