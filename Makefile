@@ -49,12 +49,21 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 checks: $(FLOW_RESULTS)/3_place.def
-	$(PNR_SCRIPT) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # EVERY LANDING
 ci:
 	$(PYTHON) scripts/ci_steps.py
 
 # FULL SIGN-OFF
+# The whole sign-off run, then the project's own checks on the final layout.
+# Every step runs, and the target fails if any of them failed.
 signoff: final
-	signoff run $(CONFIG) --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	CHECK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/check_vt_share.tcl || status=1; \
+	CHECK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory flow-gate GATE_STAGE=5_route || status=1; \
+	$(MAKE) --no-print-directory scan-sim xprop-sim || status=1; \
+	exit $$status

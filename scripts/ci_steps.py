@@ -13,6 +13,8 @@ STEPS = [
     ("early", "early"),
     ("floorplan", "checks"),
     ("equivalence", "equiv"),
+    ("scan_shift", "scan-sim"),
+    ("four_state", "xprop-sim"),
 ]
 
 DEPENDS = {
@@ -21,6 +23,8 @@ DEPENDS = {
     "early": "layout",
     "floorplan": "layout",
     "equivalence": "layout",
+    "scan_shift": "layout",
+    "four_state": "layout",
 }
 
 
