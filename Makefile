@@ -5,6 +5,8 @@ BUILD ?= build
 TOP = stavanger_dict
 CONFIG = signoff/$(TOP).toml
 PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 include flow/flow.mk

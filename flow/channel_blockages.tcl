@@ -1,10 +1,11 @@
 # CHANNEL MOUTHS
 # The placer fills the mouths of the macro channels, where the channel wires
 # turn into the band, and global routing then overflows there. A soft blockage
-# keeps global placement out of each mouth, and legalization may still use it.
+# keeps global placement out of the first 10 um of each mouth, and legalization
+# may still use it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set depth [expr {round(6.0 * $dbu)}]
+set depth [expr {round(10.0 * $dbu)}]
 set core [$block getCoreArea]
 
 # Macros that touch the core's top or bottom edge form the two rows. The

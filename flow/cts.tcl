@@ -282,6 +282,10 @@ report_clock_skew
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# The macro clock buffers and the repair buffers are new instances, so their
+# supply pins join the grid here.
+global_connect
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

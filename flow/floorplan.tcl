@@ -26,12 +26,18 @@ proc height_of {inst} {
 }
 
 # Places a stack of macros with its lower left corner at x y. The first macro of
-# the stack lies nearest the band.
+# the stack lies nearest the band. Stacked macros stand a gap apart, because a
+# wire to the first pin of one macro otherwise breaks M4 spacing to the metal of
+# the macro it abuts; the gap grows the stack toward the band.
 proc place_stack {stack x y orientation toward_band} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-  set height [height_of [lindex $stack 0]]
+  set gap $::env(MACRO_STACK_GAP)
+  set height [expr {[height_of [lindex $stack 0]] + $gap}]
   set order [expr {$toward_band eq "up" ? [lreverse $stack] : $stack}]
+  if {$toward_band eq "down"} {
+    set y [expr {$y - ([llength $stack] - 1) * $gap}]
+  }
   foreach inst $order {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM

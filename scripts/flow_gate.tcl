@@ -25,7 +25,37 @@ set stream [open $gaps_file]
 set gaps [string trim [read $stream]]
 close $stream
 puts $gaps
-set warnings [llength [regexp -all -inline -line {^Warning.*$} $gaps]]
+
+# An input that the design never reads (the tkeep bits other than each slot's
+# first, tuser[1]) has no path to time, and check_setup lists it as an
+# unconstrained endpoint. Such ports are counted apart; every other line of
+# the report is a gap.
+set warnings 0
+set unread_inputs 0
+set section ""
+foreach line [split $gaps "\n"] {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+    set section endpoints
+    continue
+  }
+  if {[regexp {^Warning} $line]} {
+    set section other
+    incr warnings
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "endpoints" || $name eq ""} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+    incr unread_inputs
+  } else {
+    puts "unconstrained endpoint $name"
+    incr warnings
+  }
+}
+puts "unread inputs listed as unconstrained endpoints: $unread_inputs"
 puts "GATE constraint_gaps $warnings"
 
 # MACROS
