@@ -100,6 +100,11 @@ foreach inst $macros {
     }
   }
 }
+# A stack of two short macros stands a gap taller than the row, and the macro
+# placer snaps that gap up to its grid, so 0.1 um more is allowed.
+set stack_gap [expr {round(([dict get $settings MACRO_STACK_GAP] + 0.1) * $dbu)}]
+set north_row_bottom [expr {$north_row_bottom - $stack_gap}]
+set south_row_top [expr {$south_row_top + $stack_gap}]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]

@@ -8,13 +8,26 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# About 800 pixels across the die.
+# About 800 pixels across the die, or PICTURE_WIDTH.
+set width 800.0
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 800.0}]
+set resolution [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / $width}]
 
 set options {}
 foreach {control value} {Nets/Power false Nets/Ground false Layers/M8 false Layers/M9 false Instances/Physical/* false} {
   lappend options -display_option [list $control $value]
+}
+
+# PLACEMENT
+# With PICTURE_PLACEMENT set, wires are left out so that macros and cell
+# density show.
+if {[info exists ::env(PICTURE_PLACEMENT)]} {
+  foreach {control value} {Nets/Signal false Nets/Clock false} {
+    lappend options -display_option [list $control $value]
+  }
 }
 
 # CONGESTION
