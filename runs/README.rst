@@ -87,6 +87,39 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 170
      - not routed
      - 54,430 (synthesis)
+   * - r06 first route
+     - 53e5cb0
+     - 2
+     - final GDS
+     - 122,595 placed
+     - +13.7 routed, extracted (flow)
+     - 0
+     - +12.7
+     - 1 edge at capacity
+     - 4 (M4 spacing)
+     - 58,932 cells, 66%
+   * - r07 stack gap and mouth blockages
+     - ae230db (pre)
+     - 2
+     - final GDS
+     - 121,750 placed
+     - +9.1 after the tree
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 18,270 cells, 65.6%
+   * - r08 supply pins of the macro clock buffers
+     - ae230db
+     - 2
+     - final GDS
+     - 121,695 placed
+     - +34.4 routed (flow gate)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 18,270 cells, 65.6%
 
 Records
 -------
@@ -95,3 +128,6 @@ Records
 * ``r02_first_placement.rst``: the first full-size placement and global route.
 * ``r03_lanes2_placement.rst``: placement at two lanes and the paths behind its misses.
 * ``r04_r05_timing_rounds.rst``: two rounds of RTL fixes from the placed paths.
+* ``r06_r08_first_routes.rst``: clock tree, the first routes and what each fixed.
+
+Pictures of r06 are in ``pictures/``; the README's picture is r08.
