@@ -135,7 +135,7 @@ proc choose_tap {taps x y bound} {
 set min_advance 20.0
 set max_advance 60.0
 set branch_delay 90.0
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -120,6 +120,28 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - 18,270 cells, 65.6%
+   * - r09 SLVT clock tree
+     - pre
+     - 2
+     - final GDS
+     - 122,000 placed
+     - routed, not gated
+     - 0
+     - n/a
+     - 0
+     - 0
+     - insertion 325 ps SS
+   * - r10 SLVT tree and macro clock buffers
+     - this commit
+     - 2
+     - final GDS
+     - 122,412 placed
+     - +22.6 routed (flow gate)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - insertion 321 ps SS; SLVT 4.0%
 
 Records
 -------
@@ -129,5 +151,6 @@ Records
 * ``r03_lanes2_placement.rst``: placement at two lanes and the paths behind its misses.
 * ``r04_r05_timing_rounds.rst``: two rounds of RTL fixes from the placed paths.
 * ``r06_r08_first_routes.rst``: clock tree, the first routes and what each fixed.
+* ``r09_r10_clock_tree.rst``: an SLVT clock tree for the insertion target, and what it cost the macro advance.
 
 Pictures of r06 are in ``pictures/``; the README's picture is r08.
