@@ -132,7 +132,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - insertion 325 ps SS
    * - r10 SLVT tree and macro clock buffers
-     - this commit
+     - a8ae6f5
      - 2
      - final GDS
      - 122,412 placed
