@@ -446,6 +446,54 @@ def case_fresh_chunk(rng):
     return beats + [status(), chunk_end(), status()]
 
 
+def case_write_reuse(rng):
+    bank = rng.randrange(8)
+    fillers = []
+    while len(fillers) < 16:
+        value = rng.getrandbits(64)
+        if bank_bucket(value)[0] != bank and value not in fillers:
+            fillers.append(value)
+
+    def filler_group():
+        first = rng.choice(fillers)
+        others = [value for value in fillers if bank_bucket(value)[0] != bank_bucket(first)[0]]
+        return [first, rng.choice(others)]
+
+    def bucket_pairs(count):
+        by_bucket = {}
+        found = []
+        while len(found) < count:
+            value = rng.getrandbits(64)
+            value_bank, bucket = bank_bucket(value)
+            members = by_bucket.setdefault(bucket, [])
+            if value_bank == bank and value not in members and len(members) < 2:
+                members.append(value)
+                if len(members) == 2:
+                    found.append(members)
+        return found
+
+    # Groups (a0, a1) and (c1, c0) put four new values into buckets x and y of one bank.
+    # c1 shares the read of y with a1, and the two groups leave the window a cycle apart.
+    # Their four writes then issue in a row, and the two groups after them must wait for
+    # their write registers. A lost write of c0 shows ten groups on, when its forwarding
+    # entry has gone. The pair starts in each half of a beat in turn.
+    values = []
+    for block in range(6):
+        (a0, c0), (a1, c1) = bucket_pairs(2)
+        while len(values) % 4 != 2 * (block % 2):
+            values += filler_group()
+        values += [a0, a1, c1, c0]
+        for _ in range(10):
+            values += filler_group()
+        values += [c0, c1, a0, a1]
+    new = sorted(set(values) - set(fillers))
+
+    beats = page(fillers * 4)
+    beats += page(values)
+    beats += page([rng.choice(fillers + new) for _ in range(96)])
+    return beats + [chunk_end(), status()]
+
+
 CASES_BUILT = [
     ("workload", case_workload),
     ("peak", case_peak),
@@ -461,6 +509,7 @@ CASES_BUILT = [
     ("runs", case_runs),
     ("open_chunk", case_open_chunk),
     ("fresh_chunk", case_fresh_chunk),
+    ("write_reuse", case_write_reuse),
 ]
 
 
@@ -499,6 +548,8 @@ def expect(name, encoder):
         assert found == [0, 0], name
     if name == "chunks":
         assert causes(encoder).count(3) == 1, name
+    if name == "write_reuse":
+        assert found == [0, 0, 0], name
 
 
 def main():

@@ -1086,7 +1086,7 @@ module stavanger_dict_tb;
       "bist": if (expect_fail) test_bist_fault(); else test_bist();
       "resets": test_resets();
       "fallback": test_cases('{"fallback_full", "fallback_limit", "fallback_ratio", "partial"}, 0, 100);
-      "table": test_cases('{"same_bucket", "chunks"}, 0, 100);
+      "table": test_cases('{"same_bucket", "chunks", "write_reuse"}, 0, 100);
       "configuration": test_cases('{"config", "widths", "runs"}, 0, 100);
       "backpressure": test_cases('{"full_insert", "workload"}, 30, 50);
       default: test_cases('{test_name}, 0, 100);
