@@ -10,19 +10,6 @@ proc driver_of {net} {
   return ""
 }
 
-# The clock net one level above a tree net, through its buffer.
-proc parent_net {net} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  set input [[$driver getInst] findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return ""
-  }
-  $input getNet
-}
-
 # Registers that reach the macro's data, address and enable pins through
 # combinational logic (the BIST muxes and the test gating).
 proc input_registers {macro} {
@@ -107,50 +94,40 @@ proc net_arrival {net corner} {
   clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $corner
 }
 
-# The tap is the nearest ungated net that arrives within 20 ps before the
-# bound at FF, or else the nearest one before it.
-proc choose_tap {taps x y bound} {
-  set best {}
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    if {$arrival > $bound} {
-      continue
-    }
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set outside [expr {$arrival < $bound - 20.0}]
-    lappend best [list $outside $distance $net]
-  }
-  if {[llength $best] == 0} {
-    return ""
-  }
-  lindex [lsort -index 0 -integer [lsort -index 1 -real $best]] 0 2
-}
-
 # MACRO CLOCK BRANCHES
-# Each macro clock pin gets a buffer beside it, driven over the channel by a
-# second buffer beside the tap, so that the tree net sees one small load. The
-# tap is taken early enough for the longest branch, and buffers are then added
-# beside the pin until the macro clock leads the registers that drive its
-# inputs by 25 to 60 ps at FF, which keeps hold at the macro inputs.
-set min_advance 20.0
+# Each macro clock pin gets its own branch from the root net of the register
+# tree: a strong buffer beside the root buffer, a repeater every 70 um of
+# channel, and a buffer beside the pin. Buffers are then added beside the pin
+# until the macro clock leads the registers that drive its inputs by 25 to
+# 60 ps at FF, which keeps hold at the macro inputs. Branches from taps lower in
+# the tree (r10, r12) ran up to 250 um without a repeater, arrived after the
+# registers and broke the clock slew limit at the far end. Repeated branches
+# from trunk nets nearer the south row (r14, r15) arrived no earlier there, and
+# their loads made the register tree later.
 set max_advance 60.0
-set branch_delay 90.0
+set repeater_spacing 70.0
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set feeder_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set root [$block findNet [lindex $::macro_clock_pins 0 1]]
-set taps {}
-foreach net [ungated_nets $root] {
+set tap ""
+set tap_arrival ""
+foreach net [ungated_nets [$block findNet [lindex $::macro_clock_pins 0 1]]] {
   set driver [driver_of $net]
   if {$driver eq ""} {
-    set box [[lindex [$net getBTerms] 0] getBBox]
-  } else {
-    set box [[$driver getInst] getBBox]
+    continue
   }
-  lappend taps [list $net [$box xMin] [$box yMin] [net_arrival $net fast]]
+  set arrival [net_arrival $net fast]
+  if {$arrival ne "" && ($tap eq "" || $arrival < $tap_arrival)} {
+    set tap $net
+    set tap_arrival $arrival
+  }
 }
-puts "Ungated tree nets: [llength $taps]"
+set tap_box [[[driver_of $tap] getInst] getBBox]
+set tap_x [$tap_box xMin]
+set tap_y [$tap_box yMin]
+puts [format "Macro branches start at %s, %.1f ps at FF" [$tap getName] $tap_arrival]
 
 proc place_buffer {name master x y input output} {
   set block [ord::get_db_block]
@@ -191,30 +168,27 @@ foreach entry $::macro_clock_pins {
   }
   set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$macro_buffer getHeight])}]
 
-  set bound [expr {$earliest - $min_advance - $branch_delay}]
-  set tap [choose_tap $taps $x $y $bound]
-  if {$tap eq ""} {
-    set tap $root
+  # repeaters
+  set length [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
+  set segments [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  set net [odb::dbNet_create $block clknet_macro_${index}_0]
+  $net setSigType CLOCK
+  set feeder [place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x $tap_y $tap $net]
+  for {set step 1} {$step < $segments} {incr step} {
+    set next [odb::dbNet_create $block clknet_macro_${index}_$step]
+    $next setSigType CLOCK
+    set step_x [expr {$tap_x + ($x - $tap_x) * $step / $segments}]
+    set step_y [expr {$tap_y + ($y - $tap_y) * $step / $segments}]
+    place_buffer clkbuf_macro_${index}_repeater_$step $feeder_buffer $step_x $step_y $net $next
+    set net $next
   }
-  set tap_x $x
-  set tap_y $y
-  set tap_driver [driver_of $tap]
-  if {$tap_driver ne ""} {
-    set tap_box [[$tap_driver getInst] getBBox]
-    set tap_x [$tap_box xMin]
-    set tap_y [$tap_box yMin]
-  }
-
-  set trunk [odb::dbNet_create $block clknet_macro_${index}_trunk]
   set branch [odb::dbNet_create $block clknet_macro_$index]
-  $trunk setSigType CLOCK
   $branch setSigType CLOCK
-  set feeder [place_buffer clkbuf_macro_${index}_tap $macro_buffer $tap_x $tap_y $tap $trunk]
-  set last [place_buffer clkbuf_macro_$index $macro_buffer $x $y $trunk $branch]
+  set last [place_buffer clkbuf_macro_$index $macro_buffer $x $y $net $branch]
   $pin connect $branch
-  lappend branches [list $macro $feeder $last $earliest]
-  puts [format "Macro %s: %d input registers from %.1f ps at FF, tapped at %s" \
-    [$macro getName] [llength $registers] $earliest [$tap getName]]
+  lappend branches [list $macro $last $earliest]
+  puts [format "Macro %s: %d input registers from %.1f ps at FF, %.0f um from the root, %d repeaters" \
+    [$macro getName] [llength $registers] $earliest $length [expr {$segments - 1}]]
   incr index
 }
 
@@ -228,13 +202,12 @@ estimate_parasitics -placement
 
 # MACRO ADVANCE AT FF
 # A branch that leads by over 60 ps gets one more buffer beside the pin each
-# round. One that leads by under 25 ps moves one level up the tree.
+# round. One that leads by less than 20 ps is reported and stays.
 set added 0
 for {set round 0} {$round < 8} {incr round} {
   set changed 0
-  set updated {}
   foreach branch $branches {
-    lassign $branch macro feeder last earliest
+    lassign $branch macro last earliest
     set macro_arrival [clock_arrival [$macro getName]/clk fast]
     set advance [expr {$earliest - $macro_arrival}]
     puts [format "Round %d macro %s: clock %.1f ps, registers from %.1f ps, advance %.1f ps at FF" \
@@ -250,23 +223,8 @@ for {set round 0} {$round < 8} {incr round} {
       $input connect $padded
       incr added
       incr changed
-    } elseif {$advance < $min_advance + 5.0} {
-      set input [$feeder findITerm A]
-      set tap [parent_net [$input getNet]]
-      if {$tap ne ""} {
-        $input disconnect
-        $input connect $tap
-        set driver [driver_of $tap]
-        if {$driver ne ""} {
-          set tap_box [[$driver getInst] getBBox]
-          $feeder setLocation [$tap_box xMin] [$tap_box yMin]
-        }
-        incr changed
-      }
     }
-    lappend updated [list $macro $feeder $last $earliest]
   }
-  set branches $updated
   if {$changed == 0} {
     break
   }
