@@ -215,21 +215,21 @@ set top_signal [dict get $settings MAX_ROUTING_LAYER]
 if {$top_signal ni {M5 M6 M7}} {
   miss "signals may reach $top_signal"
 }
+# The database's wires are read from the DEF text, whose NETS section holds
+# signal routing alone (supplies are in SPECIALNETS).
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
-      incr high_wires
-      break
-    }
-  }
+set file [open $layout]
+set text [read $file]
+close $file
+set start [string first "\nNETS " $text]
+if {$start >= 0} {
+  set section [string range $text $start [string first "\nEND NETS" $text $start]]
+  set high_wires [regexp -all {(?:ROUTED|NEW) M[89]\M} $section]
+  unset section
 }
+unset text
 if {$high_wires > 0} {
-  miss "$high_wires signal nets routed on M8 or M9"
+  miss "$high_wires signal wire segments routed on M8 or M9"
 } else {
   pass "signals on M1 to $top_signal"
 }
