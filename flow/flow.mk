@@ -101,3 +101,18 @@ clock-report: $(FLOW_RESULTS)/6_final.def
 	  > $(CLOCK_REPORT)/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|$$mode )' $(CLOCK_REPORT)/$$mode.$$corner.log | grep -v ' advance '; \
 	done; done; exit $$status
+
+# PICTURES
+# The README's picture, and the routed layout and the congestion after
+# placement for the run records, drawn with KLayout's Python module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_RUN ?= latest
+CONGESTION_REPORT = $(FLOW_WORK)/reports/asap7/stavanger_dict/base/3_groute_congestion.rpt
+.PHONY: pictures
+
+pictures: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_groute.odb
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $< doc/layout.png 480
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $< \
+	  runs/pictures/$(PICTURE_RUN)_final_layout.png 800
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $< \
+	  runs/pictures/$(PICTURE_RUN)_placement_congestion.png 800 $(CONGESTION_REPORT)

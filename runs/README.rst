@@ -142,6 +142,28 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - insertion 321 ps SS; SLVT 4.0%
+   * - r11 to r15 macro branch trials
+     - pre
+     - 2
+     - clock tree; r13 final GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7 to 26 macros under 20 ps advance
+   * - r16 repeated macro branches from the root
+     - 6ff648c
+     - 2
+     - final GDS
+     - 121,342
+     - +24.3 routed (flow gate)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0
+     - insertion 332.7 ps SS; 7 macros under 20 ps advance; SLVT 4.0%
 
 Records
 -------
@@ -152,5 +174,6 @@ Records
 * ``r04_r05_timing_rounds.rst``: two rounds of RTL fixes from the placed paths.
 * ``r06_r08_first_routes.rst``: clock tree, the first routes and what each fixed.
 * ``r09_r10_clock_tree.rst``: an SLVT clock tree for the insertion target, and what it cost the macro advance.
+* ``r11_r16_macro_clock.rst``: repeated macro clock branches from the root, and the trials before them.
 
-Pictures of r06 are in ``pictures/``; the README's picture is r08.
+Pictures of r06 and r16 are in ``pictures/``; the README's picture is r16.

@@ -56,3 +56,10 @@ to 191 ps. A root nearer the middle of the die, or macros of the south row
 clocked from a trunk of their own that the register tree also uses, are the
 next steps. The miss stays in ``signoff/pending``. Hold at those macro inputs is
 met by repair buffers, and the sign-off run judges it.
+
+Pictures of r16 are ``pictures/r16_final_layout.png`` (signal layers M2 to M7)
+and ``pictures/r16_placement_congestion.png``, which marks in red the 332 gcell
+edges over capacity in the global route after placement (364 tracks). They sit
+at the mouths of the key channels and along the channels west of the middle.
+The global route after the tree has no overflow, and the router reports no
+violation.

@@ -1,3 +1,4 @@
+import re
 import sys
 
 import klayout.db as db
@@ -5,6 +6,7 @@ import klayout.lay as lay
 
 platform, def_file, png = sys.argv[1], sys.argv[2], sys.argv[3]
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 800
+congestion = sys.argv[5] if len(sys.argv) > 5 else ""
 
 # LAYOUT
 # The DEF is read against the cell and macro LEFs, so that routing shows by
@@ -44,6 +46,27 @@ while not iterator.at_end():
         node.dither_pattern = 5
         node.width = 0
     iterator.next()
+
+# CONGESTION
+# The gcell edges of a global-route congestion report are drawn in red over
+# the layout.
+if congestion:
+    hot = layout.layer(db.LayerInfo(1000, 0, "CONGESTION"))
+    marks = 0
+    with open(congestion) as report:
+        for line in report:
+            found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+            if found:
+                corners = [float(number) for number in found.groups()]
+                layout.top_cell().shapes(hot).insert(db.DBox(*corners).enlarged(1.0))
+                marks += 1
+    node = lay.LayerPropertiesNode()
+    node.source = "1000/0"
+    node.fill_color = 0xFF0000
+    node.frame_color = 0xFF0000
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    print(f"congestion marks: {marks}")
 
 box = layout.top_cell().dbbox()
 view.zoom_box(box)
