@@ -611,6 +611,14 @@ hold margin. The advance costs the macro input path
 20 ps of setup, which the registered inputs afford. It is measured at FF by the
 project's clock report, because FF is where the hold margin is thinnest.
 
+The built tree has no ungated net two levels above the registers beside most
+macros, because most registers sit behind clock gates. Each macro branch therefore
+starts at the root net, with a repeater every 70 um of channel, and gets buffers
+beside the pin until it leads by 25 to 60 ps. A repeated branch costs about
+0.42 ps an um at FF, so the seven macros of the south row that lie 300 to 425 um
+from the root (key banks 4 and 5, index bank 5 and the replay macros) lead by less
+than 20 ps, and repair buffers hold their inputs instead. This is an open item.
+
 IR drop
 ~~~~~~~
 
@@ -699,8 +707,8 @@ the bump columns. The M5 and M7 straps over the key macros leave room for the ch
 escape.
 
 The clock enters at the north edge and runs a trunk down the K2/K3 channel, the one
-nearest the middle of the north row, to a tree in the band. Branches run up and down
-the channels to the macro clock pins.
+nearest the middle of the north row, to a tree in the band. The macro branches start
+at the root buffer and run up and down the channels to the macro clock pins.
 
 Protocol models
 ---------------

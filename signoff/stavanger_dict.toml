@@ -87,6 +87,9 @@ reason = "the interface takes slot i's valid from tkeep bit 8i alone and reserve
 # The straps stand 0.8 um west of the bump centres, still under the pads. Pads
 # on the die's west edge have no M9 strap under them and feed nothing.
 [power]
+# Parallel BIST draws more than full insert load (run pw1: 260.0 against
+# 243.9 mW on r16), so the IR limit is judged at the BIST run.
+workload = "+test=bist"
 mode = "func"
 sources.VDD = [["M9", 24.2, 19.0], ["M9", 24.2, 25.0], ["M9", 24.2, 31.0], ["M9", 24.2, 69.0], ["M9", 24.2, 75.0], ["M9", 24.2, 81.0], ["M9", 24.2, 119.0], ["M9", 24.2, 125.0], ["M9", 24.2, 131.0], ["M9", 24.2, 169.0], ["M9", 24.2, 175.0], ["M9", 24.2, 181.0], ["M9", 24.2, 219.0], ["M9", 24.2, 225.0], ["M9", 24.2, 231.0], ["M9", 24.2, 269.0], ["M9", 24.2, 275.0], ["M9", 24.2, 281.0], ["M9", 74.2, 19.0], ["M9", 74.2, 25.0], ["M9", 74.2, 31.0], ["M9", 74.2, 69.0], ["M9", 74.2, 75.0], ["M9", 74.2, 81.0], ["M9", 74.2, 119.0], ["M9", 74.2, 125.0], ["M9", 74.2, 131.0], ["M9", 74.2, 169.0], ["M9", 74.2, 175.0], ["M9", 74.2, 181.0], ["M9", 74.2, 219.0], ["M9", 74.2, 225.0], ["M9", 74.2, 231.0], ["M9", 74.2, 269.0], ["M9", 74.2, 275.0], ["M9", 74.2, 281.0], ["M9", 124.2, 19.0], ["M9", 124.2, 25.0], ["M9", 124.2, 31.0], ["M9", 124.2, 69.0], ["M9", 124.2, 75.0], ["M9", 124.2, 81.0], ["M9", 124.2, 119.0], ["M9", 124.2, 125.0], ["M9", 124.2, 131.0], ["M9", 124.2, 169.0], ["M9", 124.2, 175.0], ["M9", 124.2, 181.0], ["M9", 124.2, 219.0], ["M9", 124.2, 225.0], ["M9", 124.2, 231.0], ["M9", 124.2, 269.0], ["M9", 124.2, 275.0], ["M9", 124.2, 281.0], ["M9", 174.2, 19.0], ["M9", 174.2, 25.0], ["M9", 174.2, 31.0], ["M9", 174.2, 69.0], ["M9", 174.2, 75.0], ["M9", 174.2, 81.0], ["M9", 174.2, 119.0], ["M9", 174.2, 125.0], ["M9", 174.2, 131.0], ["M9", 174.2, 169.0], ["M9", 174.2, 175.0], ["M9", 174.2, 181.0], ["M9", 174.2, 219.0], ["M9", 174.2, 225.0], ["M9", 174.2, 231.0], ["M9", 174.2, 269.0], ["M9", 174.2, 275.0], ["M9", 174.2, 281.0], ["M9", 224.2, 19.0], ["M9", 224.2, 25.0], ["M9", 224.2, 31.0], ["M9", 224.2, 69.0], ["M9", 224.2, 75.0], ["M9", 224.2, 81.0], ["M9", 224.2, 119.0], ["M9", 224.2, 125.0], ["M9", 224.2, 131.0], ["M9", 224.2, 169.0], ["M9", 224.2, 175.0], ["M9", 224.2, 181.0], ["M9", 224.2, 219.0], ["M9", 224.2, 225.0], ["M9", 224.2, 231.0], ["M9", 224.2, 269.0], ["M9", 224.2, 275.0], ["M9", 224.2, 281.0], ["M9", 274.2, 19.0], ["M9", 274.2, 25.0], ["M9", 274.2, 31.0], ["M9", 274.2, 69.0], ["M9", 274.2, 75.0], ["M9", 274.2, 81.0], ["M9", 274.2, 119.0], ["M9", 274.2, 125.0], ["M9", 274.2, 131.0], ["M9", 274.2, 169.0], ["M9", 274.2, 175.0], ["M9", 274.2, 181.0], ["M9", 274.2, 219.0], ["M9", 274.2, 225.0], ["M9", 274.2, 231.0], ["M9", 274.2, 269.0], ["M9", 274.2, 275.0], ["M9", 274.2, 281.0]]
 sources.VSS = [["M9", 49.2, 6.0], ["M9", 49.2, 44.0], ["M9", 49.2, 50.0], ["M9", 49.2, 56.0], ["M9", 49.2, 94.0], ["M9", 49.2, 100.0], ["M9", 49.2, 106.0], ["M9", 49.2, 144.0], ["M9", 49.2, 150.0], ["M9", 49.2, 156.0], ["M9", 49.2, 194.0], ["M9", 49.2, 200.0], ["M9", 49.2, 206.0], ["M9", 49.2, 244.0], ["M9", 49.2, 250.0], ["M9", 49.2, 256.0], ["M9", 99.2, 6.0], ["M9", 99.2, 44.0], ["M9", 99.2, 50.0], ["M9", 99.2, 56.0], ["M9", 99.2, 94.0], ["M9", 99.2, 100.0], ["M9", 99.2, 106.0], ["M9", 99.2, 144.0], ["M9", 99.2, 150.0], ["M9", 99.2, 156.0], ["M9", 99.2, 194.0], ["M9", 99.2, 200.0], ["M9", 99.2, 206.0], ["M9", 99.2, 244.0], ["M9", 99.2, 250.0], ["M9", 99.2, 256.0], ["M9", 149.2, 6.0], ["M9", 149.2, 44.0], ["M9", 149.2, 50.0], ["M9", 149.2, 56.0], ["M9", 149.2, 94.0], ["M9", 149.2, 100.0], ["M9", 149.2, 106.0], ["M9", 149.2, 144.0], ["M9", 149.2, 150.0], ["M9", 149.2, 156.0], ["M9", 149.2, 194.0], ["M9", 149.2, 200.0], ["M9", 149.2, 206.0], ["M9", 149.2, 244.0], ["M9", 149.2, 250.0], ["M9", 149.2, 256.0], ["M9", 199.2, 6.0], ["M9", 199.2, 44.0], ["M9", 199.2, 50.0], ["M9", 199.2, 56.0], ["M9", 199.2, 94.0], ["M9", 199.2, 100.0], ["M9", 199.2, 106.0], ["M9", 199.2, 144.0], ["M9", 199.2, 150.0], ["M9", 199.2, 156.0], ["M9", 199.2, 194.0], ["M9", 199.2, 200.0], ["M9", 199.2, 206.0], ["M9", 199.2, 244.0], ["M9", 199.2, 250.0], ["M9", 199.2, 256.0], ["M9", 249.2, 6.0], ["M9", 249.2, 44.0], ["M9", 249.2, 50.0], ["M9", 249.2, 56.0], ["M9", 249.2, 94.0], ["M9", 249.2, 100.0], ["M9", 249.2, 106.0], ["M9", 249.2, 144.0], ["M9", 249.2, 150.0], ["M9", 249.2, 156.0], ["M9", 249.2, 194.0], ["M9", 249.2, 200.0], ["M9", 249.2, 206.0], ["M9", 249.2, 244.0], ["M9", 249.2, 250.0], ["M9", 249.2, 256.0], ["M9", 299.2, 6.0], ["M9", 299.2, 44.0], ["M9", 299.2, 50.0], ["M9", 299.2, 56.0], ["M9", 299.2, 94.0], ["M9", 299.2, 100.0], ["M9", 299.2, 106.0], ["M9", 299.2, 144.0], ["M9", 299.2, 150.0], ["M9", 299.2, 156.0], ["M9", 299.2, 194.0], ["M9", 299.2, 200.0], ["M9", 299.2, 206.0], ["M9", 299.2, 244.0], ["M9", 299.2, 250.0], ["M9", 299.2, 256.0]]
