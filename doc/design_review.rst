@@ -10,7 +10,7 @@ Bench runs are named by their plusargs. Most of them run one or more of the vect
 cases in ``tests/cases/``, named in parentheses:
 
 * ``+test=fallback`` (fallback_full, fallback_limit, fallback_ratio, partial)
-* ``+test=table`` (same_bucket, chunks)
+* ``+test=table`` (same_bucket, chunks, write_reuse)
 * ``+test=configuration`` (config, widths, runs, with the rate of the plain pages of
   runs measured)
 * ``+test=backpressure +seed=3`` (full_insert and workload with input gaps and output
@@ -304,3 +304,32 @@ rules below. Their writer's decisions are rules in the specification, section
      - An empty dictionary page goes out before the plain page. An empty page gets no
        ratio check.
      - ``page_protocol``, ``+test=fallback`` (fallback_ratio)
+
+Found by mutation
+-----------------
+
+The mutation run of the sign-off command left one survivor in the write throttle,
+and the bench case written for it shows the hazard that the throttle prevents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Groups (a0, a1) and (c1, c0) put four new values into buckets x and y of one
+       bank and leave the window a cycle apart, because c1 shares the read of y with
+       a1. Their four writes issue one a cycle, and the second exit after them
+       reloads the write register of c0 while its write is still pending. The lost
+       write shows once the forwarding entry of c0 has gone, when c0 is numbered
+       again as a new entry.
+     - high
+     - None needed in the RTL. The write throttle counts the distinct buckets of
+       every exiting group and holds an exit until the group two exits back has
+       issued its last write. The mutant that removes those counts is now caught.
+     - ``+test=table`` (write_reuse), the assertion on write-register reloads in
+       ``allocator.sv``
