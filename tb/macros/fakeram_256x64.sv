@@ -34,6 +34,8 @@ module fakeram_256x64 #(
   // FAULT SETTING
   // +sram_fault=<path>:<kind>:<addr>:<bit>[:<addr2>:<bit2>], where <path> is
   // matched against the end of this instance's name without escapes or spaces.
+  // A flattened netlist may prefix the hierarchical name (u_u_probe...), so an
+  // underscore before the path counts as a boundary too.
   function automatic int parse_number(string text);
     if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) begin
       return text.substr(2, text.len() - 1).atohex();
@@ -59,7 +61,7 @@ module fakeram_256x64 #(
     if (name.substr(start, name.len() - 1) != path) begin
       return 1'b0;
     end
-    return start == 0 || name[start - 1] == ".";
+    return start == 0 || name[start - 1] == "." || name[start - 1] == "_";
   endfunction
 
   function automatic void configure_fault(string setting, string scope);
