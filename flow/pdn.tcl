@@ -15,7 +15,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -off
 # BUMP STRAPS
 # Bumps sit on a 50 um grid for each rail, VSS at (50i, 50j) and VDD at
 # (25 + 50i, 25 + 50j) in block coordinates. One M8 and one M9 strap run under
-# every bump row and column.
+# every bump row and column. The offset places a strap's centre line, and the
+# first strap of each layer is VDD (r16 had VSS first, 0.8 um off the bumps).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -26,9 +27,9 @@ set bump_pitch 50.0
 set strap_spacing [expr {$bump_pitch / 2 - $strap_width}]
 set first_vdd 25.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$first_vdd - $strap_width / 2 - $core_y0}]
+  -offset [expr {$first_vdd - $core_y0}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-  -offset [expr {$first_vdd - $strap_width / 2 - $core_x0}]
+  -offset [expr {$first_vdd - $core_x0}] -starts_with POWER
 
 # The default via arrays break the V6 and V8 spacing rules, so their cut pitch is set.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -84,12 +84,12 @@ reason = "the interface takes slot i's valid from tkeep bit 8i alone and reserve
 # Bumps at a 50 um pitch for each rail, VSS at (50i, 50j) and VDD at
 # (25 + 50i, 25 + 50j) in block coordinates. Each 16 um pad feeds the M9 strap
 # under it at three points 6 um apart, over the part of the pad inside the die.
-# The straps stand 0.8 um west of the bump centres, still under the pads. Pads
-# on the die's west edge have no M9 strap under them and feed nothing.
+# The straps are centred on the bump columns. Pads on the die's west edge have
+# no M9 strap under them and feed nothing.
 [power]
 # Parallel BIST draws more than full insert load (run pw1: 260.0 against
 # 243.9 mW on r16), so the IR limit is judged at the BIST run.
 workload = "+test=bist"
 mode = "func"
-sources.VDD = [["M9", 24.2, 19.0], ["M9", 24.2, 25.0], ["M9", 24.2, 31.0], ["M9", 24.2, 69.0], ["M9", 24.2, 75.0], ["M9", 24.2, 81.0], ["M9", 24.2, 119.0], ["M9", 24.2, 125.0], ["M9", 24.2, 131.0], ["M9", 24.2, 169.0], ["M9", 24.2, 175.0], ["M9", 24.2, 181.0], ["M9", 24.2, 219.0], ["M9", 24.2, 225.0], ["M9", 24.2, 231.0], ["M9", 24.2, 269.0], ["M9", 24.2, 275.0], ["M9", 24.2, 281.0], ["M9", 74.2, 19.0], ["M9", 74.2, 25.0], ["M9", 74.2, 31.0], ["M9", 74.2, 69.0], ["M9", 74.2, 75.0], ["M9", 74.2, 81.0], ["M9", 74.2, 119.0], ["M9", 74.2, 125.0], ["M9", 74.2, 131.0], ["M9", 74.2, 169.0], ["M9", 74.2, 175.0], ["M9", 74.2, 181.0], ["M9", 74.2, 219.0], ["M9", 74.2, 225.0], ["M9", 74.2, 231.0], ["M9", 74.2, 269.0], ["M9", 74.2, 275.0], ["M9", 74.2, 281.0], ["M9", 124.2, 19.0], ["M9", 124.2, 25.0], ["M9", 124.2, 31.0], ["M9", 124.2, 69.0], ["M9", 124.2, 75.0], ["M9", 124.2, 81.0], ["M9", 124.2, 119.0], ["M9", 124.2, 125.0], ["M9", 124.2, 131.0], ["M9", 124.2, 169.0], ["M9", 124.2, 175.0], ["M9", 124.2, 181.0], ["M9", 124.2, 219.0], ["M9", 124.2, 225.0], ["M9", 124.2, 231.0], ["M9", 124.2, 269.0], ["M9", 124.2, 275.0], ["M9", 124.2, 281.0], ["M9", 174.2, 19.0], ["M9", 174.2, 25.0], ["M9", 174.2, 31.0], ["M9", 174.2, 69.0], ["M9", 174.2, 75.0], ["M9", 174.2, 81.0], ["M9", 174.2, 119.0], ["M9", 174.2, 125.0], ["M9", 174.2, 131.0], ["M9", 174.2, 169.0], ["M9", 174.2, 175.0], ["M9", 174.2, 181.0], ["M9", 174.2, 219.0], ["M9", 174.2, 225.0], ["M9", 174.2, 231.0], ["M9", 174.2, 269.0], ["M9", 174.2, 275.0], ["M9", 174.2, 281.0], ["M9", 224.2, 19.0], ["M9", 224.2, 25.0], ["M9", 224.2, 31.0], ["M9", 224.2, 69.0], ["M9", 224.2, 75.0], ["M9", 224.2, 81.0], ["M9", 224.2, 119.0], ["M9", 224.2, 125.0], ["M9", 224.2, 131.0], ["M9", 224.2, 169.0], ["M9", 224.2, 175.0], ["M9", 224.2, 181.0], ["M9", 224.2, 219.0], ["M9", 224.2, 225.0], ["M9", 224.2, 231.0], ["M9", 224.2, 269.0], ["M9", 224.2, 275.0], ["M9", 224.2, 281.0], ["M9", 274.2, 19.0], ["M9", 274.2, 25.0], ["M9", 274.2, 31.0], ["M9", 274.2, 69.0], ["M9", 274.2, 75.0], ["M9", 274.2, 81.0], ["M9", 274.2, 119.0], ["M9", 274.2, 125.0], ["M9", 274.2, 131.0], ["M9", 274.2, 169.0], ["M9", 274.2, 175.0], ["M9", 274.2, 181.0], ["M9", 274.2, 219.0], ["M9", 274.2, 225.0], ["M9", 274.2, 231.0], ["M9", 274.2, 269.0], ["M9", 274.2, 275.0], ["M9", 274.2, 281.0]]
-sources.VSS = [["M9", 49.2, 6.0], ["M9", 49.2, 44.0], ["M9", 49.2, 50.0], ["M9", 49.2, 56.0], ["M9", 49.2, 94.0], ["M9", 49.2, 100.0], ["M9", 49.2, 106.0], ["M9", 49.2, 144.0], ["M9", 49.2, 150.0], ["M9", 49.2, 156.0], ["M9", 49.2, 194.0], ["M9", 49.2, 200.0], ["M9", 49.2, 206.0], ["M9", 49.2, 244.0], ["M9", 49.2, 250.0], ["M9", 49.2, 256.0], ["M9", 99.2, 6.0], ["M9", 99.2, 44.0], ["M9", 99.2, 50.0], ["M9", 99.2, 56.0], ["M9", 99.2, 94.0], ["M9", 99.2, 100.0], ["M9", 99.2, 106.0], ["M9", 99.2, 144.0], ["M9", 99.2, 150.0], ["M9", 99.2, 156.0], ["M9", 99.2, 194.0], ["M9", 99.2, 200.0], ["M9", 99.2, 206.0], ["M9", 99.2, 244.0], ["M9", 99.2, 250.0], ["M9", 99.2, 256.0], ["M9", 149.2, 6.0], ["M9", 149.2, 44.0], ["M9", 149.2, 50.0], ["M9", 149.2, 56.0], ["M9", 149.2, 94.0], ["M9", 149.2, 100.0], ["M9", 149.2, 106.0], ["M9", 149.2, 144.0], ["M9", 149.2, 150.0], ["M9", 149.2, 156.0], ["M9", 149.2, 194.0], ["M9", 149.2, 200.0], ["M9", 149.2, 206.0], ["M9", 149.2, 244.0], ["M9", 149.2, 250.0], ["M9", 149.2, 256.0], ["M9", 199.2, 6.0], ["M9", 199.2, 44.0], ["M9", 199.2, 50.0], ["M9", 199.2, 56.0], ["M9", 199.2, 94.0], ["M9", 199.2, 100.0], ["M9", 199.2, 106.0], ["M9", 199.2, 144.0], ["M9", 199.2, 150.0], ["M9", 199.2, 156.0], ["M9", 199.2, 194.0], ["M9", 199.2, 200.0], ["M9", 199.2, 206.0], ["M9", 199.2, 244.0], ["M9", 199.2, 250.0], ["M9", 199.2, 256.0], ["M9", 249.2, 6.0], ["M9", 249.2, 44.0], ["M9", 249.2, 50.0], ["M9", 249.2, 56.0], ["M9", 249.2, 94.0], ["M9", 249.2, 100.0], ["M9", 249.2, 106.0], ["M9", 249.2, 144.0], ["M9", 249.2, 150.0], ["M9", 249.2, 156.0], ["M9", 249.2, 194.0], ["M9", 249.2, 200.0], ["M9", 249.2, 206.0], ["M9", 249.2, 244.0], ["M9", 249.2, 250.0], ["M9", 249.2, 256.0], ["M9", 299.2, 6.0], ["M9", 299.2, 44.0], ["M9", 299.2, 50.0], ["M9", 299.2, 56.0], ["M9", 299.2, 94.0], ["M9", 299.2, 100.0], ["M9", 299.2, 106.0], ["M9", 299.2, 144.0], ["M9", 299.2, 150.0], ["M9", 299.2, 156.0], ["M9", 299.2, 194.0], ["M9", 299.2, 200.0], ["M9", 299.2, 206.0], ["M9", 299.2, 244.0], ["M9", 299.2, 250.0], ["M9", 299.2, 256.0]]
+sources.VDD = [["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0], ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0], ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0], ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0], ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0], ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0], ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0], ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0], ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0], ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0], ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0], ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0], ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0], ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0], ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0], ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0], ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0], ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0], ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0], ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0], ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0], ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0], ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0], ["M9", 175.0, 269.0], ["M9", 175.0, 275.0], ["M9", 175.0, 281.0], ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0], ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0], ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0], ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0], ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0], ["M9", 225.0, 269.0], ["M9", 225.0, 275.0], ["M9", 225.0, 281.0], ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0], ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0], ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0], ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0], ["M9", 275.0, 219.0], ["M9", 275.0, 225.0], ["M9", 275.0, 231.0], ["M9", 275.0, 269.0], ["M9", 275.0, 275.0], ["M9", 275.0, 281.0]]
+sources.VSS = [["M9", 50.0, 6.0], ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0], ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0], ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0], ["M9", 50.0, 194.0], ["M9", 50.0, 200.0], ["M9", 50.0, 206.0], ["M9", 50.0, 244.0], ["M9", 50.0, 250.0], ["M9", 50.0, 256.0], ["M9", 100.0, 6.0], ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0], ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0], ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0], ["M9", 100.0, 194.0], ["M9", 100.0, 200.0], ["M9", 100.0, 206.0], ["M9", 100.0, 244.0], ["M9", 100.0, 250.0], ["M9", 100.0, 256.0], ["M9", 150.0, 6.0], ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0], ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0], ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0], ["M9", 150.0, 194.0], ["M9", 150.0, 200.0], ["M9", 150.0, 206.0], ["M9", 150.0, 244.0], ["M9", 150.0, 250.0], ["M9", 150.0, 256.0], ["M9", 200.0, 6.0], ["M9", 200.0, 44.0], ["M9", 200.0, 50.0], ["M9", 200.0, 56.0], ["M9", 200.0, 94.0], ["M9", 200.0, 100.0], ["M9", 200.0, 106.0], ["M9", 200.0, 144.0], ["M9", 200.0, 150.0], ["M9", 200.0, 156.0], ["M9", 200.0, 194.0], ["M9", 200.0, 200.0], ["M9", 200.0, 206.0], ["M9", 200.0, 244.0], ["M9", 200.0, 250.0], ["M9", 200.0, 256.0], ["M9", 250.0, 6.0], ["M9", 250.0, 44.0], ["M9", 250.0, 50.0], ["M9", 250.0, 56.0], ["M9", 250.0, 94.0], ["M9", 250.0, 100.0], ["M9", 250.0, 106.0], ["M9", 250.0, 144.0], ["M9", 250.0, 150.0], ["M9", 250.0, 156.0], ["M9", 250.0, 194.0], ["M9", 250.0, 200.0], ["M9", 250.0, 206.0], ["M9", 250.0, 244.0], ["M9", 250.0, 250.0], ["M9", 250.0, 256.0], ["M9", 300.0, 6.0], ["M9", 300.0, 44.0], ["M9", 300.0, 50.0], ["M9", 300.0, 56.0], ["M9", 300.0, 94.0], ["M9", 300.0, 100.0], ["M9", 300.0, 106.0], ["M9", 300.0, 144.0], ["M9", 300.0, 150.0], ["M9", 300.0, 156.0], ["M9", 300.0, 194.0], ["M9", 300.0, 200.0], ["M9", 300.0, 206.0], ["M9", 300.0, 244.0], ["M9", 300.0, 250.0], ["M9", 300.0, 256.0]]
