@@ -164,6 +164,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - insertion 332.7 ps SS; 7 macros under 20 ps advance; SLVT 4.0%
+   * - r17 bump straps on the bumps (sign-off layout)
+     - fba95ed
+     - 2
+     - final GDS
+     - 119,645
+     - +22.7 routed (flow gate)
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - insertion 347.6 ps SS; 2 macros under 20 ps advance; SLVT 4.3%
 
 Records
 -------
@@ -175,5 +186,6 @@ Records
 * ``r06_r08_first_routes.rst``: clock tree, the first routes and what each fixed.
 * ``r09_r10_clock_tree.rst``: an SLVT clock tree for the insertion target, and what it cost the macro advance.
 * ``r11_r16_macro_clock.rst``: repeated macro clock branches from the root, and the trials before them.
+* ``r17_signoff.rst``: the whole sign-off runs, what they found, the power workload and the layout they judged.
 
-Pictures of r06 and r16 are in ``pictures/``; the README's picture is r16.
+Pictures of r06, r16 and r17 are in ``pictures/``; the README's picture is r17.

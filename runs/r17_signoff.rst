@@ -1,0 +1,69 @@
+r17 and the whole sign-off runs
+===============================
+
+The first whole sign-off run on r16 (full2) passed most checks and found three
+faults of the project, none of them in the RTL:
+
+- ``ir`` stopped with an error: ``power.sources: ['M9', 24.2, 19.0] lies on no
+  wire of VDD``. The grid generator had put VSS on the first M8 and M9 bump
+  strap, so VSS ran under the VDD bumps, and it takes ``-offset`` as the strap's
+  centre line, which left every strap 0.8 um off its bump. ``flow/pdn.tcl`` now
+  starts both layers with VDD and centres them on the bumps, and the sources
+  sit on the bump centres.
+- ``gatesim`` failed the three BIST fault runs on both netlists (18 of 24):
+  ``BIST status done 1 pass 1 macro 0 address 0``. The sign-off simulation
+  flattens the netlist and names the macros ``u_u_probe.gen_bank[3]...``, so
+  the fault setting of the SRAM models matched no instance. The models now
+  take an underscore before the path as a name boundary. On the full2 final
+  netlist the three runs then inject their faults and pass.
+- ``electrical`` passed, where the run on r08 had failed the clock slew limit
+  at a macro clock buffer (527 ps). The repeated macro branches of r16 fixed it.
+
+Run full2 was stopped after 57 minutes, once the layout had to be rebuilt for
+the grid; its DRC windows, mutants and timing audits had not ended.
+
+r17 is the r16 flow with the corrected bump straps, built with ``make final
+THREADS=6`` (r16 used 8 threads). Synthesis gave the same netlist. Placement
+and the tree came out differently, with a later register tree, so fewer macros
+miss their clock advance.
+
+==================================== ============ ============
+figure                               r16          r17
+==================================== ============ ============
+cells, final                         121,342      119,645
+SLVT share                           4.0%         4.3%
+utilization, routed                  65.2%        65.0%
+register insertion SS                275.5-332.7  294.8-347.6
+register skew FF                     42.9 ps      32.6 ps
+macros under 20 ps advance (FF)      7            2
+least advance (FF)                   -17.2 ps     3.6 ps
+setup at route, flow gate (SS)       +24.3 ps     +22.7 ps
+hold at route, flow gate (FF)        +15.0 ps     +14.5 ps
+==================================== ============ ============
+
+Power workload
+--------------
+
+Both candidate workloads were run through the sign-off power check on r16
+(``--only power``, run pw1), with the default supply and corner:
+
+=================== =========== ============ =========== ==========
+workload            total (mW)  macros (mW)  logic (mW)  window
+=================== =========== ============ =========== ==========
+parallel BIST       260.0       204.7        55.3        51.2 us
+full insert load    243.9       199.1        44.8        2.2 us
+=================== =========== ============ =========== ==========
+
+The BIST run draws more and is the ``[power]`` workload of the sign-off
+configuration. The macros' figures come from their Liberty only, so both
+totals are estimates.
+
+Pictures
+--------
+
+``pictures/r17_final_layout.png`` is the routed layout (signal layers M2 to
+M7), and ``pictures/r17_placement_congestion.png`` marks in red the 357 gcell
+edges at or over capacity in the global route after placement, at the mouths
+of the key channels as in r16. The global route after the tree left one edge
+over, and a second route of the whole design left none. The detailed router
+reports no violation.
