@@ -785,3 +785,12 @@ The testbench runs ``rst_n`` at its minimum length and longer, alone and with
 with the first beat already waiting when the streams open. ``trst_n`` is pulsed in
 traffic and in a BIST run, and ``rst_n`` at a seeded instant around a status read
 after a run. The design review table lists the run that covers each finding.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``bd9f099``, which is the RTL of every layout run
+from r06 on. The whole sign-off runs on r16 and r17 called for no RTL change,
+since what they found lay in the power grid script and in the bench's SRAM
+models. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and its commit message names that reason.

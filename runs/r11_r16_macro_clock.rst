@@ -59,7 +59,7 @@ met by repair buffers, and the sign-off run judges it.
 
 Pictures of r16 are ``pictures/r16_final_layout.png`` (signal layers M2 to M7)
 and ``pictures/r16_placement_congestion.png``, which marks in red the 332 gcell
-edges over capacity in the global route after placement (364 tracks). They sit
+edges at or over capacity in the global route after placement. They sit
 at the mouths of the key channels and along the channels west of the middle.
 In the global route after the tree no gcell edge is over its capacity (two
 are over the adjusted capacity, with free tracks), and the detailed router

@@ -67,3 +67,36 @@ edges at or over capacity in the global route after placement, at the mouths
 of the key channels as in r16. The global route after the tree left one edge
 over, and a second route of the whole design left none. The detailed router
 reports no violation.
+
+Sign-off run full3
+------------------
+
+The whole run on r17 (commit ``fba95ed``, ``signoff run -j 8 --record``) took
+89 minutes. It passed 27 checks and failed one::
+
+    FAIL  ir           0 of 2 items passed, 2784 s
+            fail drop/VDD: 6.2787 % (at most 2.4), 44 mV at u_page.u_index.gen_macro[1].u_sram.u_macro (310.076, 142.464)
+            fail drop/VSS: 7.5281 % (at most 2.4), 52.7 mV at clkbuf_macro_24 (118.611, 1.62)
+    PASS  gatesim      24 of 24 items passed, 2041 s
+    PASS  slack        120 of 120 items passed, 2552 s
+    PASS  drc          3 of 3 items passed, 3970 s
+    PASS  mutants      2 of 2 items passed, 4109 s
+    SIGNOFF FAIL stavanger_dict (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +35.6 ps and hold +11.5 ps over five modes and three corners.
+Coverage is 99.4% of lines and 96.8% of branches. ``runs/signoff.csv`` holds the
+run's figures, as the sign-off command wrote them with ``--record``.
+
+The IR drop, binned by 25 um from the ``ir`` check's voltage tables, is 16 to
+25 mV in the band and 30 to 53 mV in the macro rows on VSS, and 9 to 44 mV on
+VDD, worst towards the east edge. Even under a bump it is 15 to 20 mV, so the
+drop is spread over the whole stack and not only over the 1.6 um M8 and M9
+straps. The load is 2.8 W/mm2, with 205 mW in the macros by their Liberty,
+against the 163 to 173 mW of the plan's grid estimate.
+
+Run r18 tried wider bump straps. The tech LEF allows at most 2 um on M8 and
+M9 (PDN-0107 for 8 um), so three 2 um straps 3 um apart went under each bump
+row and column, with M7 straps at twice the density. The grid generator left
+out the middle strap of each three, and the source points on the bump centres
+then lay on no wire. A second try with the sources on the outer straps had not
+ended when this record was written, and r18 is not adopted.

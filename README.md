@@ -7,51 +7,80 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-![routed layout, run r08](doc/layout.png)
+![routed layout, run r17, signal layers M2 to M7](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**: no whole run of the sign-off command has been made
-yet. The RTL, the reference model, the protocol models and the self-checking bench are
-in place, and the bench passes all twelve runs. The layout flow takes the full design
-to a routed GDS with no overflow and no router violation, and meets setup and hold at
-both corners by the flow's own timing. Figures come from commit `ae230db` (layout run
-r08) and `c38861e` (bench and mutants) unless the row says otherwise; `runs/README.rst`
-has every run.
+The design is **not signed off**. The whole sign-off run full3 on layout r17 passed
+27 checks, found 6 not applicable (no antenna rules in the kit, no hardened block, no
+frozen layout, no rebuilt view, no planted fault, and the first figures record), and
+failed one: the static IR drop of both rails, 6.3% on VDD and 7.5% on VSS against
+2.4%. That miss now stands in `signoff/pending` with its cause, and the run has not
+been repeated since. The clock advance of two macros, a target of the project's own
+clock report, is also open.
+
+The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
+freeze"). Layout figures come from run r17, built at commit `fba95ed` with `make
+final THREADS=6`, and all other figures from the whole sign-off run full3 on r17 at
+the same commit. `runs/README.rst` has every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.851 ns | setup +34.4 ps, hold +14.1 ps at FF, routed (flow estimate, not sign-off) | r08 flow gate |
+| clock at SS, 0.63 V, 100 C | 0.851 ns | setup +35.6 ps, hold +11.5 ps; all 120 slack items of five modes and three corners pass, extracted | full3 |
 | placed setup at SS (first milestone) | WNS >= -43 ps | +6 ps | r05 |
 | sustained throughput, 512 distinct values | >= 75% of peak | 98% | bench `workload` |
 | peak throughput, conflict-free hits | 100% | 100% | bench `peak` |
 | index latency without bank conflict | <= 9 cycles | 8 (first group of a beat), checked by an RTL assertion in every run | bench |
 | BIST run, TAP start to first status read with done | < 35,000 cycles | 32,398 | bench `bist` |
-| cells at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,114 synthesized, 121,695 placed and repaired | r08 |
-| scan | 16 chains within 1% | 16 chains of 1,440 to 1,441 flops, 260 lockup latches | r08 |
-| SLVT share | <= 35% | 3.4% | r08 |
-| utilization, aspect | 63% at start, <= 1.3 | 63.0% at the floorplan, 65.6% routed; 1.13 | r08 |
-| clock insertion, func and bist | <= 380 ps | 381.4 ps at SS (**open**) | r08 clock report |
-| macro clock advance at FF | >= 20 ps | 21 of 26 macros; 5 under (**open**) | r08 clock report |
-| global route overflow, router DRC | 0, 0 | 0, 0 | r08 |
-| mutants over all modules | 26 of 30 | 25 of 30 (**open**) | c38861e |
-| static IR drop per rail | <= 2.4% at 1x load | not run | |
-| timing in all five modes, extracted, OCV | no negative slack | not run (sign-off) | |
-| DRC, LVS | clean | not run (sign-off) | |
+| cells at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,088 synthesized, 119,645 placed and repaired | full3, r17 |
+| scan | 16 chains within 1% | 16 chains of 1,440 to 1,441 flops, 260 lockup latches | r17 floorplan check |
+| SLVT share | <= 35% | 4.3% | r17 |
+| utilization, aspect | 63% at start, <= 1.3 | 63.0% at the floorplan, 65.0% routed; 1.13 | r17 |
+| clock insertion, func and bist | <= 380 ps | 347.6 ps at SS | r17 clock report |
+| macro clock advance at FF | >= 20 ps | 24 of 26 macros; key banks 4 and 5 lead by 3.6 and 13.8 ps (**open**) | r17 clock report |
+| global route overflow, router DRC | 0, 0 | 0 (after a second global route), 0 | r17 |
+| DRC, LVS | clean | clean; ASAP7 has no LVS deck, so the GDS was traced to the cells' pins | full3 |
+| equivalence, netlist simulation | proved, passes | routed netlist proved equal; every bench run passes on both netlists | full3 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | full3 |
+| coverage | 90% of lines and branches | 99.4% of lines, 96.8% of branches | full3 |
+| power, BIST workload (typical) | | 259.9 mW (204.7 mW in the macros) | full3 |
+| static IR drop per rail | <= 2.4% at 1x load | VDD 6.28%, VSS 7.53% (**open**) | full3 |
 
 What is open stands in `signoff/pending` with its figure and cause.
 
 ## Closed and open
 
 Closed: specification, interface and review table; reference model and vector cases;
-both protocol models; full-size RTL with every planned unit; the self-checking bench
-with its figures; constraints for the five modes; synthesis, floorplan, power grid,
-scan insertion and stitching, clock tree, routing and GDS; equivalence of the routed
-netlist to the RTL; scan-shift and four-state netlist simulations.
+both protocol models; full-size RTL with every planned unit, frozen; the
+self-checking bench with its figures, its mutants and its coverage; constraints for
+the five modes; synthesis, floorplan, power grid, scan insertion and stitching, clock
+tree, routing and GDS; the project's own checks (clock report, SLVT share, floorplan
+and scan chains, flow gate, scan-shift and four-state netlist simulations).
 
-Open: the whole sign-off run in every mode (timing with extracted parasitics, power,
-IR drop, DRC, LVS, crossings, gate-level bench); clock insertion and the macro clock
-advance of five macros; one mutant short of the bar; coverage and RTL freeze.
+Open: the static IR drop of both rails, which needs more metal in the M8 and M9
+straps and in the grid below them (run r17's record gives the drop map and cause),
+and the clock advance of key banks 4 and 5, the two macros farthest from the clock
+root.
+
+Weaknesses that are known and listed:
+
+- The Murphi models leave out the built re-read and the write throttle. The throttle
+  is covered by the bench case `write_reuse` and an RTL assertion, not by a model.
+- `rst_n` is tested in each phase of a handshake and of the sweep, and `trst_n` in
+  traffic and in BIST, but not in every phase of a `tck` to `clk` transfer.
+- Not every model counterexample has its own directed bench case. The design review
+  names the run that covers each.
+- Four mutants of the sign-off draw survive: three change only an SRAM's idle pins,
+  an unused read or one address bit at every access, which the command's own
+  analysis does not finish on a design of this size, and one is the redundant idle
+  guard of the sweep (`probe_core.sv:77`).
+- The SRAM timing views are typical only, so every slack through a macro is an
+  estimate, and macro power is what their Liberty gives.
+- The flow's own timer warns that the port budgets' `-min` lies over `-max` after
+  the tree (a reference-pin budget), so the flow gate's port slacks may read too
+  well. Sign-off times the ports itself.
+- The flow's timing differs with the thread count: r16 (8 threads) and r17
+  (6 threads) placed the same netlist differently, and CI runs 4 threads.
 
 ## Layout of the repository
 
@@ -67,17 +96,19 @@ advance of five macros; one mutant short of the bar; coverage and RTL freeze.
 | `scripts/` | the project's own checks: floorplan and scan, flow gate, SLVT share, clock report, pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
-| `runs/` | runs table and records |
+| `runs/` | runs table, records, pictures and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names a particular tool: versions, recipes, the synthesis script |
 
 ## Use
 
 The project needs the `signoff` command of this machine, the tools listed in
 `tools/README.rst`, OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
-OpenROAD and KLayout, Python 3 and Verilator.
+OpenROAD and KLayout with its Python module (`PYTHON_EXE`), Python 3 and Verilator.
+Only a SIGNOFF PASS of the `signoff` command is a sign-off.
 
     make ci          # the test command: the checks of every landing
     make signoff     # rebuild to GDS, the whole sign-off run and the project's own checks
+    make pictures    # the README's picture and the run record's pictures
     make model       # protocol models (outside CI; needs Debian's rumur)
     make cases       # regenerate the bench vectors from the reference model
 
@@ -85,5 +116,6 @@ OpenROAD and KLayout, Python 3 and Verilator.
 flow at full size through detailed routing, a gate on the routed database (slack,
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
-netlist and the two netlist simulations. It takes about 40 minutes on 4 threads.
+netlist and the two netlist simulations. A clean clone at commit `fba95ed` took 22 minutes on 4 threads, with 10 steps passed
+and none failed.
 `build/` holds every result; make it a link to a scratch folder.
