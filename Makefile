@@ -29,7 +29,7 @@ model-test:
 
 # BENCH AND SIGN-OFF FUNCTION CHECKS
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # FLOW GATE
 # Slack, constraint gaps, macros, supplies, unrouted nets and router DRC of the

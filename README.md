@@ -112,7 +112,7 @@ Only a SIGNOFF PASS of the `signoff` command is a sign-off.
     make model       # protocol models (outside CI; needs Debian's rumur)
     make cases       # regenerate the bench vectors from the reference model
 
-`make ci` runs the model tests, `signoff run --only lock,design,bench,mutants`, the
+`make ci` runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the
 flow at full size through detailed routing, a gate on the routed database (slack,
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
