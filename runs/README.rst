@@ -175,6 +175,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - insertion 347.6 ps SS; 2 macros under 20 ps advance; SLVT 4.3%
+   * - r18 parallel bump straps (IR trial, not adopted)
+     - pre
+     - 2
+     - final GDS, IR check only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not checked
+     - IR drop VDD 2.89%, VSS 3.72% (r17: 6.28%, 7.53%)
 
 Records
 -------

@@ -98,5 +98,14 @@ Run r18 tried wider bump straps. The tech LEF allows at most 2 um on M8 and
 M9 (PDN-0107 for 8 um), so three 2 um straps 3 um apart went under each bump
 row and column, with M7 straps at twice the density. The grid generator left
 out the middle strap of each three, and the source points on the bump centres
-then lay on no wire. A second try with the sources on the outer straps had not
-ended when this record was written, and r18 is not adopted.
+then lay on no wire. A second IR run (ir18b) put two source points on the outer
+straps, 3 um either side of each bump centre and still under its 16 um pad::
+
+    fail drop/VDD: 2.8866 % (at most 2.4), 20.2 mV at u_page.u_index.gen_macro[1].u_sram.u_macro (310.076, 142.464)
+    fail drop/VSS: 3.7193 % (at most 2.4), 26 mV at clkbuf_macro_24 (118.557, 2.16)
+
+The drop fell by more than half on both rails but still misses. r18 was judged
+by the IR check alone (no DRC, timing or other check was run on it), so it is
+not adopted. The next attempt keeps the parallel straps with a spacing that the
+grid generator accepts, and adds metal below M8 where the worst points lie (the
+east edge for VDD, the south row for VSS).

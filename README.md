@@ -58,7 +58,8 @@ tree, routing and GDS; the project's own checks (clock report, SLVT share, floor
 and scan chains, flow gate, scan-shift and four-state netlist simulations).
 
 Open: the static IR drop of both rails, which needs more metal in the M8 and M9
-straps and in the grid below them (run r17's record gives the drop map and cause),
+straps and in the grid below them (run r17's record gives the drop map, the cause and an attempt, r18, that
+halved the drop to 2.9% and 3.7% but was not signed off),
 and the clock advance of key banks 4 and 5, the two macros farthest from the clock
 root.
 
@@ -116,6 +117,6 @@ Only a SIGNOFF PASS of the `signoff` command is a sign-off.
 flow at full size through detailed routing, a gate on the routed database (slack,
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
-netlist and the two netlist simulations. A clean clone at commit `fba95ed` took 22 minutes on 4 threads, with 10 steps passed
-and none failed.
+netlist and the two netlist simulations. A clean clone at commit `afd6668` took 17 minutes on 4 threads, with 10 steps
+passed and none failed.
 `build/` holds every result; make it a link to a scratch folder.
