@@ -58,50 +58,15 @@ proc clock_arrival {pin corner} {
   return ""
 }
 
-# UNGATED TREE NETS
-# Every net of the register tree that no clock gate lies above, with the place
-# of its driver, is a possible tap for a macro branch.
-proc ungated_nets {root} {
-  set result {}
-  set frontier [list $root]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      lappend result $net
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal]} {
-          continue
-        }
-        set inst [$term getInst]
-        if {[string match clkbuf* [$inst getName]]} {
-          set output [$inst findITerm Y]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $result
-}
-
-proc net_arrival {net corner} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $corner
-}
-
 # MACRO CLOCK BRANCHES
 # Each macro clock pin gets its own branch from the root net of the register
 # tree: a strong buffer beside the root buffer, a repeater every 70 um of
-# channel, and a buffer beside the pin. Buffers are then added beside the pin
-# until the macro clock leads the registers that drive its inputs by 25 to
-# 60 ps at FF, which keeps hold at the macro inputs. Branches from taps lower in
-# the tree (r10, r12) ran up to 250 um without a repeater, arrived after the
-# registers and broke the clock slew limit at the far end. Repeated branches
+# channel, and a buffer beside the pin. While the macro clock leads the
+# registers that drive its inputs by more than 60 ps at FF, a buffer is added
+# beside the pin. A lead of at least 20 ps keeps hold at the macro inputs.
+# Branches from taps lower in the tree (r10, r12) ran up to 250 um without a
+# repeater, arrived after the registers and broke the clock slew limit at the
+# far end. Repeated branches
 # from trunk nets nearer the south row (r14, r15) arrived no earlier there, and
 # their loads made the register tree later.
 set max_advance 60.0
@@ -111,18 +76,26 @@ set feeder_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ROOT NET
+# The tap is the earliest net below the clock port, the output of the root
+# buffer that the tree builder placed.
 set tap ""
 set tap_arrival ""
-foreach net [ungated_nets [$block findNet [lindex $::macro_clock_pins 0 1]]] {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
+foreach term [[$block findNet [lindex $::macro_clock_pins 0 1]] getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || ![string match clkbuf* [$inst getName]]} {
     continue
   }
-  set arrival [net_arrival $net fast]
+  set output [$inst findITerm Y]
+  set arrival [clock_arrival [$inst getName]/Y fast]
   if {$arrival ne "" && ($tap eq "" || $arrival < $tap_arrival)} {
-    set tap $net
+    set tap [$output getNet]
     set tap_arrival $arrival
   }
+}
+if {$tap eq ""} {
+  error "no clock buffer on the clock port net to tap the macro branches from"
 }
 set tap_box [[[driver_of $tap] getInst] getBBox]
 set tap_x [$tap_box xMin]
@@ -173,7 +146,7 @@ foreach entry $::macro_clock_pins {
   set segments [expr {max(1, int(ceil($length / $repeater_spacing)))}]
   set net [odb::dbNet_create $block clknet_macro_${index}_0]
   $net setSigType CLOCK
-  set feeder [place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x $tap_y $tap $net]
+  place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x $tap_y $tap $net
   for {set step 1} {$step < $segments} {incr step} {
     set next [odb::dbNet_create $block clknet_macro_${index}_$step]
     $next setSigType CLOCK
