@@ -224,7 +224,7 @@ close $file
 set start [string first "\nNETS " $text]
 if {$start >= 0} {
   set section [string range $text $start [string first "\nEND NETS" $text $start]]
-  set high_wires [regexp -all {(?:ROUTED|NEW) M[89]\M} $section]
+  set high_wires [regexp -all {(?:ROUTED|FIXED|COVER|NEW) M[89]\M} $section]
   unset section
 }
 unset text
