@@ -186,6 +186,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - n/a
      - not checked
      - IR drop VDD 2.89%, VSS 3.72% (r17: 6.28%, 7.53%)
+   * - r19 rebuild of r17 with the simplified clock script
+     - 9f26b7f
+     - 2
+     - final GDS
+     - 119,645
+     - equal to r17
+     - 0
+     - equal to r17
+     - 0
+     - 0
+     - clock tree, routed and final DEF identical to r17
 
 Records
 -------

@@ -109,3 +109,11 @@ by the IR check alone (no DRC, timing or other check was run on it), so it is
 not adopted. The next attempt keeps the parallel straps with a spacing that the
 grid generator accepts, and adds metal below M8 where the worst points lie (the
 east edge for VDD, the south row for VSS).
+
+Rebuild r19
+-----------
+
+r19 rebuilt r17 from commit ``9f26b7f``, whose clock script finds the branch
+root from the clock port alone instead of walking every ungated tree net, with
+``make final THREADS=6``. The clock tree, routed and final DEF equal r17's line
+for line, so the sign-off figures of full3 hold for the committed flow.

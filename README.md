@@ -22,7 +22,8 @@ clock report, is also open.
 The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
 freeze"). Layout figures come from run r17, built at commit `fba95ed` with `make
 final THREADS=6`, and all other figures from the whole sign-off run full3 on r17 at
-the same commit. `runs/README.rst` has every run.
+the same commit. The flow at commit `9f26b7f` rebuilt r17 line for line (run r19).
+`runs/README.rst` has every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
