@@ -118,6 +118,6 @@ Only a SIGNOFF PASS of the `signoff` command is a sign-off.
 flow at full size through detailed routing, a gate on the routed database (slack,
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
-netlist and the two netlist simulations. A clean clone at commit `afd6668` took 17 minutes on 4 threads, with 10 steps
+netlist and the two netlist simulations. A clean clone at commit `e0253c7` took 17 minutes on 4 threads, with 10 steps
 passed and none failed.
 `build/` holds every result; make it a link to a scratch folder.
