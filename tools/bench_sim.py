@@ -1,11 +1,3 @@
-"""Runs every bench run of design.json in poppy, on the RTL.
-
-usage: python3 tools/bench_sim.py WORK_FOLDER [RUN ...]
-
-A run is given by its plusargs as design.json lists them; with none given,
-all of them run. Verilator's random start (+verilator+rand+reset+2) becomes
-poppy's two-state random start of the design.
-"""
 import json
 import os
 import subprocess
@@ -14,12 +6,15 @@ import time
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODEL = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+# Verilator's random start becomes poppy's two-state random start of the design.
 RANDOM_START = "+verilator+rand+reset+2"
 SEED = 1
 RUN_SECONDS = 300
 
 
 def main():
+    if len(sys.argv) < 2:
+        sys.exit("usage: bench_sim.py WORK_FOLDER [RUN ...]")
     work = os.path.abspath(sys.argv[1])
     design = json.load(open("design.json"))
     bench = design["bench"]
