@@ -1,18 +1,7 @@
-# Modes, selected by SIGNOFF_MODE (the layout flow reads the file with none set):
-#
-#   mode     clk period  scan_en  test_mode  purpose
-#   func     851 ps      0        0          mission datapath, streams, TAP
-#   bist     851 ps      0        0          BIST engine to and from every macro
-#   tap      851 ps      0        0          TAP pins and registers, both crossings
-#   shift    5000 ps     1        1          scan chains and scan pins
-#   capture  851 ps      0        1          at-speed capture through the test gating
-#   flow     851 ps      free     free       layout, so that shift paths also get hold repair
-#
-# The BIST select is left free in every mode. It is a register inside each
-# memory wrapper, and with it free both the mission and the BIST paths into
-# each macro are timed in func and bist alike, so a case value would only hide
-# paths. Units are ps and fF, as in the ASAP7 libraries.
-
+# MODE
+# SIGNOFF_MODE selects the mode, and the layout flow reads the file with none
+# set (mode flow: scan_en and test_mode free, so that shift paths also get hold
+# repair). Units are ps and fF, as in the ASAP7 libraries.
 set sdc_mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -45,6 +34,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # TEST MODE CASES
+# The BIST select stays free in every mode. It is a register inside each
+# memory wrapper, and with it free both the mission and the BIST paths into
+# each macro are timed in func and bist alike, so a case value would only hide
+# paths.
 switch $sdc_mode {
   func - bist - tap {
     # Mission and BIST operation: scan shift and the test gating are off.

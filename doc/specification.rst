@@ -146,21 +146,25 @@ Modes
 =========== =========== ========================================= =========================================
 mode        clk period  held by case analysis                     paths of interest
 =========== =========== ========================================= =========================================
-``func``    0.851 ns    ``scan_en`` 0, ``test_mode`` 0,           mission datapath, streams, TAP
-                        BIST select 0
-``bist``    0.851 ns    ``scan_en`` 0, ``test_mode`` 0,           BIST engine to and from the macros
-                        BIST select 1
-``tap``     0.851 ns    ``scan_en`` 0, ``test_mode`` 0            TAP pins and registers, both crossings,
-                                                                  BIST select free
+``func``    0.851 ns    ``scan_en`` 0, ``test_mode`` 0            mission datapath, streams, TAP
+``bist``    0.851 ns    ``scan_en`` 0, ``test_mode`` 0            BIST engine to and from the macros
+``tap``     0.851 ns    ``scan_en`` 0, ``test_mode`` 0            TAP pins and registers, both crossings
 ``shift``   5 ns        ``scan_en`` 1, ``test_mode`` 1            scan chains and scan pins
 ``capture`` 0.851 ns    ``scan_en`` 0, ``test_mode`` 1            functional paths with test gating,
                                                                   ``scan_out``
+flow        0.851 ns    none                                      layout, so that shift paths also get
+                                                                  hold repair
 =========== =========== ========================================= =========================================
 
-``tck`` is 20 ns in all modes. BIST select is the ``bist_sel`` register of
-``mbist_controller``, which drives the input muxes of all 26 macro wrappers. With
-``test_mode`` high the wrappers hold ``ce_in`` and ``we_in`` of all macros low, so scan
-data cannot write a macro.
+The constraints select the mode by ``SIGNOFF_MODE``, and the layout flow reads
+them with none set. BIST select is held in no mode. It is the ``bist_sel``
+register of ``mbist_controller``, copied inside each of the 26 macro wrappers,
+and with it free both the mission and the BIST paths into every macro are timed
+in ``func`` and ``bist`` alike. ``func``, ``bist`` and ``tap`` therefore read
+the same constraints, and differ only in which paths their reports are read for.
+
+``tck`` is 20 ns in all modes. With ``test_mode`` high the wrappers hold ``ce_in``
+and ``we_in`` of all macros low, so scan data cannot write a macro.
 
 Pipeline
 --------

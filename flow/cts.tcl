@@ -60,20 +60,13 @@ proc clock_arrival {pin corner} {
 
 # MACRO CLOCK BRANCHES
 # Each macro clock pin gets its own branch from the root net of the register
-# tree: a strong buffer beside the root buffer, a repeater every 70 um of
-# channel, and a buffer beside the pin. While the macro clock leads the
-# registers that drive its inputs by more than 60 ps at FF, a buffer is added
+# tree: a strong buffer beside the root buffer, a BUFx12f repeater every 70 um
+# of channel and a BUFx12f beside the pin. While the macro clock leads the
+# registers that drive its inputs by more than 60 ps at FF, a BUFx4 is added
 # beside the pin. A lead of at least 20 ps keeps hold at the macro inputs.
-# Branches from taps lower in the tree (r10, r12) ran up to 250 um without a
-# repeater, arrived after the registers and broke the clock slew limit at the
-# far end. Repeated branches
-# from trunk nets nearer the south row (r14, r15) arrived no earlier there, and
-# their loads made the register tree later.
-#
-# The buffer beside the pin is a BUFx12f like the repeaters. With a BUFx4 there
-# (r22) the far key bank 4 macro lagged its input registers by 0.7 ps at FF;
-# the stronger buffer took about 12 ps off the far branches at the tree step
-# (trial of r23), while larger repeaters or closer spacing made them later.
+# Branches tapped lower in the tree arrive after the registers and break the
+# clock slew limit at the far end, and a weaker pin buffer lets the far key
+# banks lag, so the branches start at the root and stay strong to the pin.
 set max_advance 60.0
 set repeater_spacing 70.0
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]

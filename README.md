@@ -133,8 +133,6 @@ Weaknesses that are known and listed:
 
 ## Layout of the repository
 
-## Layout of the repository
-
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `stavanger_dict` |
