@@ -74,9 +74,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
 export ROUTE_OVERFLOW_LIMIT ?= 0
-# The router's default seed left a short on M6 in the band at two lanes, which
-# stops the extraction of the final report (RCX-0577).
-export OR_SEED = 7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
 # REPORTS
