@@ -27,7 +27,8 @@ write_verilog -include_pwr_gnd $stem.phys.v
 # The writer's own obstructions cover each used layer whole, pins and
 # implants included. Only the pins and the header are kept from it, and
 # every signal layer gets the die less a clearance of one track around each
-# pin on that layer. M8 and M9 carry the grid and the supply pins.
+# pin on that layer. M8 and M9 carry the grid, which is written as the
+# supply pins.
 write_abstract_lef -bloat_occupied_layers $stem.raw.lef
 
 proc cut_rectangle {rectangles hole} {
@@ -97,6 +98,34 @@ append obstructions "  END\n"
 set stream [open $stem.raw.lef]
 set text [read $stream]
 close $stream
+
+# SUPPLY PINS
+# Each rail's pin is every M8 and M9 strap of its mesh, in place of the
+# segments under the bumps that the DEF pin holds, so a top strap of the
+# other rail over the block shows as a short.
+foreach supply {VDD VSS} {
+  set port "    PORT\n"
+  foreach layer {M8 M9} {
+    append port "      LAYER $layer ;\n"
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer} {
+          set rectangle [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          append port "        RECT [join [lmap value $rectangle {format %.3f [expr {double($value) / $units}]}] { }] ;\n"
+        }
+      }
+    }
+  }
+  append port "    END\n"
+  set pin_start [string first "\n  PIN $supply\n" $text]
+  set port_start [string first "\n    PORT\n" $text $pin_start]
+  set pin_end [string first "\n  END $supply\n" $text $pin_start]
+  if {$pin_start < 0 || $port_start < 0 || $port_start > $pin_end} {
+    error "abstract: no $supply pin in $stem.raw.lef"
+  }
+  set text "[string range $text 0 $port_start]$port[string range $text $pin_end+1 end]"
+}
+
 set start [string first "\n  OBS\n" $text]
 set end [string first "\nEND [$block getName]\n" $text]
 if {$start < 0 || $end < $start} {

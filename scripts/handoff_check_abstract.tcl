@@ -58,6 +58,104 @@ proc shapes_of_mterm {mterm} {
   lsort $shapes
 }
 
+# The M8 and M9 wires of a special net, without its vias.
+proc mesh_of_net {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      if {$layer in {M8 M9}} {
+        lappend shapes [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
+proc inside {shape shapes} {
+  lassign $shape layer x0 y0 x1 y1
+  foreach other $shapes {
+    lassign $other other_layer ox0 oy0 ox1 oy1
+    if {$other_layer eq $layer && $ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SUPPLY MESH
+# A supply pin must hold exactly the M8 and M9 wires of its special net in
+# the final DEF. Each via of the net on those layers and each bump segment of
+# the DEF pin must lie on one of them.
+proc check_mesh {name written bump_segments} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial]} {
+    fail "supply $name: no special net in the DEF"
+    return
+  }
+  set expected [mesh_of_net $net]
+  set missing {}
+  foreach shape $expected {
+    if {[lsearch -exact $written $shape] < 0} {
+      lappend missing $shape
+    }
+  }
+  set extra {}
+  foreach shape $written {
+    if {[lsearch -exact $expected $shape] < 0} {
+      lappend extra $shape
+    }
+  }
+  foreach layer {M8 M9} {
+    set in_def [llength [lsearch -all -index 0 $expected $layer]]
+    set in_lef [llength [lsearch -all -index 0 $written $layer]]
+    puts "  supply $name $layer: $in_lef straps in the abstract, $in_def in the final DEF"
+    if {!$in_def} {
+      fail "supply $name: no $layer wire in the DEF"
+    }
+  }
+  foreach shape $missing {
+    fail "supply $name: DEF strap {$shape} is missing from the abstract"
+  }
+  foreach shape $extra {
+    fail "supply $name: abstract shape {$shape} is no DEF strap"
+  }
+
+  set vias 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M8 M9}} {
+          continue
+        }
+        incr vias
+        set shape [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        if {![inside $shape $expected]} {
+          fail "supply $name: via metal {$shape} lies off the straps"
+        }
+      }
+    }
+  }
+  foreach shape $bump_segments {
+    if {![inside $shape $written]} {
+      fail "supply $name: DEF pin shape {$shape} lies off the abstract's straps"
+    }
+  }
+  puts "  supply $name: $vias via shapes on M8 and M9 and [llength $bump_segments] bump segments lie on the straps"
+}
+
 set layers [dict create]
 set signal_shapes {}
 foreach bterm [$block getBTerms] {
@@ -70,10 +168,14 @@ foreach bterm [$block getBTerms] {
   if {[$mterm getSigType] ne [$bterm getSigType] || [$mterm getIoType] ne [$bterm getIoType]} {
     fail "pin $name is [$mterm getSigType] [$mterm getIoType] in the abstract, [$bterm getSigType] [$bterm getIoType] in the DEF"
   }
-  set expected [shapes_of_bterm $bterm]
   set written [shapes_of_mterm $mterm]
-  if {$expected ne $written} {
-    fail "pin $name: abstract shapes {$written}, DEF shapes {$expected}"
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    check_mesh $name $written [shapes_of_bterm $bterm]
+  } else {
+    set expected [shapes_of_bterm $bterm]
+    if {$expected ne $written} {
+      fail "pin $name: abstract shapes {$written}, DEF shapes {$expected}"
+    }
   }
   foreach shape $written {
     dict incr layers "[$bterm getSigType] [lindex $shape 0]"
@@ -113,7 +215,7 @@ foreach supply {VDD VSS} {
     continue
   }
   foreach shape [shapes_of_mterm $mterm] {
-    if {[lindex $shape 0] ne "M9"} {
+    if {[lindex $shape 0] ni {M8 M9}} {
       fail "$supply pin shape on [lindex $shape 0]"
     }
   }
@@ -121,7 +223,7 @@ foreach supply {VDD VSS} {
 
 # OBSTRUCTIONS
 # Every signal layer is obstructed over the die except at the pins, and the
-# supply layers are left to the pins.
+# supply layers hold only the supply pins.
 set covered [dict create]
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
@@ -152,4 +254,4 @@ if {$failures} {
   puts "FAIL abstract: $failures faults"
   exit 1
 }
-puts "PASS abstract: size, $lef_pins pins and obstructions agree with the final DEF"
+puts "PASS abstract: size, $lef_pins pins, the M8 and M9 mesh and obstructions agree with the final DEF"
