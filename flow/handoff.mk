@@ -4,12 +4,14 @@ SIGNOFF_RUN ?= $(BUILD)/signoff/full
 HANDOFF_JOBS ?= 3
 HANDOFF_MODES = func shift capture bist tap
 HANDOFF_CORNERS = ss ff
+# func stands for bist and tap as well, whose constraints are the same.
+HANDOFF_VIEW_MODES = func shift capture
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Inputs are checked, never made, so that the hand-off cannot start the flow.
 HANDOFF_INPUTS = $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.def 6_final.gds) \
   $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/FF.spef \
-  $(SIGNOFF_RUN)/timing/func/SS/sta.tsv $(SIGNOFF_RUN)/timing/func/FF/sta.tsv
+  $(foreach mode,$(HANDOFF_VIEW_MODES),$(SIGNOFF_RUN)/timing/$(mode)/SS/sta.tsv $(SIGNOFF_RUN)/timing/$(mode)/FF/sta.tsv)
 
 # Platform files as the flow itself sees them.
 flow_setting = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -26,15 +28,15 @@ HANDOFF_LIBRARY_DIR = $(BUILD)/handoff_libraries
 run_time_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBRARY_DIR)/$(notdir $(lib)),$(lib)))
 HANDOFF_SPEF_ss = $(SIGNOFF_RUN)/parasitics/SS.spef
 HANDOFF_SPEF_ff = $(SIGNOFF_RUN)/parasitics/FF.spef
-HANDOFF_FACTS_ss = $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
-HANDOFF_FACTS_ff = $(SIGNOFF_RUN)/timing/func/FF/sta.tsv
 HANDOFF_DRIVER_LIB_ss = $(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(HANDOFF_LIBS_ss))
 HANDOFF_DRIVER_LIB_ff = $(filter %INVBUF_RVT_FF_nldm_220122.lib.gz,$(HANDOFF_LIBS_ff))
 
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stavanger_dict_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),stavanger_dict_$(mode)_$(corner)))
 HANDOFF_FILES = $(HANDOFF_SDCS) $(HANDOFF)/stavanger_dict.gds $(HANDOFF)/stavanger_dict.lef \
   $(HANDOFF)/stavanger_dict.v $(HANDOFF)/stavanger_dict.phys.v $(HANDOFF)/stavanger_dict_scan_chains.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stavanger_dict_$(corner).lib $(HANDOFF)/stavanger_dict_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stavanger_dict_$(corner).spef) \
+  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(view).lib)
 
 .PHONY: handoff handoff-inputs handoff-files handoff-check
 
@@ -52,8 +54,7 @@ handoff: handoff-inputs
 	done
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(HANDOFF_JOBS) THREADS=1 handoff-files
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) THREADS=$(HANDOFF_JOBS) handoff-check
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES) $(HANDOFF)/stavanger_dict_ss.insertion \
-	  $(HANDOFF)/stavanger_dict_ff.insertion) > SHA256SUMS
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) $(addsuffix .insertion,$(HANDOFF_VIEWS)) > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
 handoff-inputs:
@@ -99,14 +100,18 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # TIMING VIEWS
-# One session a corner, so that neither corner's delays leak into the other.
-$(HANDOFF)/stavanger_dict_%.lib: $(HANDOFF)/stavanger_dict_func_%.sdc
-	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_SDC=$(abspath $(SDC)) HANDOFF_CORNER=$* \
-	  HANDOFF_REFERENCE_SDC=$< HANDOFF_DIR=$(HANDOFF) \
-	  $(PNR_SCRIPT) flow/handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_$*.log 2>&1 \
-	  || (tail -5 $(HANDOFF_CHECKS)/timing_$*.log; exit 1)
-	cat $(HANDOFF)/stavanger_dict_$*.insertion
+# One session a mode and corner, so that no other corner's delays and no
+# other mode's cases leak into a view.
+define handoff_view_rule
+$(HANDOFF)/stavanger_dict_$(1)_$(2).lib: $(HANDOFF)/stavanger_dict_$(1)_$(2).sdc
+	HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  HANDOFF_SPEF=$$(HANDOFF_SPEF_$(2)) HANDOFF_SDC=$(abspath $(SDC)) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_REFERENCE_SDC=$$< HANDOFF_DIR=$(HANDOFF) \
+	  $$(PNR_SCRIPT) flow/handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_$(1)_$(2).log 2>&1 \
+	  || (tail -5 $(HANDOFF_CHECKS)/timing_$(1)_$(2).log; exit 1)
+	cat $(HANDOFF)/stavanger_dict_$(1)_$(2).insertion
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(mode),$(corner)))))
 
 # READ-BACK
 # Each view once, by the tool that integration would use. Every check runs,
@@ -121,10 +126,10 @@ handoff-check:
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF_CHECKS)/gds.log 2>&1 || status=1; \
 	cat $(HANDOFF_CHECKS)/gds.log; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  if [ $$corner = ss ]; then driver="$(HANDOFF_DRIVER_LIB_ss)"; facts=$(HANDOFF_FACTS_ss); \
-	  else driver="$(HANDOFF_DRIVER_LIB_ff)"; facts=$(HANDOFF_FACTS_ff); fi; \
+	  if [ $$corner = ss ]; then driver="$(HANDOFF_DRIVER_LIB_ss)"; facts=$(SIGNOFF_RUN)/timing/func/SS/sta.tsv; \
+	  else driver="$(HANDOFF_DRIVER_LIB_ff)"; facts=$(SIGNOFF_RUN)/timing/func/FF/sta.tsv; fi; \
 	  CHECK_CORNER=$$corner CHECK_WORK=$(abspath $(HANDOFF_CHECKS)) CHECK_DRIVER_LIB=$$driver \
-	    CHECK_LIB=$(HANDOFF)/stavanger_dict_$$corner.lib CHECK_INSERTION=$(HANDOFF)/stavanger_dict_$$corner.insertion \
+	    CHECK_LIB=$(HANDOFF)/stavanger_dict_func_$$corner.lib CHECK_INSERTION=$(HANDOFF)/stavanger_dict_func_$$corner.insertion \
 	    CHECK_SIGNOFF_FACTS=$$facts \
 	    sta -no_splash -exit scripts/handoff_check_timing.tcl > $(HANDOFF_CHECKS)/timing_check_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(port|[sm]_axis|PASS|FAIL|Error)' $(HANDOFF_CHECKS)/timing_check_$$corner.log \

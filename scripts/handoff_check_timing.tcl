@@ -41,7 +41,7 @@ link_design handoff_top
 # CLOCK INSERTION
 set stream [open $::env(CHECK_INSERTION)]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^clk \S+ \S+ (\S+) (\S+)} $line -> late early]} {
+  if {[regexp {^clk \S+ \S+ \S+ (\S+) (\S+)} $line -> late early]} {
     break
   }
 }
