@@ -288,12 +288,88 @@ Each view is read back once, and ``make handoff`` fails if any check fails.
   every pin's layer and shape, the supply pins and the obstructions are compared.
 * The GDS is read by KLayout. Its extent must be the die, and every DEF pin must
   have its label on its own layer and shape.
-* Each timing view is timed in OpenSTA inside a small top, under the budgets moved
-  by the insertion. The slack at ``s_axis_tvalid``, ``s_axis_tready``,
-  ``m_axis_tready`` and ``m_axis_tvalid`` must lie between 30 ps worse and 10 ps
-  better than at sign-off. The view cannot credit the clock path that a port
-  register shares with the reference register, and the layout tool's timer and the
-  sign-off timer differ by a few picoseconds on the same path.
+* Each timing view is timed in OpenSTA inside a small top, under the budgets of its
+  mode moved by its insertion, with the input driver and the output load of the
+  constraints. The setup and hold slack of each port below is compared with the
+  sign-off run's slack of that mode and corner, and must lie inside the window
+  derived below.
+
+  ======== ========================================================== ==========
+  mode     ports                                                      clock
+  ======== ========================================================== ==========
+  func     ``s_axis_tvalid``, ``s_axis_tready``, ``m_axis_tready``,   0.851 ns
+           ``m_axis_tvalid``
+  shift    ``scan_in[0]`` (to the first flop of chain 0) and          5 ns
+           ``scan_out[0]`` (from its last flop)
+  capture  ``s_axis_tvalid``, ``m_axis_tvalid``                       0.851 ns
+  ======== ========================================================== ==========
+
+  In shift mode the check also requires the sign-off paths of the two scan pins to
+  end and start at the first and last flop of chain 0 in the chain file.
+
+Timing view tolerance
+~~~~~~~~~~~~~~~~~~~~~
+
+A view cannot reproduce the slack of the flat sign-off timing exactly. The known
+differences are bounded here from layout r23, its views and the sign-off run full5,
+before any shift or capture view was compared. The check takes the view's slack
+minus the sign-off slack.
+
+* Reference register. The budgets count from the clock arrival at the reference
+  register, and sign-off credits the part of the clock tree that this register
+  shares with the port register (reconvergence pessimism removal). The view counts
+  from the clock port and cannot. Under the 5% OCV derates the credit is the late
+  minus the early arrival at the last shared pin, which is at most that spread at
+  the reference register itself. The ``.insertion`` files give 314.5 - 264.2 =
+  50.3 ps at SS (the same register in func, shift and capture) and 205.1 - 174.0 =
+  31.1 ps at FF (28.3 ps for the shift reference). This term only lowers the view's
+  slack.
+* Port net of an input. The views were written without the ``BUFx4_ASAP7_75t_R``
+  that the constraints put on every input, and the check puts it back. The view
+  holds the port net as one pin capacitance (12.04 fF on ``scan_in[0]`` at SS, of
+  which 11.53 fF is wire), so the driver charges all of it at once, where at
+  sign-off the wire resistance hid part of it. To first order the driver is then
+  slower by no more than the wire's own time constant, and never by more than the
+  driver's table gives for the whole wire. Of the checked inputs ``scan_in[0]`` has
+  the longest net (1.34 kohm, 11.53 fF): 15.5 ps at SS, and 9.7 ps at FF, where the
+  driver's table gives less. A later input lowers the setup slack and raises the
+  hold slack, so this term counts both ways.
+* Derate of that driver. Sign-off may derate the driver by 5%, and the small top
+  sets no derate: 2.7 ps at SS and 1.3 ps at FF of the 55 and 26 ps that the driver
+  takes into ``scan_in[0]``. Both ways.
+* Driver of the clock port. Sign-off also drove ``clk`` with that buffer (33 ps at
+  SS and 18 ps at FF into the 2.7 to 3.2 fF of the clock net), and the views and their
+  insertion were written without it. It lies on the clock path of both the
+  reference and the port register, so it cancels where sign-off credits the shared
+  path. Where it does not (the inputs of r23 show none), sign-off keeps the
+  driver's late-early spread, 10% of its delay: 3.3 ps at SS and 1.8 ps at FF. This
+  term only raises the view's slack.
+* Table interpolation. The view's tables are sampled at slews from 0 to 320 ps and
+  at loads from the pin's own capacitance up to 92 fF, and the check's point lies
+  between samples (clock slew 0 ps, on a sample; input slew of the driver; 10 fF
+  on an output). For each checked arc we bound the error of the linear
+  interpolation by the parabola through the bracket and its neighbouring sample.
+  The largest is 2.1 ps at SS (``scan_out[0]`` at 50.9 fF, between the samples
+  at 46 and 92 fF) and 1.2 ps at FF (``m_axis_tvalid``). Both ways.
+
+========================= ========= ========= ========= =========
+term (ps)                 SS below  SS above  FF below  FF above
+========================= ========= ========= ========= =========
+reference register        50.3                31.1
+port net of an input      15.5      15.5      9.7       9.7
+derate of that driver     2.7       2.7       1.3       1.3
+driver of the clock port            3.3                 1.8
+table interpolation       2.1       2.1       1.2       1.2
+sum                       70.6      23.6      43.3      14.0
+window                    71        24        44        14
+========================= ========= ========= ========= =========
+
+A view passes when each slack lies no more than 71 ps below and 24 ps above the
+sign-off slack at SS, and 44 ps below and 14 ps above it at FF. The window takes no
+allowance for a difference between the layout tool's timer, which writes the views,
+and the sign-off timer on the same arc. Such a difference shows as a failure. This
+window replaces the 30 ps below and 10 ps above that were chosen after the first
+comparison on r17.
 
 Results on r23
 ~~~~~~~~~~~~~~
