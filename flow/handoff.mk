@@ -125,14 +125,15 @@ handoff-check:
 	$(KLAYOUT_PYTHON) scripts/handoff_check_gds.py $(HANDOFF)/stavanger_dict.gds $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF_CHECKS)/gds.log 2>&1 || status=1; \
 	cat $(HANDOFF_CHECKS)/gds.log; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  if [ $$corner = ss ]; then driver="$(HANDOFF_DRIVER_LIB_ss)"; facts=$(SIGNOFF_RUN)/timing/func/SS/sta.tsv; \
-	  else driver="$(HANDOFF_DRIVER_LIB_ff)"; facts=$(SIGNOFF_RUN)/timing/func/FF/sta.tsv; fi; \
-	  CHECK_CORNER=$$corner CHECK_WORK=$(abspath $(HANDOFF_CHECKS)) CHECK_DRIVER_LIB=$$driver \
-	    CHECK_LIB=$(HANDOFF)/stavanger_dict_func_$$corner.lib CHECK_INSERTION=$(HANDOFF)/stavanger_dict_func_$$corner.insertion \
-	    CHECK_SIGNOFF_FACTS=$$facts \
-	    sta -no_splash -exit scripts/handoff_check_timing.tcl > $(HANDOFF_CHECKS)/timing_check_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(port|[sm]_axis|PASS|FAIL|Error)' $(HANDOFF_CHECKS)/timing_check_$$corner.log \
-	    || { echo "FAIL timing view $$corner: no result"; status=1; }; \
-	done; \
+	for mode in $(HANDOFF_VIEW_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  if [ $$corner = ss ]; then driver="$(HANDOFF_DRIVER_LIB_ss)"; else driver="$(HANDOFF_DRIVER_LIB_ff)"; fi; \
+	  view=stavanger_dict_$${mode}_$$corner; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(abspath $(HANDOFF_CHECKS)) CHECK_DRIVER_LIB=$$driver \
+	    CHECK_LIB=$(HANDOFF)/$$view.lib CHECK_INSERTION=$(HANDOFF)/$$view.insertion \
+	    CHECK_SIGNOFF_FACTS=$(SIGNOFF_RUN)/timing/$$mode/$${corner^^}/sta.tsv \
+	    CHECK_CHAINS=$(HANDOFF)/stavanger_dict_scan_chains.txt \
+	    sta -no_splash -exit scripts/handoff_check_timing.tcl > $(HANDOFF_CHECKS)/timing_check_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(port|[sm]_axis|scan_|chain|PASS|FAIL|Error)' $(HANDOFF_CHECKS)/timing_check_$${mode}_$$corner.log \
+	    || { echo "FAIL timing view $$mode $$corner: no result"; status=1; }; \
+	done; done; \
 	exit $$status

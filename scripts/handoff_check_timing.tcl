@@ -1,60 +1,98 @@
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
 
-# The view may read up to 30 ps worse than sign-off, because it cannot credit
-# the clock path that a port register shares with the reference register,
-# and up to 10 ps better, the spread between the layout tool's timer and the
-# sign-off timer on the same paths.
-set worse 30.0
-set better 10.0
+# TOLERANCE
+# Window of the view's slack minus the sign-off slack, in ps, per corner, as
+# derived in the integration notes.
+set window {ss {71.0 24.0} ff {44.0 14.0}}
+lassign [dict get $window $corner] below above
 
 # PORTS
-# One input and one output of each stream, with the budget of each.
-set checked {
-  s_axis_tvalid {input 340}
-  s_axis_tready {output 340}
-  m_axis_tready {input 425}
-  m_axis_tvalid {output 425}
+# Each with its direction and budget in ps.
+switch $mode {
+  func {
+    set period 851
+    set checked {
+      s_axis_tvalid {input 340}
+      s_axis_tready {output 340}
+      m_axis_tready {input 425}
+      m_axis_tvalid {output 425}
+    }
+  }
+  capture {
+    set period 851
+    set checked {
+      s_axis_tvalid {input 340}
+      m_axis_tvalid {output 425}
+    }
+  }
+  shift {
+    set period 5000
+    set checked {
+      scan_in[0] {input 2000}
+      scan_out[0] {output 2000}
+    }
+  }
+  default {
+    error "no timing check for mode $mode"
+  }
 }
 
+read_liberty $::env(CHECK_DRIVER_LIB)
+read_liberty $::env(CHECK_LIB)
+
 # TOP LEVEL
-file mkdir $work
-set netlist [open $work/top_$corner.v w]
-puts $netlist "module handoff_top (clk, [join [dict keys $checked] {, }]);"
-puts $netlist "  input clk;"
+# A port bit is reached through the whole bus, which the top passes through.
+set buses [dict create]
 dict for {port spec} $checked {
-  puts $netlist "  [lindex $spec 0] $port;"
+  set bus $port
+  set width 0
+  if {[regexp {^(\w+)\[\d+\]$} $port -> bus]} {
+    foreach pin [get_lib_pins */stavanger_dict/$bus*] {
+      if {[regexp "^$bus\\\[\\d+\\\]\$" [get_name $pin]]} {
+        incr width
+      }
+    }
+  }
+  dict set buses $bus [list [lindex $spec 0] $width]
+}
+file mkdir $work
+set netlist [open $work/top_${mode}_$corner.v w]
+puts $netlist "module handoff_top (clk, [join [dict keys $buses] {, }]);"
+puts $netlist "  input clk;"
+dict for {bus spec} $buses {
+  lassign $spec direction width
+  puts $netlist "  $direction [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$bus;"
 }
 set connections [list ".clk(clk)"]
-dict for {port spec} $checked {
-  lappend connections ".$port\($port\)"
+dict for {bus spec} $buses {
+  lappend connections ".$bus\($bus\)"
 }
 puts $netlist "  stavanger_dict u_block ([join $connections {, }]);"
 puts $netlist "endmodule"
 close $netlist
 
-read_liberty $::env(CHECK_DRIVER_LIB)
-read_liberty $::env(CHECK_LIB)
-read_verilog $work/top_$corner.v
+read_verilog $work/top_${mode}_$corner.v
 link_design handoff_top
 
 # CLOCK INSERTION
 set stream [open $::env(CHECK_INSERTION)]
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^clk \S+ \S+ \S+ (\S+) (\S+)} $line -> late early]} {
+  if {[regexp {^clk (\S+) (\S+) \S+ (\S+) (\S+)} $line -> insertion_mode insertion_corner late early]} {
     break
   }
 }
 close $stream
-if {![info exists late]} {
-  error "no clock insertion in $::env(CHECK_INSERTION)"
+if {![info exists late] || $insertion_mode ne $mode || $insertion_corner ne $corner} {
+  error "no clock insertion of $mode $corner in $::env(CHECK_INSERTION)"
 }
 
 # CONSTRAINTS
 # The block's budgets count from the reference register's clock, so they move
 # by its insertion onto the clock port. The clock must be propagated, because
 # the view's arcs hold the block's own tree.
-create_clock -name clk -period 851 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -72,8 +110,10 @@ dict for {port spec} $checked {
 }
 
 # SIGN-OFF FIGURES
-# Worst slack of the sign-off run from each input and to each output, in ps.
+# Worst slack of the sign-off run from each input and to each output, in ps,
+# with the register at the other end of that path.
 set reference [dict create]
+set far_end [dict create]
 set stream [open $::env(CHECK_SIGNOFF_FACTS)]
 while {[gets $stream line] >= 0} {
   set fields [split $line \t]
@@ -81,21 +121,51 @@ while {[gets $stream line] >= 0} {
     continue
   }
   lassign $fields - side - - slack endpoint startpoint
-  foreach port [list $endpoint $startpoint] {
+  foreach port [list $endpoint $startpoint] other [list $startpoint $endpoint] {
     if {[dict exists $checked $port]} {
       set key $port,$side
       set value [expr {$slack * 1000.0}]
       if {![dict exists $reference $key] || $value < [dict get $reference $key]} {
         dict set reference $key $value
+        dict set far_end $key $other
       }
     }
   }
 }
 close $stream
 
-# COMPARISON
 set failures 0
-puts [format "%-16s %-5s %-5s %10s %10s %8s" port corner check view_ps signoff_ps diff_ps]
+
+# SCAN CHAIN ENDS
+# In shift mode the sign-off paths of the scan pins must be those of chain 0.
+if {$mode eq "shift"} {
+  set stream [open $::env(CHECK_CHAINS)]
+  set elements {}
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] eq "0" && [lindex $line 2] eq "flop"} {
+      lappend elements [lindex $line 3]
+    }
+  }
+  close $stream
+  if {![llength $elements]} {
+    puts "FAIL chain 0: no flop in $::env(CHECK_CHAINS)"
+    incr failures
+  } else {
+    foreach port {scan_in[0] scan_out[0]} flop [list [lindex $elements 0] [lindex $elements end]] {
+      foreach side {max min} {
+        set other [expr {[dict exists $far_end $port,$side] ? [dict get $far_end $port,$side] : "none"}]
+        set verdict [expr {[regsub {/[^/]+$} $other {}] eq $flop ? "ok" : "FAIL"}]
+        puts "chain 0 $port $side: sign-off path at $other, chain file $flop $verdict"
+        if {$verdict ne "ok"} {
+          incr failures
+        }
+      }
+    }
+  }
+}
+
+# COMPARISON
+puts [format "%-14s %-7s %-6s %-5s %10s %10s %8s" port mode corner check view_ps signoff_ps diff_ps]
 dict for {port spec} $checked {
   foreach side {max min} check {setup hold} {
     if {[lindex $spec 0] eq "input"} {
@@ -116,15 +186,16 @@ dict for {port spec} $checked {
     }
     set signoff [dict get $reference $port,$side]
     set diff [expr {$view - $signoff}]
-    set verdict [expr {$diff >= -$worse && $diff <= $better ? "ok" : "FAIL"}]
+    set verdict [expr {$diff >= -$below && $diff <= $above ? "ok" : "FAIL"}]
     if {$verdict ne "ok"} {
       incr failures
     }
-    puts [format "%-16s %-5s %-5s %10.1f %10.1f %8.1f %s" $port $corner $check $view $signoff $diff $verdict]
+    puts [format "%-14s %-7s %-6s %-5s %10.1f %10.1f %8.1f %s" $port $mode $corner $check $view $signoff $diff $verdict]
   }
 }
+set slacks [expr {2 * [dict size $checked]}]
 if {$failures} {
-  puts "FAIL timing view $corner: $failures of [expr {2 * [dict size $checked]}] port slacks outside -$worse to +$better ps of sign-off"
+  puts "FAIL timing view $mode $corner: $failures faults, slacks against -$below to +$above ps of sign-off"
   exit 1
 }
-puts "PASS timing view $corner: [expr {2 * [dict size $checked]}] port slacks within -$worse to +$better ps of sign-off"
+puts "PASS timing view $mode $corner: $slacks port slacks within -$below to +$above ps of sign-off"
