@@ -10,34 +10,50 @@ name its inputs, and a missing input stops it with the file's name.
 Views
 -----
 
-========================================= =================================================
-file                                      contents
-========================================= =================================================
-``stavanger_dict.gds``                    routed layout with the cell layouts merged
-``stavanger_dict.lef``                    abstract: outline, signal pins, VDD and VSS on M9,
-                                          M1 to M7 obstructed
-``stavanger_dict.v``                      netlist without fill, decap and tap cells
-``stavanger_dict.phys.v``                 netlist with every cell and the supply connections
-``stavanger_dict_ss.lib``, ``_ff.lib``    timing views in func mode, SS (0.63 V, 100 C) and FF
-``stavanger_dict_ss.insertion``, ``_ff``  clock insertion at the budgets' reference register
-``stavanger_dict_ss.spef``, ``_ff.spef``  parasitics of the sign-off run
-``stavanger_dict_MODE_CORNER.sdc``        each mode at ``ss`` and ``ff``, as sign-off reads it
-``stavanger_dict_scan_chains.txt``        order of the 16 scan chains
-``SHA256SUMS``                            checksums of the files above
-========================================= =================================================
+============================================ ==============================================
+file                                         contents
+============================================ ==============================================
+``stavanger_dict.gds``                       routed layout with the cell layouts merged
+``stavanger_dict.lef``                       abstract: outline, signal pins, VDD and VSS as
+                                             their whole M8 and M9 mesh, M1 to M7 obstructed
+``stavanger_dict.v``                         netlist without fill, decap and tap cells
+``stavanger_dict.phys.v``                    netlist with every cell and the supply
+                                             connections
+``stavanger_dict_MODE_CORNER.lib``           timing views for ``func``, ``shift`` and
+                                             ``capture`` at ``ss`` (0.63 V, 100 C) and ``ff``
+``stavanger_dict_MODE_CORNER.insertion``     clock insertion at the budgets' reference
+                                             register, beside each view
+``stavanger_dict_ss.spef``, ``_ff.spef``     parasitics of the sign-off run
+``stavanger_dict_MODE_CORNER.sdc``           each of the five modes at ``ss`` and ``ff``, as
+                                             sign-off reads it
+``stavanger_dict_scan_chains.txt``           order of the 16 scan chains
+``SHA256SUMS``                               checksums of the files above
+============================================ ==============================================
 
 The ASAP7 SRAM models have no layout, so the 26 macro cells in the GDS are empty.
 Both SPEF files hold the same values, because the kit has one set of extraction
 rules. The func, bist and tap SDC files of one corner are the same, since those
-modes differ only in the registers that they are meant for.
+modes differ only in the registers that they are meant for, so the func views
+serve bist and tap as well. Each view was written in a session of its own, from
+its mode's constraints at one corner, so that no other corner's delays reach it.
+A view carries no clock period, so the top applies the mode's clock itself (5 ns
+in shift).
 
 Using the views
 ---------------
 
-The supply pins are the block's own M9 straps under the bumps (see "Supply and
-power" below). Signals may reach the block only at its pins. M8 and M9 are not
-obstructed in the abstract, so a top grid must not run either across the block,
-because the block's own mesh lies there.
+Signals may reach the block only at its pins. The VDD and VSS pins of the
+abstract are every M8 and M9 strap of the block's mesh, so the top's grid may
+connect to the block on any strap of its own rail, and a top strap of the other
+rail over the block shows as a short in the top's checks. We chose pins over an
+obstruction of M8 and M9 because the mesh leaves no free track there. The straps
+are 2 um wide, and a rail repeats every 7.143 um with the other rail halfway
+between, so neighbouring straps are 1.57 um apart. A wire that runs along a strap
+for more than 1.8 um must keep 1 um from it on these layers, so no wire of the top
+fits between two straps, and an obstruction would close no more than the straps
+already do. As pins, the straps also tell the top which rail lies where, which an
+obstruction does not. The bumps must still sit on the grid given in "Supply and
+power" below, because the IR figures assume current fed there.
 
 The timing views hold the block's clock tree in their arcs, with the clock port as
 the reference. The top must time them with a propagated clock. With an ideal clock
@@ -46,10 +62,12 @@ the timer takes the shortest tree path off the capture edge, and the setup slack
 
 The port budgets of the specification count from the clock arrival at one register
 near the mean of the tree (named in each SDC by ``-reference_pin``), and that
-register differs between the corners. The ``.insertion`` file of a corner gives its
-late and early arrival from the clock port. An input budget is moved onto the clock
-port by adding that arrival, and an output budget by taking it off. Every port
-delay of the top is then against the clock at the block's ``clk`` pin.
+register differs between the corners and, at FF, between shift and the other
+modes. The ``.insertion`` file beside each view names the mode, the corner and the
+register, and gives its late and early arrival from the clock port. An input budget
+is moved onto the clock port by adding that arrival, and an output budget by taking
+it off. Every port delay of the top is then against the clock at the block's
+``clk`` pin.
 
 The views were written without the port drivers of the SDC, because the view
 writer would count the clock port's driver into every arc. The view writer leaves out
@@ -89,7 +107,7 @@ macro clock pins, latest   277.0 ps              186.5 ps              380 ps at
 The report counts 23,308 registers, the 261 lockup latches included. The latest
 register at SS lies 29.4 ps under the 380 ps to which the slices on the shared spine
 are matched. The port budgets do not count from the pin but from one register near
-the mean of the tree, and the ``.insertion`` file of each corner gives its arrival.
+the mean of the tree, and the ``.insertion`` file of each view gives its arrival.
 
 Resets
 ------
@@ -174,11 +192,13 @@ of r23, 42 pads of each rail overlap the block in seven columns and six rows. Th
 VSS pads on the west and south edges and the VDD pads on the east edge overlap it
 only in part.
 
-Each supply pin is the set of the rail's own M9 strap segments (2 um wide) under the
-part of one pad that lies inside the die, two or three a pad and 114 a rail. A 16 um
-pad shape would cover straps of the other rail. The IR figures were computed with
-the current fed at those segments (798 feed points for VDD and 684 for VSS), so they
-hold only if the chip's bumps sit on this grid.
+Under each pad, a bump lands on the rail's own M9 straps (2 um wide) in the part of
+the pad that lies inside the die, two or three straps a pad and 114 strap segments
+a rail. The DEF gives these segments as the supply pins. A 16 um pad shape would
+cover straps of the other rail. The abstract gives the whole mesh of each rail as
+its pin (see "Using the views"), and the segments lie on it. The IR figures were
+computed with the current fed at those segments (798 feed points for VDD and 684
+for VSS), so they hold only if the chip's bumps sit on this grid.
 
 The drops below run from the pads to the cells. The bumps, the package and any grid
 above the pads add to them, so the chip's share of the drop must be budgeted apart
@@ -221,12 +241,13 @@ M5      routing, clock, test pins, ``rst_n``,     0.12 um straps, one a rail eve
         ``tck``
 M6      routing, clock                            0.288 um straps, one a rail every 5.4 um
 M7      routing, clock, ``clk`` pin               0.544 um straps, one a rail every 10.8 um
-M8      none                                      2 um straps, seven a rail in 50 um,
+M8      supply pins (the whole mesh)              2 um straps, seven a rail in 50 um,
                                                   rails interleaved
-M9      none                                      as M8, and the supply pins
+M9      supply pins (the whole mesh)              as M8
 ======= ========================================= =========================================
 
-The abstract obstructs M1 to M7 over the whole block.
+The abstract obstructs M1 to M7 over the whole block and gives every M8 and M9
+strap as a pin of its rail.
 
 Test
 ----
@@ -285,7 +306,10 @@ Read-back
 Each view is read back once, and ``make handoff`` fails if any check fails.
 
 * The abstract is read into a fresh database beside the final DEF, and its size,
-  every pin's layer and shape, the supply pins and the obstructions are compared.
+  every signal pin's layer and shape and the obstructions are compared. Each supply
+  pin must hold exactly the M8 and M9 wires of its special net in the DEF, shape
+  for shape, and every via shape of the net on those layers and every bump segment
+  of the DEF pin must lie on one of them.
 * The GDS is read by KLayout. Its extent must be the die, and every DEF pin must
   have its label on its own layer and shape.
 * Each timing view is timed in OpenSTA inside a small top, under the budgets of its
@@ -374,46 +398,90 @@ comparison on r17.
 Results on r23
 ~~~~~~~~~~~~~~
 
-The hand-off of layout r23 with the whole sign-off run full5 took 11.5 minutes with
-three jobs. Every check passed:
+The hand-off of layout r23 with the whole sign-off run full5 took 13.3 minutes with
+three jobs, where the hand-off of release 1.0 took 12.0 minutes on the same inputs
+just before it. Every check passed:
 
 * abstract: 321.516 x 284.580 um as in the DEF, 629 pins agree (293 west on M4,
   293 east on M4, 38 south on M5, ``rst_n`` and ``tck`` north on M5, ``clk``
-  north on M7, and the VDD and VSS pins of 114 strap segments each on M9),
-  obstructions cover M1 to M7 and no pin;
+  north on M7), VDD holds 40 M8 and 45 M9 straps and VSS 39 and 44, each exactly
+  the special wires of the DEF, with 4,760 and 4,602 via shapes and 114 bump
+  segments a rail on them, and obstructions cover M1 to M7 and no pin;
 * GDS: extent equal to the die, 629 of 629 pins labelled;
-* scan chains: 23,047 flops and 261 lockup latches on 16 chains.
+* scan chains: 23,047 flops and 261 lockup latches on 16 chains;
+* timing views: every slack inside the window, as below. The sign-off paths of
+  ``scan_in[0]`` and ``scan_out[0]`` end at ``u_page.u_input.skid_data[69]`` and
+  start at ``u_probe.gen_bank[5].u_bank.key_q[160]``, the first and last flop of
+  chain 0 in the chain file.
 
-============== ====== ====== ============ ============ =========
-port           corner check  view (ps)    full5 (ps)   view - full5
-============== ====== ====== ============ ============ =========
-s_axis_tvalid  SS     setup  70.3         68.6         +1.8
-s_axis_tvalid  SS     hold   61.8         58.9         +2.9
-s_axis_tready  SS     setup  112.7        131.5        -18.8
-s_axis_tready  SS     hold   248.0        269.9        -21.9
-m_axis_tready  SS     setup  53.4         51.0         +2.4
-m_axis_tready  SS     hold   78.4         75.5         +2.9
-m_axis_tvalid  SS     setup  114.9        137.7        -22.8
-m_axis_tvalid  SS     hold   136.6        164.2        -27.7
-s_axis_tvalid  FF     setup  243.6        245.3        -1.7
-s_axis_tvalid  FF     hold   30.5         29.0         +1.5
-s_axis_tready  FF     setup  281.2        293.8        -12.5
-s_axis_tready  FF     hold   128.0        142.0        -14.0
-m_axis_tready  FF     setup  208.5        207.6        +0.9
-m_axis_tready  FF     hold   34.2         32.9         +1.4
-m_axis_tvalid  FF     setup  244.7        259.5        -14.8
-m_axis_tvalid  FF     hold   76.2         92.9         -16.7
-============== ====== ====== ============ ============ =========
+============== ======= ====== ====== ========== ========== ============
+port           mode    corner check  view (ps)  full5 (ps) view - full5
+============== ======= ====== ====== ========== ========== ============
+s_axis_tvalid  func    SS     setup  70.3       68.6       +1.8
+s_axis_tvalid  func    SS     hold   61.8       58.9       +2.9
+s_axis_tready  func    SS     setup  112.7      131.5      -18.8
+s_axis_tready  func    SS     hold   248.0      269.9      -21.9
+m_axis_tready  func    SS     setup  53.4       51.0       +2.4
+m_axis_tready  func    SS     hold   78.4       75.5       +2.9
+m_axis_tvalid  func    SS     setup  114.9      137.7      -22.8
+m_axis_tvalid  func    SS     hold   136.6      164.2      -27.7
+s_axis_tvalid  func    FF     setup  243.6      245.3      -1.7
+s_axis_tvalid  func    FF     hold   30.5       29.0       +1.5
+s_axis_tready  func    FF     setup  281.2      293.8      -12.5
+s_axis_tready  func    FF     hold   128.0      142.0      -14.0
+m_axis_tready  func    FF     setup  208.5      207.6      +0.9
+m_axis_tready  func    FF     hold   34.2       32.9       +1.4
+m_axis_tvalid  func    FF     setup  244.7      259.5      -14.8
+m_axis_tvalid  func    FF     hold   76.2       92.9       -16.7
+scan_in[0]     shift   SS     setup  2643.2     2643.8     -0.6
+scan_in[0]     shift   SS     hold   153.2      146.9      +6.3
+scan_out[0]    shift   SS     setup  2673.3     2695.4     -22.0
+scan_out[0]    shift   SS     hold   215.2      238.8      -23.6
+scan_in[0]     shift   FF     setup  2815.0     2817.2     -2.1
+scan_in[0]     shift   FF     hold   59.0       54.5       +4.5
+scan_out[0]    shift   FF     setup  2780.2     2789.8     -9.7
+scan_out[0]    shift   FF     hold   144.7      155.5      -10.8
+s_axis_tvalid  capture SS     setup  70.3       68.6       +1.8
+s_axis_tvalid  capture SS     hold   61.8       58.9       +2.9
+m_axis_tvalid  capture SS     setup  114.9      137.7      -22.8
+m_axis_tvalid  capture SS     hold   136.6      164.2      -27.7
+s_axis_tvalid  capture FF     setup  243.6      245.3      -1.7
+s_axis_tvalid  capture FF     hold   30.5       29.0       +1.5
+m_axis_tvalid  capture FF     setup  244.7      259.5      -14.8
+m_axis_tvalid  capture FF     hold   76.2       92.9       -16.7
+============== ======= ====== ====== ========== ========== ============
+
+The largest differences are 27.7 ps below sign-off at SS and 16.7 ps at FF, both
+on outputs, where the reference register's shared clock path is not credited, and
+6.3 ps above it, on the hold of ``scan_in[0]``, whose long port net the view
+holds as one capacitance.
+
+The shift and capture views came out equal to the func view of their corner but
+for the library name and two clock figures that differ by 0.01 ps or less (the
+minimum period at both corners and one pulse width at SS). The case values of
+these modes only hold ``scan_en`` and ``test_mode``, which have no arcs in any
+view.
 
 The reference registers of the budgets on r23 are
-``u_probe.gen_bank[0].u_bank.u_key.rdata[142]`` at SS (314.5 ps late, 264.2 ps
-early) and ``u_probe.u_allocator.merge_key[120]`` at FF (205.1 and 174.0 ps).
+``u_probe.gen_bank[0].u_bank.u_key.rdata[142]`` at SS in every mode (314.5 ps
+late, 264.2 ps early), ``u_probe.u_allocator.merge_key[120]`` at FF in func and
+capture (205.1 and 174.0 ps) and ``u_mbist.bist_pattern[166]`` at FF in shift
+(203.8 and 175.5 ps).
 
-Each check was run once on a bad copy of the r17 views and failed: the abstract
-with ``s_axis_tvalid`` moved up by 1 um (its shape differs from the DEF and an
-obstruction covers it), the GDS without the ``clk`` label, and the FF view in place
-of the SS one (all eight SS slacks off by 34 to 252 ps). The chain trace fails on
-the database of the floorplan, whose chains are not yet stitched.
+Each check was run once on a bad input and failed. On the r17 views these were the
+abstract with ``s_axis_tvalid`` moved up by 1 um (its shape differs from the DEF
+and an obstruction covers it), the GDS without the ``clk`` label, and the FF view
+in place of the SS one (all eight SS slacks off by 34 to 252 ps). The chain trace
+fails on the database of the floorplan, whose chains are not yet stitched. On the
+r23 views:
+
+* the abstract with the VDD M9 strap at x = 2.571 to 4.571 um taken out of its
+  pin. The check reports that strap as missing from the abstract (44 VDD straps
+  on M9 against 45 in the DEF);
+* the shift view at SS checked against the func figures of full5 at SS. Both
+  setup slacks lie 2,467 and 2,489 ps above them;
+* the capture check at SS run on the capture view at FF. All four slacks lie 56
+  to 197 ps off.
 
 Open items
 ----------
@@ -440,7 +508,8 @@ ATPG                      no patterns                                           
 Not covered
 -----------
 
-* The timing views are in func mode only. The SRAM timing is typical, so every
-  slack through a macro is an estimate.
+* The bist and tap modes have no views of their own, because their constraints
+  are those of func. The SRAM timing is typical, so every slack through a macro is
+  an estimate.
 * The Liberty area is the cell area, not the outline.
 * The GDS was not streamed into a top or checked for DRC beyond sign-off's run.
