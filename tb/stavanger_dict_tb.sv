@@ -15,6 +15,7 @@ module stavanger_dict_tb;
   localparam longint PLAIN_MIN_PCT = 100;
   localparam longint WATCHDOG_CYCLES = 300000;
   localparam int ABORT_MACRO = 31;
+  localparam int TEST_MODE_CYCLES = 1200;        // two pages at one beat in two cycles
   localparam int STATUS_BITS = 23;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D1C_7001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -93,6 +94,7 @@ module stavanger_dict_tb;
   bit          finished = 1'b0;
   bit          checks_armed = 1'b0;
   bit          bist_window = 1'b0;
+  bit          test_window = 1'b0;      // test_mode raised, and no reset since
   logic [1:0]  control_levels = 2'b00;
   int unsigned random_state = 32'h1234_5678;
   longint      tck_start_ps = 0;
@@ -432,7 +434,7 @@ module stavanger_dict_tb;
       fail("m_axis_tvalid high after a reset before any input beat was taken");
 
     // unknown control outputs
-    if (checks_armed) begin
+    if (checks_armed && !test_window) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid}))
         fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
       if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tuser, m_axis_tlast, m_axis_tkeep}))
@@ -440,7 +442,7 @@ module stavanger_dict_tb;
     end
 
     // output handshake rules
-    if (checks_armed && held_valid && !reset_window && !bist_window && rst_n === 1'b1) begin
+    if (checks_armed && held_valid && !reset_window && !bist_window && !test_window && rst_n === 1'b1) begin
       if (m_axis_tvalid !== 1'b1)
         fail("m_axis_tvalid fell before its beat was taken");
       else if ({m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata} !== held_beat)
@@ -998,6 +1000,58 @@ module stavanger_dict_tb;
     note($sformatf("%s: %0d beats taken, %0d beats out before it", where, taken_before, received_before));
   endtask
 
+  // test_mode with scan_en low in the middle of traffic. No stream behaviour is
+  // defined while test_mode is high or after it falls, so the outputs go
+  // unchecked from the rise until rst_n has acted, and the macro monitors judge
+  // the enables and contents of every macro meanwhile.
+  task automatic test_mode_episode();
+    realtime fall_time;
+    longint  limit;
+    int      lead_beats;
+    int      window_cycles;
+    int      taken_before;
+    int      sent_beats;
+
+    // traffic up to a seeded beat
+    gap_pct = 0;
+    ready_pct = 100;
+    wait_streams_open(SWEEP_CYCLES + 200, "the streams to open before test_mode");
+    lead_beats = in_taken + random_range(16, 256);
+    limit = cycle + 4000;
+    while (in_taken < lead_beats) begin
+      @(posedge clk);
+      if (cycle > limit)
+        fail($sformatf("only %0d of %0d beats taken before test_mode", in_taken, lead_beats));
+    end
+
+    // test_mode high between clk edges
+    window_cycles = random_range(TEST_MODE_CYCLES, TEST_MODE_CYCLES + TEST_MODE_CYCLES / 4);
+    taken_before = in_taken;
+    sent_beats = 0;
+    @(negedge clk);
+    test_window = 1'b1;
+    out_enable = 1'b0;
+    test_mode = 1'b1;
+    repeat (window_cycles) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+        sent_beats++;
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+    note($sformatf("test_mode high for %0d cycles from input beat %0d: %0d beats taken, %0d beats sent",
+                   window_cycles, taken_before, in_taken - taken_before, sent_beats));
+
+    // rst_n from the state that test mode left, then the stream from its start
+    wait_cycles(random_range(1, 8));
+    drop_rst_n(fall_time);
+    wait_cycles(3);
+    restart_stream();
+    out_enable = 1'b1;
+    release_rst_n(fall_time, RESET_MIN_CYCLES);
+    test_window = 1'b0;
+  endtask
+
   task automatic test_resets();
     reset_phase_t order [7];
 
@@ -1015,6 +1069,7 @@ module stavanger_dict_tb;
     end
     foreach (order[index])
       reset_episode(order[index]);
+    test_mode_episode();
 
     // whole chunk after the last reset, with trst_n pulses in its traffic
     gap_pct = 0;
