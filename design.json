@@ -60,7 +60,6 @@
       "tb/macros/fakeram7_256x256.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeram_256x64.sv",
-      "tb/macro_access_monitor.sv",
       "tb/stavanger_dict_tb.sv"
     ],
     "inc": [],

@@ -1002,8 +1002,7 @@ module stavanger_dict_tb;
 
   // test_mode with scan_en low in the middle of traffic. No stream behaviour is
   // defined while test_mode is high or after it falls, so the outputs go
-  // unchecked from the rise until rst_n has acted, and the macro monitors judge
-  // the enables and contents of every macro meanwhile.
+  // unchecked from the rise until rst_n has acted.
   task automatic test_mode_episode();
     realtime fall_time;
     longint  limit;
