@@ -193,6 +193,98 @@ number memory                       cell                  instance under ``stava
 25     index buffer, page 1         ``fakeram_256x64``    ``u_page.u_index.gen_macro[1].u_sram.u_macro``
 ====== ============================ ===================== ======================================================
 
+Test mode in traffic
+--------------------
+
+Every wrapper gates both enables of its macro with ``test_mode``, so that a scan
+capture neither reads nor writes the arrays. Both resets runs raise ``test_mode``
+in the middle of traffic. After their reset episodes, with the workload case
+streaming from its first beat without input gaps or output backpressure, each run
+waits a seeded 16 to 256 input beats, raises ``test_mode`` between two ``clk``
+edges with ``scan_en`` low, holds it for a seeded 1,200 to 1,500 cycles and lowers
+it between edges again. At two cycles a beat the window spans more than two pages,
+so both page buffers of the replay and index buffers are due for writes inside it.
+One to eight cycles later ``rst_n`` is pulsed at its minimum length, and the whole
+workload chunk then runs from its first beat, with two ``trst_n`` pulses in its
+traffic, as before.
+
+We hold the design to these statements:
+
+* The specification, section "Modes": with ``test_mode`` high the wrappers hold
+  ``ce_in`` and ``we_in`` of all macros low, so scan data cannot write a macro.
+  No port shows this, and the bench does not see it as built (see below).
+* The specification, section "Resets", and the interface specification, section
+  "Resets": ``rst_n`` clears every valid, state and count register of the
+  datapath, and both streams stay closed while the datapath is in reset and until
+  the sweep ends. After the ``test_mode`` window the bench applies the same
+  checks as after every other ``rst_n`` (streams closed from the third edge, a
+  beat waiting from the first cycle after the release and not taken before the
+  sweep ends), and the chunk that follows must match the reference model bit for
+  bit.
+
+The specification leaves the following open, and the run checks none of it:
+
+* The streams while ``test_mode`` is high. The interface specification, section
+  "Ports", requires ``scan_en`` and ``test_mode`` low in mission mode and defines
+  the streams there only. From the rise of ``test_mode`` until ``rst_n`` has acted
+  the bench stops its compare, its handshake checks and its check for unknown
+  control outputs. The block went on taking and sending beats on read data that
+  the macros no longer refreshed. In the sign-off bench runs that was 628 beats
+  in and 515 out in a window of 1,337 cycles (``rst_n`` run) and 620 in and 515
+  out in 1,322 cycles (``trst_n`` run).
+* Whether traffic may resume after ``test_mode`` falls without a reset. Nothing
+  is said of the state that the window leaves, and the integration notes ask the
+  chip to take the macros' read data as unknown in capture, so we reset the block
+  before we check the streams again. That a reset is needed is our reading, not a
+  statement of the specification.
+* When ``test_mode`` may change. The integration notes allow a change only
+  between shift and capture, while ``clk`` runs at the shift period. The run
+  changes it at the mission period in a zero-delay simulation, which says nothing
+  of the timing of that change.
+
+Mutant ``sram_256x128.sv:64`` removes the ``test_mode`` term from the enable of
+replay macro 23. It changes only what that macro does while ``test_mode`` is
+high, which no port shows, so the run alone does not catch it, and it still
+survives. We first watched the macro pins from the bench with a monitor bound to
+the three SRAM models. It failed the run on a copy of the RTL outside the
+repository, in which line 64 lost its ``test_mode`` term in every 256 x 128
+wrapper::
+
+  resets: stavanger_dict_tb.dut.u_page.u_replay.gen_slot[0].gen_macro[0].u_sram.u_macro:
+  ce_in 1 we_in 0 with test_mode high in cycle 128972
+
+With it the mutant check caught the mutant, but sign-off's design check rejects a
+bench that reaches inside the design and counts each ``bind`` as such a place
+(``bench/inside``), so the monitor was taken out again. The check belongs in the
+SRAM models, which see their own pins, with the level of ``test_mode`` passed to
+them by the bench in a package. On a copy of the repository with that change
+the design check passed, and the mutant check caught the mutant in the ``trst_n``
+resets run, where the model of macro 23 stopped it::
+
+  %Error: fakeram_256x128.sv:194: ... gen_slot[1].gen_macro[1].u_sram.u_macro:
+  ce_in 1 we_in 0 with test_mode high at 55427758
+
+That change is not in the repository yet.
+
+The figures come from ``signoff run --only lock,design,bench,coverage,mutants``
+(the copy without ``lock``) on the default draw:
+
+================================================= ========== ========== ==============
+bench                                             all        control    design check
+================================================= ========== ========== ==============
+before the run (``fea9800``)                      26 of 30   17 of 20   pass
+run with the bound monitor                        26 of 30   18 of 20   fail
+run alone, as committed                           26 of 30   17 of 20   pass
+run with the check in the SRAM models (copy)      26 of 30   18 of 20   pass
+================================================= ========== ========== ==============
+
+The survivors of the run as committed are the seven of the release, the test_mode
+mutant among them. The window adds about 1 us of simulated time to each resets
+run (114 to 115 us and 59 to 60 us). ``make bench-sim`` passed all 12 runs in
+17 s. There the ``rst_n`` run took 2.3 to 2.6 s against 2.2 s before, and the
+``trst_n`` run 5.5 to 7.9 s against 6.2 s, so the extra time is within the spread
+of the machine's load.
+
 Test sequence
 -------------
 
