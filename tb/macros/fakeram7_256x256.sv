@@ -19,6 +19,7 @@ module fakeram7_256x256 #(
     FAULT_TFR,
     FAULT_TFF,
     FAULT_CFIN,
+    FAULT_CFID,
     FAULT_ADF
   } fault_kind_t;
 
@@ -29,13 +30,19 @@ module fakeram7_256x256 #(
   int          fault_bit;
   int          fault_addr2;
   int          fault_bit2;
+  logic        fault_rise = 1'b1;    // aggressor transition that couples
+  logic        fault_value;          // value that an idempotent coupling forces
   string       fault_setting;
 
   // FAULT SETTING
-  // +sram_fault=<path>:<kind>:<addr>:<bit>[:<addr2>:<bit2>], where <path> is
-  // matched against the end of this instance's name without escapes or spaces.
-  // A flattened netlist may prefix the hierarchical name (u_u_probe...), so an
-  // underscore before the path counts as a boundary too.
+  // +sram_fault=<path>:<kind>:<addr>:<bit>[:<addr2>:<bit2>[:<transition>[:<value>]]],
+  // where <path> is matched against the end of this instance's name without
+  // escapes or spaces. A flattened netlist may prefix the hierarchical name
+  // (u_u_probe...), so an underscore before the path counts as a boundary too.
+  // For the coupling kinds the aggressor is <addr>:<bit> and the victim
+  // <addr2>:<bit2>, in the same word when the addresses are equal. <transition>
+  // is rise or fall (cfin takes rise when it is left out) and <value> is the
+  // value that cfid forces.
   function automatic int parse_number(string text);
     if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) begin
       return text.substr(2, text.len() - 1).atohex();
@@ -88,6 +95,7 @@ module fakeram7_256x256 #(
       "tfr":   fault_kind = FAULT_TFR;
       "tff":   fault_kind = FAULT_TFF;
       "cfin":  fault_kind = FAULT_CFIN;
+      "cfid":  fault_kind = FAULT_CFID;
       "adf":   fault_kind = FAULT_ADF;
       default: $error("%s: unknown fault kind '%s'", scope, fields[1]);
     endcase
@@ -96,8 +104,32 @@ module fakeram7_256x256 #(
     fault_addr2 = fields.size() >= 6 ? parse_number(fields[4]) : 0;
     fault_bit2  = fields.size() >= 6 ? parse_number(fields[5]) : 0;
 
-    if ((fault_kind == FAULT_CFIN || fault_kind == FAULT_ADF) && fields.size() < 6) begin
+    if ((fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID || fault_kind == FAULT_ADF) && fields.size() < 6) begin
       $error("%s: fault '%s' needs a second address and bit", scope, fields[1]);
+      fault_kind = FAULT_NONE;
+    end
+    if ((fault_kind == FAULT_CFIN && fields.size() >= 7) || fault_kind == FAULT_CFID) begin
+      case (fields.size() >= 7 ? fields[6] : "")
+        "rise":  fault_rise = 1'b1;
+        "fall":  fault_rise = 1'b0;
+        default: begin
+          $error("%s: fault '%s' needs the transition rise or fall", scope, fields[1]);
+          fault_kind = FAULT_NONE;
+        end
+      endcase
+    end
+    if (fault_kind == FAULT_CFID) begin
+      case (fields.size() >= 8 ? fields[7] : "")
+        "0":     fault_value = 1'b0;
+        "1":     fault_value = 1'b1;
+        default: begin
+          $error("%s: fault '%s' needs the forced value 0 or 1", scope, fields[1]);
+          fault_kind = FAULT_NONE;
+        end
+      endcase
+    end
+    if ((fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) && fault_addr == fault_addr2 && fault_bit == fault_bit2) begin
+      $error("%s: fault '%s' couples a bit to itself", scope, setting);
       fault_kind = FAULT_NONE;
     end
     if (fault_addr >= WORD_DEPTH || fault_addr2 >= WORD_DEPTH || fault_bit >= BITS || fault_bit2 >= BITS) begin
@@ -109,7 +141,11 @@ module fakeram7_256x256 #(
     if (fault_kind == FAULT_TFF) begin
       mem[fault_addr][fault_bit] = 1'b0;
     end
-    if (fault_kind != FAULT_NONE) begin
+    if (fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) begin
+      $display("%s: injected %s, aggressor address %0d bit %0d (%s), victim address %0d bit %0d%s",
+               scope, fields[1], fault_addr, fault_bit, fault_rise ? "rise" : "fall", fault_addr2, fault_bit2,
+               fault_kind == FAULT_CFID ? $sformatf(" forced to %0d", fault_value) : "");
+    end else if (fault_kind != FAULT_NONE) begin
       $display("%s: injected %s at address %0d bit %0d (second %0d bit %0d)",
                scope, fields[1], fault_addr, fault_bit, fault_addr2, fault_bit2);
     end
@@ -138,9 +174,13 @@ module fakeram7_256x256 #(
 
   // ACCESS
   // Read data is the word before the write, and rd_out holds while ce_in is low.
+  // A coupling acts on the write that makes the aggressor bit take its
+  // transition. When the victim lies in the same word, it first takes the
+  // written value and the coupling then inverts or forces it.
   always @(posedge clk) begin
     logic [BITS-1:0] old_word;
     logic [BITS-1:0] new_word;
+    logic            coupled;
 
     if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
       rd_out <= 'x;
@@ -168,13 +208,13 @@ module fakeram7_256x256 #(
                 new_word[fault_bit] = 1'b1;
               end
             end
-            FAULT_CFIN: begin
-              if (old_word[fault_bit] === 1'b0 && new_word[fault_bit] === 1'b1) begin
-                if (fault_addr2 == fault_addr) begin
-                  new_word[fault_bit2] = ~new_word[fault_bit2];
-                end else begin
-                  mem[fault_addr2][fault_bit2] <= ~mem[fault_addr2][fault_bit2];
-                end
+            FAULT_CFIN,
+            FAULT_CFID: begin
+              coupled = old_word[fault_bit] === ~fault_rise && new_word[fault_bit] === fault_rise;
+              if (coupled && fault_addr2 == fault_addr) begin
+                new_word[fault_bit2] = (fault_kind == FAULT_CFIN) ? ~new_word[fault_bit2] : fault_value;
+              end else if (coupled) begin
+                mem[fault_addr2][fault_bit2] <= (fault_kind == FAULT_CFIN) ? ~mem[fault_addr2][fault_bit2] : fault_value;
               end
             end
             FAULT_ADF: mem[fault_addr2] <= new_word;
