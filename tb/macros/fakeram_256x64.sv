@@ -136,9 +136,10 @@ module fakeram_256x64 #(
       $error("%s: fault '%s' lies outside the array", scope, setting);
       fault_kind = FAULT_NONE;
     end
-    // A cell that cannot fall starts at 0, so the first miscompare does not
-    // depend on the simulator's initial contents.
-    if (fault_kind == FAULT_TFF) begin
+    // A cell that cannot fall, or an aggressor that couples on its fall, starts
+    // at 0, so the first miscompare does not depend on the simulator's initial
+    // contents.
+    if (fault_kind == FAULT_TFF || ((fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) && !fault_rise)) begin
       mem[fault_addr][fault_bit] = 1'b0;
     end
     if (fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) begin
