@@ -96,6 +96,127 @@ Diagnosis is limited to the first failing read in time, and the lowest macro
 number when several fail in the same cycle. No bit position and no fail count
 are kept, and the run goes on to its end after a failure.
 
+Planted faults
+--------------
+
+The bench's SRAM models plant one fault in one macro, chosen by the plusarg
+``+sram_fault=PATH:KIND:...``, where ``PATH`` is the instance path of the macro
+table below. The fields after the kind are these:
+
+======== ============================ ==========================================================
+kind     fields                       fault
+======== ============================ ==========================================================
+``sa0``  ``ADDR:BIT``                 the bit reads and stores 0
+``sa1``  ``ADDR:BIT``                 the bit reads and stores 1
+``tfr``  ``ADDR:BIT``                 the bit does not rise on a write
+``tff``  ``ADDR:BIT``                 the bit does not fall on a write, and starts at 0
+``cfin`` ``ADDR:BIT:ADDR2:BIT2[:T]``  transition ``T`` of the aggressor ``ADDR:BIT`` inverts the
+                                      victim ``ADDR2:BIT2``
+``cfid`` ``ADDR:BIT:ADDR2:BIT2:T:V``  transition ``T`` of the aggressor forces the victim to ``V``
+``adf``  ``ADDR:BIT:ADDR2:BIT2``      a write to ``ADDR`` also writes ``ADDR2``, and a read of
+                                      ``ADDR`` returns the AND of both words
+======== ============================ ==========================================================
+
+``T`` is ``rise`` or ``fall``, and ``cfin`` takes ``rise`` without it. A
+coupling acts on the write that gives the aggressor its transition. A read never
+sensitizes it, and a write over an unknown value is no transition. An aggressor
+that couples on its fall starts at 0, like the cell of ``tff``, so the first
+failure does not depend on the simulator's initial contents.
+
+With ``ADDR2`` equal to ``ADDR`` the two bits lie in one word, and every march
+write sets both in the same cycle. The victim then takes the written value
+first, and the coupling acts on it after that. A ``cfid`` that forces the victim
+to the value which the same write gives it has no effect on that write.
+
+Expected first failure
+~~~~~~~~~~~~~~~~~~~~~~
+
+We derive each planted fault's first failing read from the engine and the
+wrappers as built. Each macro sees the same operations on every word, with
+``p`` the bit of the background at the bit's position. After a background ends,
+every word holds that background, so the ``w0`` of element 0 moves each bit from
+the value of the previous background to the new one. Before background 0 the
+faulty bits hold 0 or an unknown value. The models start them at 0 where that
+matters, and the table sweep after reset writes zeros.
+
+* ``sa0`` fails at the first read that expects 1 in the bit. That is the ``r1``
+  of element 1 in background 0.
+* ``tff`` starts at 0 and rises in element 1. The ``w0`` of element 2 in
+  background 0 does not lower it, so that element's ``r0`` fails.
+* ``cfin`` on a rise is sensitized by the ``w1`` of element 1 in background 0
+  and fails at that element's ``r1``. On a fall it is sensitized by the ``w0``
+  of element 2 and fails at its ``r0``. The side of the aggressor does not
+  matter, so background 0 finds every inversion coupling within a word.
+* ``cfid`` with ``rise:0`` or ``fall:1`` fails in background 0, at element 1 or
+  element 2 as ``cfin`` does. With ``rise:1`` or ``fall:0`` it forces the
+  victim to the value written with the aggressor in every background that gives
+  both bits the same value, so background 0 misses it.
+
+A ``rise:1`` or ``fall:0`` coupling is first found in background ``b``, the
+lowest of 1 to 8 for which the bit numbers of aggressor and victim differ in bit
+``8 - b``. In a 256 x 128 macro the bit numbers stay below 128, so background 1
+never separates two bits, and in a 256 x 64 macro backgrounds 1 and 2 never do.
+The element depends on the values that background ``b`` gives the two bits:
+
+======================== ======================================= ==================================================
+values in background b   ``rise:1``                              ``fall:0``
+======================== ======================================= ==================================================
+aggressor 0, victim 1    element 1, its ``w1`` sensitizes        element 1 if the aggressor was 1 in background
+                                                                 ``b - 1`` (the ``w0`` of element 0 sensitizes),
+                                                                 else element 2
+aggressor 1, victim 0    element 1 if the aggressor was 0 in     element 1, its ``w1`` sensitizes
+                         background ``b - 1``, else element 2
+======================== ======================================= ==================================================
+
+Every pair of bits in a word differs in some bit of their bit numbers below
+the word's width, so some background separates them. The derivation therefore
+finds no fault of these kinds within a word that the march cannot detect, and
+no listed miss follows from it.
+
+The planted runs and their expected status follow. The bench runs are
+``+test=bist`` runs with ``+expect_fail=MACRO:ADDRESS:BACKGROUND:ELEMENT``. The
+netlist run plays the SVF file as described below. The derivation of each
+follows the table.
+
+===== ======================= ============================== ==================
+run   macro                   fault after the path           expected status
+===== ======================= ============================== ==================
+bench value heap 3 (19)       ``sa0:150:90``                 19:150:0:1
+bench index table 5 (13)      ``tff:201:21``                 13:201:0:2
+bench key table 5 (5)         ``cfin:90:140:90:141``         5:90:0:1
+bench replay 0, high (21)     ``cfin:170:65:170:64:fall``    21:170:0:2
+bench key table 6 (6)         ``cfid:45:161:45:160:rise:1``  6:45:8:1
+bench index buffer 1 (25)     ``cfid:120:35:120:36:fall:0``  25:120:6:2
+SVF   value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2
+===== ======================= ============================== ==================
+
+* ``sa0`` in value heap 3 (256 x 128), address 150, bit 90: the ``r1`` of
+  element 1 in background 0.
+* ``tff`` in index table 5 (256 x 64), address 201, bit 21: the ``r0`` of
+  element 2 in background 0.
+* ``cfin`` on a rise in key table 5 (256 x 256), address 90, aggressor bit 140
+  below victim bit 141: the ``r1`` of element 1 in background 0.
+* ``cfin`` on a fall in replay page 0, high half (256 x 128), address 170,
+  aggressor bit 65 above victim bit 64: the ``r0`` of element 2 in background 0.
+* ``cfid`` ``rise:1`` in key table 6 (256 x 256), address 45, aggressor bit 161
+  above victim bit 160. The bit numbers (``10100001`` and ``10100000``) differ
+  in bit 0 alone, so backgrounds 0 to 7 miss it and background 8 gives the
+  aggressor 1 and the victim 0. The aggressor was 0 in background 7 (bit 1 of
+  161), so the ``w0`` of element 0 raises it and forces the victim to 1, and the
+  ``r0`` of element 1 fails.
+* ``cfid`` ``fall:0`` in index buffer page 1 (256 x 64), address 120, aggressor
+  bit 35 below victim bit 36. The bit numbers (``100011`` and ``100100``) first
+  differ in bit 2, so background 6 finds it, with the aggressor 0 and the
+  victim 1. The aggressor was 0 in background 5 (bit 3 of 35), so element 0
+  leaves it, the ``w0`` of element 2 lowers it while writing the victim 1, and
+  that element's ``r0`` fails.
+* ``cfid`` ``rise:1`` in value heap 0 (256 x 128), address 77, aggressor bit 48
+  above victim bit 47, on the netlist. The bit numbers (``0110000`` and
+  ``0101111``) first differ in bit 4, so background 4 finds it, with the
+  aggressor 1 and the victim 0. The aggressor was 1 in background 3 (bit 5 of
+  48), so the ``w1`` of element 1 lowers it, the ``w0`` of element 2 raises it
+  and forces the victim to 1, and that element's ``r0`` fails.
+
 Run time
 --------
 
