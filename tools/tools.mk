@@ -36,12 +36,16 @@ scan-sim:
 xprop-sim:
 	$(PYTHON) tools/netlist_sim.py xprop $(NETLIST) $(BUILD)/sim/xprop
 
-# BIST through the TAP from the SVF file, on a good part and on one with a
-# transition fault in replay buffer macro 22. Both runs go ahead even when the
-# first fails, and the target fails if either does.
+# BIST through the TAP from the SVF file, on a good part, on one with a
+# transition fault in replay buffer macro 22 and on one with an idempotent
+# coupling between two bits of a word of value heap macro 16, which only
+# background 4 finds. Every run goes ahead even when one before it fails, and
+# the target fails if any does.
 SVF_FILE ?= tests/cases/bist.svf
 SVF_FAULT ?= u_page.u_replay.gen_slot[1].gen_macro[0].u_sram.u_macro:tfr:200:100
 SVF_FAULT_STATUS ?= 22:200:0:1
+SVF_COUPLING ?= u_page.u_heap.gen_macro[0].u_sram.u_macro:cfid:77:48:77:47:rise:1
+SVF_COUPLING_STATUS ?= 16:77:4:2
 
 svf-sim:
 	status=0; \
@@ -49,6 +53,8 @@ svf-sim:
 	$(PYTHON) tools/netlist_sim.py svf $(NETLIST) $(BUILD)/sim/svf_good $(SVF_FILE) || status=1; \
 	$(PYTHON) tools/netlist_sim.py svf $(NETLIST) $(BUILD)/sim/svf_fault $(SVF_FILE) \
 	  '+sram_fault=$(SVF_FAULT)' '+expect_fail=$(SVF_FAULT_STATUS)' || status=1; \
+	$(PYTHON) tools/netlist_sim.py svf $(NETLIST) $(BUILD)/sim/svf_coupling $(SVF_FILE) \
+	  '+sram_fault=$(SVF_COUPLING)' '+expect_fail=$(SVF_COUPLING_STATUS)' || status=1; \
 	exit $$status
 
 # DEF FROM THE LAYOUT DATABASE
