@@ -64,21 +64,35 @@ The march detects the following classes in every macro. The last column names
 the simulation that injects a fault of the class through the SRAM models'
 ``+sram_fault`` setting.
 
-====================================== ================== =================================
-fault class                            model setting      simulated in
-====================================== ================== =================================
-stuck-at 0 and 1                       ``sa0``, ``sa1``   ``sa1`` in key bank 3 (bench)
-transition, rising and falling         ``tfr``, ``tff``   ``tfr`` in replay macro 22 (SVF)
-inversion coupling between words       ``cfin``           heap macro 17 (bench)
-idempotent and state coupling          none               not simulated
-address decoder                        ``adf``            index buffer macro 24 (bench)
-coupling between bits of one word      ``cfin`` in one    not simulated
-                                       word
-====================================== ================== =================================
+=================================== ================== ==============================================
+fault class                         model setting      simulated in
+=================================== ================== ==============================================
+stuck-at 0                          ``sa0``            value heap macro 19 (bench, simulator)
+stuck-at 1                          ``sa1``            key bank 3 (bench)
+rising transition                   ``tfr``            replay macro 22 (SVF)
+falling transition                  ``tff``            index table macro 13 (bench, simulator)
+address decoder                     ``adf``            index buffer macro 24 (bench)
+inversion coupling between words    ``cfin``           heap macro 17 (bench)
+idempotent coupling between words   ``cfid``           not simulated
+state coupling                      none               not simulated
+inversion coupling within a word    ``cfin`` in one    key bank 5 on a rise, replay macro 21 on a
+                                    word               fall (bench, simulator)
+idempotent coupling within a word   ``cfid`` in one    key bank 6 in background 8 and index buffer
+                                    word               macro 25 in background 6 (bench,
+                                                       simulator), heap macro 16 in background 4
+                                                       (SVF)
+=================================== ================== ==============================================
 
-The bench runs are the three ``+test=bist`` fault runs of the testbench, which the
-sign-off simulation also runs on both netlists. The SVF run is described below.
-``sa0`` and ``tff`` are in the models but no run injects them.
+The bench runs marked "bench" are the three ``+test=bist`` fault runs of
+``design.json``, which the sign-off command also runs in Verilator and, in its
+gate simulation, on both netlists. Those marked "bench, simulator" are the six of
+``tests/cases/bist_faults.txt``. Only our simulator runs them, on the RTL, in the
+CI step ``bist_faults`` and in ``make signoff``. The sign-off command takes at
+most twelve bench runs and ``design.json`` already holds twelve, so these six are
+not run in Verilator, not run on the netlists and not counted for coverage or
+mutants. The SVF runs are described below. Every fault kind of the models is
+planted in some run except ``cfid`` between two words, and the coupling within a
+word shows the backgrounds at work.
 
 The march does not cover these, and we claim nothing for them:
 
@@ -176,19 +190,20 @@ no listed miss follows from it.
 The planted runs and their expected status follow. The bench runs are
 ``+test=bist`` runs with ``+expect_fail=MACRO:ADDRESS:BACKGROUND:ELEMENT``. The
 netlist run plays the SVF file as described below. The derivation of each
-follows the table.
+follows the table. The expected status was written and committed before any of
+these runs was made, and the last column gives what each run read back.
 
-===== ======================= ============================== ==================
-run   macro                   fault after the path           expected status
-===== ======================= ============================== ==================
-bench value heap 3 (19)       ``sa0:150:90``                 19:150:0:1
-bench index table 5 (13)      ``tff:201:21``                 13:201:0:2
-bench key table 5 (5)         ``cfin:90:140:90:141``         5:90:0:1
-bench replay 0, high (21)     ``cfin:170:65:170:64:fall``    21:170:0:2
-bench key table 6 (6)         ``cfid:45:161:45:160:rise:1``  6:45:8:1
-bench index buffer 1 (25)     ``cfid:120:35:120:36:fall:0``  25:120:6:2
-SVF   value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2
-===== ======================= ============================== ==================
+===== ======================= ============================== =============== ===========
+run   macro                   fault after the path           expected status read back
+===== ======================= ============================== =============== ===========
+bench value heap 3 (19)       ``sa0:150:90``                 19:150:0:1      19:150:0:1
+bench index table 5 (13)      ``tff:201:21``                 13:201:0:2      13:201:0:2
+bench key table 5 (5)         ``cfin:90:140:90:141``         5:90:0:1        5:90:0:1
+bench replay 0, high (21)     ``cfin:170:65:170:64:fall``    21:170:0:2      21:170:0:2
+bench key table 6 (6)         ``cfid:45:161:45:160:rise:1``  6:45:8:1        6:45:8:1
+bench index buffer 1 (25)     ``cfid:120:35:120:36:fall:0``  25:120:6:2      25:120:6:2
+SVF   value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2       16:77:4:2
+===== ======================= ============================== =============== ===========
 
 * ``sa0`` in value heap 3 (256 x 128), address 150, bit 90: the ``r1`` of
   element 1 in background 0.
@@ -216,6 +231,20 @@ SVF   value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2
   aggressor 1 and the victim 0. The aggressor was 1 in background 3 (bit 5 of
   48), so the ``w1`` of element 1 lowers it, the ``w0`` of element 2 raises it
   and forces the victim to 1, and that element's ``r0`` fails.
+
+We ran the six bench runs with ``make bist-faults`` in the simulator. Every one
+read back its expected status and passed, in under a second each and 5 s for
+the target. The same six runs also passed once in Verilator, with the bench
+binary that the sign-off command built. With the new models the fault-free
+``+test=bist`` run and the three older fault runs still pass in both. The
+netlist run is given under "SVF file".
+
+The status check was also seen to fail:
+
+* the key table 6 run with background 0 expected, which read background 8;
+* the same coupling with the forced value 0, which background 0 finds as the
+  derivation says, so the run read ``6:45:0:1`` against the expected
+  ``6:45:8:1``.
 
 Run time
 --------
@@ -366,27 +395,35 @@ parses the SVF subset that the script writes and stops with a failure on any
 statement that it cannot play. It holds ``trst_n`` low from power-on, releases
 ``rst_n`` after 16 cycles and then plays the file, with TCK at the file's
 frequency. It reports every BIST_STATUS read. The target first checks that the
-file is what the script writes, then plays it twice:
+file is what the script writes, then plays it three times:
 
 * on a good part, which must match every TDO and read done and pass;
 * with a rising transition fault at address 200, bit 100 of macro 22, which must
   fail only at step 7 and read done 1, pass 0, macro 22, address 200, background
-  0 and element 1.
+  0 and element 1;
+* with an idempotent coupling within word 77 of value heap macro 16, where a
+  rise of bit 48 forces bit 47 to 1, which must fail only at step 7 and read
+  done 1, pass 0, macro 16, address 77, background 4 and element 2, as derived
+  under "Planted faults".
 
-We ran it on the final netlist of layout r17 (``6_final.v``, which equals its
+We ran the target on the routed netlist of release 1.0 (layout r23,
 ``5_route.v``), in the zero-delay four-state simulation with the kit's cell
-models.
+models. The good part and the transition fault read as they did on the final
+netlist of layout r17.
 
 ============ ================================================== ==========
 run          BIST_STATUS read at steps 5 and 7                  run time
 ============ ================================================== ==========
-good part    ``000000``, ``000003`` (done, pass)                14 s
-fault        ``000000``, ``086459`` (macro 22, address 200,     11 s
+good part    ``000000``, ``000003`` (done, pass)                15 s
+transition   ``000000``, ``086459`` (macro 22, address 200,     17 s
              background 0, element 1)
+coupling     ``000000``, ``1226C1`` (macro 16, address 77,      18 s
+             background 4, element 2)
 ============ ================================================== ==========
 
-The run times are those of the last run of the target. Earlier runs of the same
-pair took up to 43 s each on a busier machine.
+The run times are those of that run of the target, which took 52 s in all
+beside a sign-off function check on three cores. Earlier runs of the first two
+took up to 43 s each on a busier machine.
 
 Each check was also seen to fail:
 
@@ -395,7 +432,9 @@ Each check was also seen to fail:
 * the player on a copy with an SMASK added to step 7, which it does not play, so
   it stopped at that line;
 * the fault run with the fault setting left empty, which read a pass and failed
-  because a failure of macro 22 was expected.
+  because a failure of macro 22 was expected;
+* the coupling run with background 0 expected, which read background 4 and
+  failed.
 
 The SVF does not exercise abort, BYPASS, unknown instructions or a reset during
 a run. The RTL testbench covers those on the RTL and, in the sign-off
