@@ -88,9 +88,9 @@ The bench runs marked "bench" are the three ``+test=bist`` fault runs of
 gate simulation, on both netlists. Those marked "bench, simulator" are the six of
 ``tests/cases/bist_faults.txt``. Only our simulator runs them, on the RTL, in the
 CI step ``bist_faults`` and in ``make signoff``. The sign-off command takes at
-most twelve bench runs and ``design.json`` already holds twelve, so these six are
-not run in Verilator, not run on the netlists and not counted for coverage or
-mutants. The SVF runs are described below. Every fault kind of the models is
+most twelve bench runs and ``design.json`` already holds twelve, so it runs none
+of these six, in Verilator or on the netlists, and they count for neither
+coverage nor mutants. The SVF runs are described below. Every fault kind of the models is
 planted in some run except ``cfid`` between two words, and the coupling within a
 word shows the backgrounds at work.
 
