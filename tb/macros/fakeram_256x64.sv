@@ -32,9 +32,14 @@ module fakeram_256x64 #(
   int          fault_bit2;
   logic        fault_rise = 1'b1;    // aggressor transition that couples
   logic        fault_value;          // value that an idempotent coupling forces
+  logic        fault_start_low;      // the faulty bit starts at 0
   string       fault_setting;
+  int          fault_changes_seen = 0;
+  string       instance_name;
 
   // FAULT SETTING
+  // The setting comes from +sram_fault at time 0 and from sram_test_pkg during
+  // the run. Each new setting first clears the fault that was planted before.
   // +sram_fault=<path>:<kind>:<addr>:<bit>[:<addr2>:<bit2>[:<transition>[:<value>]]],
   // where <path> is matched against the end of this instance's name without
   // escapes or spaces. A flattened netlist may prefix the hierarchical name
@@ -74,6 +79,15 @@ module fakeram_256x64 #(
   function automatic void configure_fault(string setting, string scope);
     string fields [$];
     string field = "";
+
+    fault_kind      = FAULT_NONE;
+    fault_addr      = 0;
+    fault_bit       = 0;
+    fault_addr2     = 0;
+    fault_bit2      = 0;
+    fault_rise      = 1'b1;
+    fault_value     = 1'b0;
+    fault_start_low = 1'b0;
 
     for (int i = 0; i < setting.len(); i++) begin
       if (setting[i] == ":") begin
@@ -139,9 +153,7 @@ module fakeram_256x64 #(
     // A cell that cannot fall, or an aggressor that couples on its fall, starts
     // at 0, so the first miscompare does not depend on the simulator's initial
     // contents.
-    if (fault_kind == FAULT_TFF || ((fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) && !fault_rise)) begin
-      mem[fault_addr][fault_bit] = 1'b0;
-    end
+    fault_start_low = fault_kind == FAULT_TFF || ((fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) && !fault_rise);
     if (fault_kind == FAULT_CFIN || fault_kind == FAULT_CFID) begin
       $display("%s: injected %s, aggressor address %0d bit %0d (%s), victim address %0d bit %0d%s",
                scope, fields[1], fault_addr, fault_bit, fault_rise ? "rise" : "fall", fault_addr2, fault_bit2,
@@ -154,8 +166,12 @@ module fakeram_256x64 #(
 
   // The name is taken here, outside any block scope, so that %m gives the instance.
   initial begin
+    instance_name = $sformatf("%m");
     if ($value$plusargs("sram_fault=%s", fault_setting)) begin
-      configure_fault(fault_setting, $sformatf("%m"));
+      configure_fault(fault_setting, instance_name);
+      if (fault_start_low) begin
+        mem[fault_addr][fault_bit] = 1'b0;
+      end
     end
   end
 
@@ -182,6 +198,14 @@ module fakeram_256x64 #(
     logic [BITS-1:0] old_word;
     logic [BITS-1:0] new_word;
     logic            coupled;
+
+    if (sram_test_pkg::fault_changes != fault_changes_seen) begin
+      fault_changes_seen = sram_test_pkg::fault_changes;
+      configure_fault(sram_test_pkg::fault_setting, instance_name);
+      if (fault_start_low) begin
+        mem[fault_addr][fault_bit] <= 1'b0;
+      end
+    end
 
     if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
       rd_out <= 'x;
@@ -224,6 +248,13 @@ module fakeram_256x64 #(
         end
         mem[addr_in] <= new_word;
       end
+    end
+  end
+
+  // TEST MODE WATCH
+  always @(posedge clk) begin
+    if (sram_test_pkg::test_mode_watch && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
+      $error("%s: ce_in %b we_in %b at %0.3f ns while test_mode is high", instance_name, ce_in, we_in, $realtime);
     end
   end
 
