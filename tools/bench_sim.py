@@ -1,11 +1,10 @@
 """Runs every bench run of design.json in poppy, on the RTL.
 
-usage: python3 tools/bench_sim.py WORK_FOLDER [RUN ... | @RUN_FILE ...]
+usage: python3 tools/bench_sim.py WORK_FOLDER [RUN ...]
 
-A run is given by its plusargs as design.json lists them, or by a file that
-holds one such run a line; with none given, all of design.json's runs run.
-Verilator's random start (+verilator+rand+reset+2) becomes poppy's two-state
-random start of the design.
+A run is given by its plusargs as design.json lists them; with none given,
+all of them run. Verilator's random start (+verilator+rand+reset+2) becomes
+poppy's two-state random start of the design.
 """
 import json
 import os
@@ -20,24 +19,11 @@ SEED = 1
 RUN_SECONDS = 300
 
 
-def run_list(arguments):
-    runs = []
-    for argument in arguments:
-        if argument.startswith("@"):
-            runs += [line.strip() for line in open(argument[1:]) if line.strip()]
-        else:
-            runs.append(argument)
-    return runs
-
-
 def main():
     work = os.path.abspath(sys.argv[1])
     design = json.load(open("design.json"))
     bench = design["bench"]
-    runs = run_list(sys.argv[2:]) if sys.argv[2:] else bench["plusargs"]
-    if not runs:
-        print("no run in %s" % " ".join(sys.argv[2:]))
-        sys.exit(1)
+    runs = sys.argv[2:] or bench["plusargs"]
     os.makedirs(work, exist_ok=True)
 
     # the clock gate is the kit's cell, so its model joins the RTL

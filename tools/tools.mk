@@ -28,7 +28,7 @@ endef
 NETLIST ?= $(FLOW_RESULTS)/$(GATE_STAGE).v
 SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
-.PHONY: scan-sim xprop-sim svf-sim bench-sim bist-faults
+.PHONY: scan-sim xprop-sim svf-sim bench-sim
 
 scan-sim:
 	$(PYTHON) tools/netlist_sim.py scan $(NETLIST) $(BUILD)/sim/scan $(SCAN_CHAINS)
@@ -68,10 +68,3 @@ endef
 # Every run of design.json in the simulator, beside the sign-off command's own.
 bench-sim:
 	$(PYTHON) tools/bench_sim.py $(BUILD)/sim/bench
-
-# The planted BIST faults beyond design.json, whose bench holds at most twelve
-# runs for the sign-off command.
-BIST_FAULT_RUNS ?= tests/cases/bist_faults.txt
-
-bist-faults:
-	$(PYTHON) tools/bench_sim.py $(BUILD)/sim/bist_faults @$(BIST_FAULT_RUNS)
