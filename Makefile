@@ -96,5 +96,5 @@ signoff: final
 	CHECK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/check_vt_share.tcl || status=1; \
 	CHECK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory flow-gate GATE_STAGE=5_route || status=1; \
-	$(MAKE) --no-print-directory bist-faults scan-sim xprop-sim svf-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim xprop-sim svf-sim || status=1; \
 	exit $$status

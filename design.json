@@ -72,9 +72,8 @@
       "+test=workload",
       "+test=peak",
       "+test=bist",
-      "+test=bist +sram_fault=u_probe.gen_bank[3].u_bank.u_key.u_macro:sa1:17:5 +expect_fail=3:17:0:1 +seed=1",
-      "+test=bist +sram_fault=u_page.u_heap.gen_macro[1].u_sram.u_macro:cfin:40:7:41:7 +expect_fail=17:41:0:1 +seed=2",
-      "+test=bist +sram_fault=u_page.u_index.gen_macro[0].u_sram.u_macro:adf:100:0:200:0 +expect_fail=24:200:0:1 +seed=3",
+      "+test=bist_faults +group=1 +seed=1",
+      "+test=bist_faults +group=2 +seed=2",
       "+test=resets +reset=rst_n +seed=1",
       "+test=resets +reset=trst_n +seed=2 +verilator+rand+reset+2",
       "+test=fallback",

@@ -7,7 +7,6 @@ import time
 STEPS = [
     ("model", "model-test"),
     ("function", "function"),
-    ("bist_faults", "bist-faults"),
     ("synthesis", "synth"),
     ("layout", "route"),
     ("flow_gate", "flow-gate"),

@@ -86,6 +86,7 @@ module stavanger_dict_tb;
   int          expect_address = 0;
   int          expect_background = -1;
   int          expect_element = -1;
+  int          fault_group = 0;
   string       crossing_reset = "rst_n";
 
   // BENCH STATE
@@ -131,6 +132,9 @@ module stavanger_dict_tb;
 
   logic [290:0] held_beat = '0;
   bit          held_valid = 1'b0;
+
+  string       fault_settings [$];
+  string       fault_statuses [$];
 
   // UTILITIES
   function automatic void fail(input string message);
@@ -678,12 +682,46 @@ module stavanger_dict_tb;
       fail({"aborted BIST run reads ", status_text(status)});
   endtask
 
+  function automatic bit status_expected(input logic [22:0] status);
+    return status[1] === 1'b0 && int'(status[6:2]) == expect_macro && int'(status[14:7]) == expect_address
+           && (expect_background < 0 || int'(status[18:15]) == expect_background)
+           && (expect_element < 0 || int'(status[21:19]) == expect_element);
+  endfunction
+
+  function automatic string expected_text();
+    return $sformatf("macro %0d address %0d background %0d element %0d",
+                     expect_macro, expect_address, expect_background, expect_element);
+  endfunction
+
   task automatic check_expected_fail(input logic [22:0] status);
-    if (status[1] !== 1'b0 || int'(status[6:2]) != expect_macro || int'(status[14:7]) != expect_address
-        || (expect_background >= 0 && int'(status[18:15]) != expect_background)
-        || (expect_element >= 0 && int'(status[21:19]) != expect_element))
-      fail($sformatf("BIST status %s, expected a failure of macro %0d at address %0d", status_text(status), expect_macro, expect_address));
+    if (!status_expected(status))
+      fail($sformatf("BIST status %s, expected a failure of %s", status_text(status), expected_text()));
   endtask
+
+  // MACRO:ADDRESS[:BACKGROUND[:ELEMENT]], as +expect_fail gives it
+  function automatic void read_expectation(input string text);
+    int values [4];
+    int fields;
+    fields = 0;
+    values = '{0, 0, -1, -1};
+    foreach (text[index]) begin
+      if (text[index] == ":") begin
+        fields++;
+        if (fields < 4)
+          values[fields] = 0;
+      end else if (text[index] >= "0" && text[index] <= "9" && fields < 4) begin
+        values[fields] = values[fields] * 10 + int'(text[index]) - int'("0");
+      end else begin
+        fail({"cannot read the expected status ", text});
+      end
+    end
+    if (fields < 1)
+      fail({"the expected status needs MACRO:ADDRESS, got ", text});
+    expect_macro = values[0];
+    expect_address = values[1];
+    expect_background = values[2];
+    expect_element = values[3];
+  endfunction
 
   // Poll until done. The streams must stay closed while the run goes on.
   task automatic poll_done(input int cycles, input longint start_cycle, output logic [22:0] status, output longint capture_cycle);
@@ -871,18 +909,16 @@ module stavanger_dict_tb;
     note("rst_n during a run with start held ended it and started nothing");
   endtask
 
-  task automatic test_bist_fault();
+  // One failing run with trst_n in the middle, then rst_n at a seeded instant
+  // around the capture of a status read. The first status read after the run
+  // is returned. Later reads must show that status until rst_n clears it.
+  task automatic bist_fault_run(output logic [22:0] result);
     logic [22:0] status;
     longint capture_cycle;
     longint update_cycle;
     longint run_cycles;
     longint start_cycle;
     int delay_ps;
-
-    power_on();
-    start_case("", 0, 100);
-    finish_case(100);
-    check_idcode();
 
     // failing run with trst_n in the middle
     bist_window = 1'b1;
@@ -897,7 +933,7 @@ module stavanger_dict_tb;
     poll_done(int'(BIST_CYCLE_LIMIT) + 5000, start_cycle, status, capture_cycle);
     run_cycles = capture_cycle - start_cycle;
     read_status(1'b1, status, capture_cycle);
-    check_expected_fail(status);
+    result = status;
     note($sformatf("failing run: %s after %0d cycles", status_text(status), run_cycles));
     wait_streams_open(SWEEP_CYCLES + 400, "the streams to open after BIST");
     bist_window = 1'b0;
@@ -914,16 +950,85 @@ module stavanger_dict_tb;
       end
       read_status(1'b1, status, capture_cycle);
     join
-    if (status[0] === 1'b1)
-      check_expected_fail(status);
+    if (status[0] === 1'b1 && status !== result)
+      fail($sformatf("status changed to %s before rst_n", status_text(status)));
     for (int index = 0; index < 4; index++) begin
       read_status(1'b1, status, capture_cycle);
-      if (status[0] === 1'b1)
-        check_expected_fail(status);
+      if (status[0] === 1'b1 && status !== result)
+        fail($sformatf("status changed to %s before rst_n", status_text(status)));
     end
     if (status !== '0)
       fail({"status after rst_n: ", status_text(status)});
     check_streams_idle();
+  endtask
+
+  task automatic test_bist_fault();
+    logic [22:0] status;
+    power_on();
+    start_case("", 0, 100);
+    finish_case(100);
+    check_idcode();
+    bist_fault_run(status);
+    check_expected_fail(status);
+  endtask
+
+  // PLANTED FAULTS
+  // Each fault is a setting in the +sram_fault syntax and the status that its
+  // BIST run must read back, both as derived in the BIST note.
+  task automatic add_fault(input string setting, input string status);
+    fault_settings.push_back(setting);
+    fault_statuses.push_back(status);
+  endtask
+
+  task automatic planted_faults(input int group);
+    case (group)
+      1: begin
+        add_fault("u_probe.gen_bank[3].u_bank.u_key.u_macro:sa1:17:5", "3:17:0:1");
+        add_fault("u_page.u_heap.gen_macro[3].u_sram.u_macro:sa0:150:90", "19:150:0:1");
+        add_fault("u_probe.gen_bank[5].u_bank.u_index.u_macro:tff:201:21", "13:201:0:2");
+        add_fault("u_page.u_heap.gen_macro[1].u_sram.u_macro:cfin:40:7:41:7", "17:41:0:1");
+        add_fault("u_page.u_index.gen_macro[0].u_sram.u_macro:adf:100:0:200:0", "24:200:0:1");
+      end
+      2: begin
+        add_fault("u_probe.gen_bank[5].u_bank.u_key.u_macro:cfin:90:140:90:141", "5:90:0:1");
+        add_fault("u_page.u_replay.gen_slot[0].gen_macro[1].u_sram.u_macro:cfin:170:65:170:64:fall", "21:170:0:2");
+        add_fault("u_probe.gen_bank[6].u_bank.u_key.u_macro:cfid:45:161:45:160:rise:1", "6:45:8:1");
+        add_fault("u_page.u_index.gen_macro[1].u_sram.u_macro:cfid:120:35:120:36:fall:0", "25:120:6:2");
+      end
+      default: fail($sformatf("no planted faults in group %0d", group));
+    endcase
+  endtask
+
+  // Every fault of the group in turn, one BIST run each. A fault that reads
+  // back another status is reported and the group goes on, so that one run
+  // shows every result.
+  task automatic test_bist_faults(input int group);
+    logic [22:0] status;
+    int misses;
+
+    planted_faults(group);
+    power_on();
+    start_case("", 0, 100);
+    finish_case(100);
+    misses = 0;
+    foreach (fault_settings[index]) begin
+      sram_test_pkg::plant_fault(fault_settings[index]);
+      read_expectation(fault_statuses[index]);
+      if (index > 0)
+        select_instruction(IR_IDCODE);
+      check_idcode();
+      bist_fault_run(status);
+      if (status_expected(status)) begin
+        note($sformatf("fault %0d, %s: %s as expected", index + 1, fault_settings[index], status_text(status)));
+      end else begin
+        note($sformatf("fault %0d, %s: %s, expected %s", index + 1, fault_settings[index], status_text(status),
+                       expected_text()));
+        misses++;
+      end
+    end
+    sram_test_pkg::plant_fault("");
+    if (misses > 0)
+      fail($sformatf("%0d of %0d planted faults read back another status", misses, fault_settings.size()));
   endtask
 
   typedef enum int {INPUT_TAKEN, INPUT_IDLE, OUTPUT_TAKEN, OUTPUT_WAITING, INPUT_WAITING, DURING_SWEEP, BOTH_RESETS} reset_phase_t;
@@ -1353,12 +1458,12 @@ module stavanger_dict_tb;
   // MAIN
   initial begin
     string fault_text;
-    int fields;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("reset=%s", crossing_reset));
+    void'($value$plusargs("group=%d", fault_group));
     if (crossing_reset != "rst_n" && crossing_reset != "trst_n")
       fail({"+reset takes rst_n or trst_n, not ", crossing_reset});
     period_ps = int'(period_ns * 1000.0);
@@ -1366,26 +1471,7 @@ module stavanger_dict_tb;
     if (random_state == 0)
       random_state = 1;
     if ($value$plusargs("expect_fail=%s", fault_text)) begin
-      int values [4];
-      fields = 0;
-      values = '{0, 0, -1, -1};
-      foreach (fault_text[index]) begin
-        if (fault_text[index] == ":") begin
-          fields++;
-          if (fields < 4)
-            values[fields] = 0;
-        end else if (fault_text[index] >= "0" && fault_text[index] <= "9" && fields < 4) begin
-          values[fields] = values[fields] * 10 + int'(fault_text[index]) - int'("0");
-        end else begin
-          fail({"cannot read +expect_fail=", fault_text});
-        end
-      end
-      if (fields < 1)
-        fail({"+expect_fail needs MACRO:ADDRESS, got ", fault_text});
-      expect_macro = values[0];
-      expect_address = values[1];
-      expect_background = values[2];
-      expect_element = values[3];
+      read_expectation(fault_text);
       expect_fail = 1'b1;
     end
     note($sformatf("seed %0d, clk period %0d ps, tck period %0d ps", seed, period_ps, TCK_PERIOD_PS));
@@ -1400,6 +1486,7 @@ module stavanger_dict_tb;
       "workload": test_throughput(1'b0);
       "peak": test_throughput(1'b1);
       "bist": if (expect_fail) test_bist_fault(); else test_bist();
+      "bist_faults": test_bist_faults(fault_group);
       "resets": test_resets();
       "fallback": test_cases('{"fallback_full", "fallback_limit", "fallback_ratio", "partial", "close_order",
                                "count_load", "slot_free", "chunk_end_hold", "first_fallback"}, 0, 100);
