@@ -23,10 +23,11 @@ cases in ``tests/cases/``, named in parentheses:
 ``+test=bist`` covers IDCODE, BYPASS, start then abort, start and abort in one
 Update-DR, a full run started inside an open chunk (open_chunk, then fresh_chunk after
 the run), and ``rst_n`` after a run and during a run with start held at 1.
-The three fault runs are ``+test=bist`` with ``+sram_fault`` and ``+expect_fail``: a
-stuck-at in key bank 3, a coupling fault in heap macro 1 and an address-decoder fault
-in index buffer 0. Each also pulses ``trst_n`` in mid-run and drops ``rst_n`` around a
-status read. The two resets runs, ``+test=resets +reset=rst_n +seed=1`` and
+The two fault runs, ``+test=bist_faults +group=1`` and ``+group=2``, plant nine
+faults in turn with a BIST run for each, among them a stuck-at in key bank 3, a
+coupling fault in heap macro 1 and an address-decoder fault in index buffer 0. Each
+BIST run also pulses ``trst_n`` in mid-run and drops ``rst_n`` around a status read.
+The two resets runs, ``+test=resets +reset=rst_n +seed=1`` and
 ``+test=resets +reset=trst_n +seed=2``, start with both resets together at their
 minimum lengths, the second from a random start state. Each then pulses its own reset
 at its minimum length in every cycle of the BIST crossings (the crossing cases): in
@@ -97,7 +98,7 @@ Round one
      - high
      - Level requests, acted on when rising while idle. The edge register tracks the
        synchronized level during reset and after it.
-     - ``+test=bist`` (``rst_n`` after a run with start held), the three fault runs
+     - ``+test=bist`` (``rst_n`` after a run with start held), both fault runs
        (``trst_n`` in mid-run), both resets runs (crossing cases, ``trst_n`` in
        traffic)
    * - R7

@@ -61,38 +61,47 @@ Fault classes
 -------------
 
 The march detects the following classes in every macro. The last column names
-the simulation that injects a fault of the class through the SRAM models'
-``+sram_fault`` setting.
+the simulation that plants a fault of the class in the SRAM models.
 
 =================================== ================== ==============================================
 fault class                         model setting      simulated in
 =================================== ================== ==============================================
-stuck-at 0                          ``sa0``            value heap macro 19 (bench, simulator)
-stuck-at 1                          ``sa1``            key bank 3 (bench)
+stuck-at 0                          ``sa0``            value heap macro 19 (bench, group 1)
+stuck-at 1                          ``sa1``            key bank 3 (bench, group 1)
 rising transition                   ``tfr``            replay macro 22 (SVF)
-falling transition                  ``tff``            index table macro 13 (bench, simulator)
-address decoder                     ``adf``            index buffer macro 24 (bench)
-inversion coupling between words    ``cfin``           heap macro 17 (bench)
+falling transition                  ``tff``            index table macro 13 (bench, group 1)
+address decoder                     ``adf``            index buffer macro 24 (bench, group 1)
+inversion coupling between words    ``cfin``           heap macro 17 (bench, group 1)
 idempotent coupling between words   ``cfid``           not simulated
 state coupling                      none               not simulated
 inversion coupling within a word    ``cfin`` in one    key bank 5 on a rise, replay macro 21 on a
-                                    word               fall (bench, simulator)
+                                    word               fall (bench, group 2)
 idempotent coupling within a word   ``cfid`` in one    key bank 6 in background 8 and index buffer
-                                    word               macro 25 in background 6 (bench,
-                                                       simulator), heap macro 16 in background 4
-                                                       (SVF)
+                                    word               macro 25 in background 6 (bench, group 2),
+                                                       heap macro 16 in background 4 (SVF)
 =================================== ================== ==============================================
 
-The bench runs marked "bench" are the three ``+test=bist`` fault runs of
-``design.json``, which the sign-off command also runs in Verilator and, in its
-gate simulation, on both netlists. Those marked "bench, simulator" are the six of
-``tests/cases/bist_faults.txt``. Only our simulator runs them, on the RTL, in the
-CI step ``bist_faults`` and in ``make signoff``. The sign-off command takes at
-most twelve bench runs and ``design.json`` already holds twelve, so it runs none
-of these six, in Verilator or on the netlists, and they count for neither
-coverage nor mutants. The SVF runs are described below. Every fault kind of the models is
+The bench runs are the two grouped runs of ``design.json``,
+``+test=bist_faults +group=1`` and ``+test=bist_faults +group=2``. Each plants
+its faults one after another and runs the BIST once for each, so the sign-off
+command runs all nine faults in its bench, coverage and mutant checks and on
+both netlists in its gate simulation. Group 1
+holds the faults of single cells, the decoder fault and the coupling between
+words, and group 2 the coupling within a word. Every group covers the three
+macro sizes. The SVF runs are described below. Every fault kind of the models is
 planted in some run except ``cfid`` between two words, and the coupling within a
 word shows the backgrounds at work.
+
+Release 1.0 had three single-fault runs (``+test=bist`` with ``+sram_fault`` and
+``+expect_fail``), for ``sa1`` in key bank 3, ``cfin`` between words of heap
+macro 17 and ``adf`` in index buffer macro 24. Six more faults were then derived
+and first run in our simulator alone, because the sign-off command takes at most
+twelve bench runs and ``design.json`` already held twelve. We folded the three
+old runs and the six new faults into the two grouped runs, which leaves eleven
+runs and one free. Every check of the old runs is kept for every fault: the
+same settings and expected status, a ``trst_n`` pulse in the middle of the BIST
+run, and ``rst_n`` at a seeded instant around the capture of a status read,
+after which the status must read 0 and the streams must answer.
 
 The march does not cover these, and we claim nothing for them:
 
@@ -113,9 +122,14 @@ are kept, and the run goes on to its end after a failure.
 Planted faults
 --------------
 
-The bench's SRAM models plant one fault in one macro, chosen by the plusarg
-``+sram_fault=PATH:KIND:...``, where ``PATH`` is the instance path of the macro
-table below. The fields after the kind are these:
+The bench's SRAM models plant one fault in one macro, chosen by the setting
+``PATH:KIND:...``, where ``PATH`` is the instance path of the macro table
+below. A setting comes from the plusarg ``+sram_fault`` at time 0, or from the
+package ``sram_test_pkg`` during a run: the testbench calls ``plant_fault`` with
+a setting, and at the next ``clk`` edge every model drops the fault it had and
+takes the new setting exactly as it takes the plusarg. The grouped runs plant
+each fault while the engine is idle, before the start level rises. The empty
+setting plants nothing. The fields after the kind are these:
 
 ======== ============================ ==========================================================
 kind     fields                       fault
@@ -135,7 +149,9 @@ kind     fields                       fault
 coupling acts on the write that gives the aggressor its transition. A read never
 sensitizes it, and a write over an unknown value is no transition. An aggressor
 that couples on its fall starts at 0, like the cell of ``tff``, so the first
-failure does not depend on the simulator's initial contents.
+failure does not depend on the simulator's initial contents. A setting planted
+during a run clears that bit in the same way, so the contents left by the
+previous BIST run do not matter either.
 
 With ``ADDR2`` equal to ``ADDR`` the two bits lie in one word, and every march
 write sets both in the same cycle. The victim then takes the written value
@@ -155,6 +171,17 @@ matters, and the table sweep after reset writes zeros.
 
 * ``sa0`` fails at the first read that expects 1 in the bit. That is the ``r1``
   of element 1 in background 0.
+* ``sa1`` fails at the first read that expects 0 in the bit, the ``r0`` of
+  element 1 in background 0.
+* ``cfin`` between two words, with the aggressor at the lower address, is
+  sensitized by the ``w1`` of element 1 at the aggressor in background 0. The
+  victim word has not yet been visited by that element, so its ``r0`` fails, at
+  the victim's address.
+* ``adf`` makes the write to ``ADDR`` also write ``ADDR2``. With ``ADDR2`` above
+  ``ADDR``, the ``w1`` of element 1 at ``ADDR`` sets the word at ``ADDR2`` before
+  the element reaches it, so the ``r0`` of element 1 at ``ADDR2`` fails in
+  background 0. The read of ``ADDR`` returns the AND of two words that hold the
+  same value up to then, so it does not fail first.
 * ``tff`` starts at 0 and rises in element 1. The ``w0`` of element 2 in
   background 0 does not lower it, so that element's ``r0`` fails.
 * ``cfin`` on a rise is sensitized by the ``w1`` of element 1 in background 0
@@ -187,28 +214,42 @@ the word's width, so some background separates them. The derivation therefore
 finds no fault of these kinds within a word that the march cannot detect, and
 no listed miss follows from it.
 
-The planted runs and their expected status follow. The bench runs are
-``+test=bist`` runs with ``+expect_fail=MACRO:ADDRESS:BACKGROUND:ELEMENT``. The
+The planted faults and their expected status follow, in the order in which
+each group plants them. The bench gives the status as
+``MACRO:ADDRESS:BACKGROUND:ELEMENT``, as the plusarg ``+expect_fail`` does. The
 netlist run plays the SVF file as described below. The derivation of each
-follows the table. The expected status was written and committed before any of
-these runs was made, and the last column gives what each run read back.
+follows the table. The expected status of the six faults after release 1.0 was
+written and committed before any of their runs was made, and that of the three
+older faults is what the release's runs already checked. The last column gives
+what each run read back.
 
-===== ======================= ============================== =============== ===========
-run   macro                   fault after the path           expected status read back
-===== ======================= ============================== =============== ===========
-bench value heap 3 (19)       ``sa0:150:90``                 19:150:0:1      19:150:0:1
-bench index table 5 (13)      ``tff:201:21``                 13:201:0:2      13:201:0:2
-bench key table 5 (5)         ``cfin:90:140:90:141``         5:90:0:1        5:90:0:1
-bench replay 0, high (21)     ``cfin:170:65:170:64:fall``    21:170:0:2      21:170:0:2
-bench key table 6 (6)         ``cfid:45:161:45:160:rise:1``  6:45:8:1        6:45:8:1
-bench index buffer 1 (25)     ``cfid:120:35:120:36:fall:0``  25:120:6:2      25:120:6:2
-SVF   value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2       16:77:4:2
-===== ======================= ============================== =============== ===========
+======= ======================= ============================== =============== ===========
+run     macro                   fault after the path           expected status read back
+======= ======================= ============================== =============== ===========
+group 1 key table 3 (3)         ``sa1:17:5``                   3:17:0:1        3:17:0:1
+group 1 value heap 3 (19)       ``sa0:150:90``                 19:150:0:1      19:150:0:1
+group 1 index table 5 (13)      ``tff:201:21``                 13:201:0:2      13:201:0:2
+group 1 value heap 1 (17)       ``cfin:40:7:41:7``             17:41:0:1       17:41:0:1
+group 1 index buffer 0 (24)     ``adf:100:0:200:0``            24:200:0:1      24:200:0:1
+group 2 key table 5 (5)         ``cfin:90:140:90:141``         5:90:0:1        5:90:0:1
+group 2 replay 0, high (21)     ``cfin:170:65:170:64:fall``    21:170:0:2      21:170:0:2
+group 2 key table 6 (6)         ``cfid:45:161:45:160:rise:1``  6:45:8:1        6:45:8:1
+group 2 index buffer 1 (25)     ``cfid:120:35:120:36:fall:0``  25:120:6:2      25:120:6:2
+SVF     value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2       16:77:4:2
+======= ======================= ============================== =============== ===========
+
+* ``sa1`` in key table 3 (256 x 256), address 17, bit 5: the ``r0`` of element 1
+  in background 0.
 
 * ``sa0`` in value heap 3 (256 x 128), address 150, bit 90: the ``r1`` of
   element 1 in background 0.
 * ``tff`` in index table 5 (256 x 64), address 201, bit 21: the ``r0`` of
   element 2 in background 0.
+* ``cfin`` on a rise in value heap 1 (256 x 128), aggressor address 40, bit 7,
+  victim address 41, bit 7: the ``r0`` of element 1 at address 41 in
+  background 0.
+* ``adf`` in index buffer page 0 (256 x 64), address 100 also writing address
+  200: the ``r0`` of element 1 at address 200 in background 0.
 * ``cfin`` on a rise in key table 5 (256 x 256), address 90, aggressor bit 140
   below victim bit 141: the ``r1`` of element 1 in background 0.
 * ``cfin`` on a fall in replay page 0, high half (256 x 128), address 170,
@@ -232,19 +273,50 @@ SVF   value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2       16:
   48), so the ``w1`` of element 1 lowers it, the ``w0`` of element 2 raises it
   and forces the victim to 1, and that element's ``r0`` fails.
 
-We ran the six bench runs with ``make bist-faults`` in the simulator. Every one
-read back its expected status and passed, in under a second each and 5 s for
-the target. The same six runs also passed once in Verilator, with the bench
-binary that the sign-off command built. With the new models the fault-free
-``+test=bist`` run and the three older fault runs still pass in both. The
-netlist run is given under "SVF file".
+Each grouped run prints one line for each fault with the status that it read
+back, and goes on to the next fault when one reads another status, so that a run
+shows every result. It fails at its end if any fault missed. Group 1 ends at
+171 us of simulated time and group 2 at 137 us, against 34 us for each old
+single-fault run, so in the sign-off gate simulation, which ran at about 1.6 us
+of simulated time a second on the netlists of release 1.0, each grouped run can
+be expected to take about 110 s and 90 s for each start.
 
-The status check was also seen to fail:
+We ran both grouped runs, with every status as in the table:
 
-* the key table 6 run with background 0 expected, which read background 8;
-* the same coupling with the forced value 0, which background 0 finds as the
-  derivation says, so the run read ``6:45:0:1`` against the expected
-  ``6:45:8:1``.
+* in our simulator, ``make bench-sim`` with all eleven runs passing (3.1 s and
+  3.2 s for the two groups, 26 s for the target);
+* in the sign-off command's function checks (lock, design, bench, coverage and
+  mutants) on these sources, which passed. The bench check took 100 s with its
+  build, and its eleven runs 9.5 s together, of which 2.1 s and 1.8 s for the
+  two groups. Mutants stayed at 26 of 30 and 17 of 20 caught, with the same
+  survivors, and coverage at 99.4% of lines and 96.9% of branches.
+
+The sign-off gate simulation was not run on these sources, because this working
+copy holds no synthesized or routed netlist.
+
+The status check was seen to fail on a copy of the testbench in which group 2
+expected background 0 for key table 6. The run printed
+``done 1 pass 0 macro 6 address 45 background 8 element 1, expected macro 6
+address 45 background 0 element 1`` for that fault, went on to pass the fourth,
+and ended with ``1 of 4 planted faults read back another status`` and ``BENCH
+FAIL``. Earlier, in the single runs in our simulator, the key table 6 run failed
+with background 0 expected and with the forced value 0, which background 0 finds
+as the derivation says (``6:45:0:1`` read against ``6:45:8:1``).
+
+Test-mode watch
+~~~~~~~~~~~~~~~
+
+``sram_test_pkg`` also holds the bit ``test_mode_watch``, for the testbench to
+set while it holds ``test_mode`` high. While it is set, every SRAM model raises
+an error at each ``clk`` edge at which its ``ce_in`` or ``we_in`` is not 0, with
+its instance name, both enables and the time, so a macro accessed in test mode
+fails the run. No reference into the design is needed.
+
+The watch was seen to fail on a copy of the testbench that set the bit for two
+cycles in the middle of ``+test=workload`` without raising ``test_mode``. The
+key and index macros of the banks in use reported errors such as
+``u_probe.gen_bank[1].u_bank.u_key.u_macro: ce_in 1 we_in 0 at 613.997 ns while
+test_mode is high``, and the run failed.
 
 Run time
 --------
@@ -422,7 +494,9 @@ coupling     ``000000``, ``1226C1`` (macro 16, address 77,      18 s
 ============ ================================================== ==========
 
 The run times are those of that run of the target, which took 52 s in all
-beside a sign-off function check on three cores. Earlier runs of the first two
+beside a sign-off function check on three cores. After the SRAM models began to
+read ``sram_test_pkg``, we ran the target again on the same netlist. It read
+the same status in each run, in 27 s, 16 s and 14 s, 59 s in all. Earlier runs of the first two
 took up to 43 s each on a busier machine.
 
 Each check was also seen to fail:
