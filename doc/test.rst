@@ -61,24 +61,47 @@ Fault classes
 -------------
 
 The march detects the following classes in every macro. The last column names
-the simulation that injects a fault of the class through the SRAM models'
-``+sram_fault`` setting.
+the simulation that plants a fault of the class in the SRAM models.
 
-====================================== ================== =================================
-fault class                            model setting      simulated in
-====================================== ================== =================================
-stuck-at 0 and 1                       ``sa0``, ``sa1``   ``sa1`` in key bank 3 (bench)
-transition, rising and falling         ``tfr``, ``tff``   ``tfr`` in replay macro 22 (SVF)
-inversion coupling between words       ``cfin``           heap macro 17 (bench)
-idempotent and state coupling          none               not simulated
-address decoder                        ``adf``            index buffer macro 24 (bench)
-coupling between bits of one word      ``cfin`` in one    not simulated
-                                       word
-====================================== ================== =================================
+=================================== ================== ==============================================
+fault class                         model setting      simulated in
+=================================== ================== ==============================================
+stuck-at 0                          ``sa0``            value heap macro 19 (bench, group 1)
+stuck-at 1                          ``sa1``            key bank 3 (bench, group 1)
+rising transition                   ``tfr``            replay macro 22 (SVF)
+falling transition                  ``tff``            index table macro 13 (bench, group 1)
+address decoder                     ``adf``            index buffer macro 24 (bench, group 1)
+inversion coupling between words    ``cfin``           heap macro 17 (bench, group 1)
+idempotent coupling between words   ``cfid``           not simulated
+state coupling                      none               not simulated
+inversion coupling within a word    ``cfin`` in one    key bank 5 on a rise, replay macro 21 on a
+                                    word               fall (bench, group 2)
+idempotent coupling within a word   ``cfid`` in one    key bank 6 in background 8 and index buffer
+                                    word               macro 25 in background 6 (bench, group 2),
+                                                       heap macro 16 in background 4 (SVF)
+=================================== ================== ==============================================
 
-The bench runs are the three ``+test=bist`` fault runs of the testbench, which the
-sign-off simulation also runs on both netlists. The SVF run is described below.
-``sa0`` and ``tff`` are in the models but no run injects them.
+The bench runs are the two grouped runs of ``design.json``,
+``+test=bist_faults +group=1`` and ``+test=bist_faults +group=2``. Each plants
+its faults one after another and runs the BIST once for each, so the sign-off
+command runs all nine faults in its bench, coverage and mutant checks and on
+both netlists in its gate simulation. Group 1
+holds the faults of single cells, the decoder fault and the coupling between
+words, and group 2 the coupling within a word. Every group covers the three
+macro sizes. The SVF runs are described below. Every fault kind of the models is
+planted in some run except ``cfid`` between two words, and the coupling within a
+word shows the backgrounds at work.
+
+Release 1.0 had three single-fault runs (``+test=bist`` with ``+sram_fault`` and
+``+expect_fail``), for ``sa1`` in key bank 3, ``cfin`` between words of heap
+macro 17 and ``adf`` in index buffer macro 24. Six more faults were then derived
+and first run in our simulator alone, because the sign-off command takes at most
+twelve bench runs and ``design.json`` already held twelve. We folded the three
+old runs and the six new faults into the two grouped runs, which leaves eleven
+runs and one free. Every check of the old runs is kept for every fault: the
+same settings and expected status, a ``trst_n`` pulse in the middle of the BIST
+run, and ``rst_n`` at a seeded instant around the capture of a status read,
+after which the status must read 0 and the streams must answer.
 
 The march does not cover these, and we claim nothing for them:
 
@@ -95,6 +118,205 @@ The march does not cover these, and we claim nothing for them:
 Diagnosis is limited to the first failing read in time, and the lowest macro
 number when several fail in the same cycle. No bit position and no fail count
 are kept, and the run goes on to its end after a failure.
+
+Planted faults
+--------------
+
+The bench's SRAM models plant one fault in one macro, chosen by the setting
+``PATH:KIND:...``, where ``PATH`` is the instance path of the macro table
+below. A setting comes from the plusarg ``+sram_fault`` at time 0, or from the
+package ``sram_test_pkg`` during a run: the testbench calls ``plant_fault`` with
+a setting, and at the next ``clk`` edge every model drops the fault it had and
+takes the new setting exactly as it takes the plusarg. The grouped runs plant
+each fault while the engine is idle, before the start level rises. The empty
+setting plants nothing. The fields after the kind are these:
+
+======== ============================ ==========================================================
+kind     fields                       fault
+======== ============================ ==========================================================
+``sa0``  ``ADDR:BIT``                 the bit reads and stores 0
+``sa1``  ``ADDR:BIT``                 the bit reads and stores 1
+``tfr``  ``ADDR:BIT``                 the bit does not rise on a write
+``tff``  ``ADDR:BIT``                 the bit does not fall on a write, and starts at 0
+``cfin`` ``ADDR:BIT:ADDR2:BIT2[:T]``  transition ``T`` of the aggressor ``ADDR:BIT`` inverts the
+                                      victim ``ADDR2:BIT2``
+``cfid`` ``ADDR:BIT:ADDR2:BIT2:T:V``  transition ``T`` of the aggressor forces the victim to ``V``
+``adf``  ``ADDR:BIT:ADDR2:BIT2``      a write to ``ADDR`` also writes ``ADDR2``, and a read of
+                                      ``ADDR`` returns the AND of both words
+======== ============================ ==========================================================
+
+``T`` is ``rise`` or ``fall``, and ``cfin`` takes ``rise`` without it. A
+coupling acts on the write that gives the aggressor its transition. A read never
+sensitizes it, and a write over an unknown value is no transition. An aggressor
+that couples on its fall starts at 0, like the cell of ``tff``, so the first
+failure does not depend on the simulator's initial contents. A setting planted
+during a run clears that bit in the same way, so the contents left by the
+previous BIST run do not matter either.
+
+With ``ADDR2`` equal to ``ADDR`` the two bits lie in one word, and every march
+write sets both in the same cycle. The victim then takes the written value
+first, and the coupling acts on it after that. A ``cfid`` that forces the victim
+to the value which the same write gives it has no effect on that write.
+
+Expected first failure
+~~~~~~~~~~~~~~~~~~~~~~
+
+We derive each planted fault's first failing read from the engine and the
+wrappers as built. Each macro sees the same operations on every word, with
+``p`` the bit of the background at the bit's position. After a background ends,
+every word holds that background, so the ``w0`` of element 0 moves each bit from
+the value of the previous background to the new one. Before background 0 the
+faulty bits hold 0 or an unknown value. The models start them at 0 where that
+matters, and the table sweep after reset writes zeros.
+
+* ``sa0`` fails at the first read that expects 1 in the bit. That is the ``r1``
+  of element 1 in background 0.
+* ``sa1`` fails at the first read that expects 0 in the bit, the ``r0`` of
+  element 1 in background 0.
+* ``cfin`` between two words, with the aggressor at the lower address, is
+  sensitized by the ``w1`` of element 1 at the aggressor in background 0. The
+  victim word has not yet been visited by that element, so its ``r0`` fails, at
+  the victim's address.
+* ``adf`` makes the write to ``ADDR`` also write ``ADDR2``. With ``ADDR2`` above
+  ``ADDR``, the ``w1`` of element 1 at ``ADDR`` sets the word at ``ADDR2`` before
+  the element reaches it, so the ``r0`` of element 1 at ``ADDR2`` fails in
+  background 0. The read of ``ADDR`` returns the AND of two words that hold the
+  same value up to then, so it does not fail first.
+* ``tff`` starts at 0 and rises in element 1. The ``w0`` of element 2 in
+  background 0 does not lower it, so that element's ``r0`` fails.
+* ``cfin`` on a rise is sensitized by the ``w1`` of element 1 in background 0
+  and fails at that element's ``r1``. On a fall it is sensitized by the ``w0``
+  of element 2 and fails at its ``r0``. The side of the aggressor does not
+  matter, so background 0 finds every inversion coupling within a word.
+* ``cfid`` with ``rise:0`` or ``fall:1`` fails in background 0, at element 1 or
+  element 2 as ``cfin`` does. With ``rise:1`` or ``fall:0`` it forces the
+  victim to the value written with the aggressor in every background that gives
+  both bits the same value, so background 0 misses it.
+
+A ``rise:1`` or ``fall:0`` coupling is first found in background ``b``, the
+lowest of 1 to 8 for which the bit numbers of aggressor and victim differ in bit
+``8 - b``. In a 256 x 128 macro the bit numbers stay below 128, so background 1
+never separates two bits, and in a 256 x 64 macro backgrounds 1 and 2 never do.
+The element depends on the values that background ``b`` gives the two bits:
+
+======================== ======================================= ==================================================
+values in background b   ``rise:1``                              ``fall:0``
+======================== ======================================= ==================================================
+aggressor 0, victim 1    element 1, its ``w1`` sensitizes        element 1 if the aggressor was 1 in background
+                                                                 ``b - 1`` (the ``w0`` of element 0 sensitizes),
+                                                                 else element 2
+aggressor 1, victim 0    element 1 if the aggressor was 0 in     element 1, its ``w1`` sensitizes
+                         background ``b - 1``, else element 2
+======================== ======================================= ==================================================
+
+Every pair of bits in a word differs in some bit of their bit numbers below
+the word's width, so some background separates them. The derivation therefore
+finds no fault of these kinds within a word that the march cannot detect, and
+no listed miss follows from it.
+
+The planted faults and their expected status follow, in the order in which
+each group plants them. The bench gives the status as
+``MACRO:ADDRESS:BACKGROUND:ELEMENT``, as the plusarg ``+expect_fail`` does. The
+netlist run plays the SVF file as described below. The derivation of each
+follows the table. The expected status of the six faults after release 1.0 was
+written and committed before any of their runs was made, and that of the three
+older faults is what the release's runs already checked. The last column gives
+what each run read back.
+
+======= ======================= ============================== =============== ===========
+run     macro                   fault after the path           expected status read back
+======= ======================= ============================== =============== ===========
+group 1 key table 3 (3)         ``sa1:17:5``                   3:17:0:1        3:17:0:1
+group 1 value heap 3 (19)       ``sa0:150:90``                 19:150:0:1      19:150:0:1
+group 1 index table 5 (13)      ``tff:201:21``                 13:201:0:2      13:201:0:2
+group 1 value heap 1 (17)       ``cfin:40:7:41:7``             17:41:0:1       17:41:0:1
+group 1 index buffer 0 (24)     ``adf:100:0:200:0``            24:200:0:1      24:200:0:1
+group 2 key table 5 (5)         ``cfin:90:140:90:141``         5:90:0:1        5:90:0:1
+group 2 replay 0, high (21)     ``cfin:170:65:170:64:fall``    21:170:0:2      21:170:0:2
+group 2 key table 6 (6)         ``cfid:45:161:45:160:rise:1``  6:45:8:1        6:45:8:1
+group 2 index buffer 1 (25)     ``cfid:120:35:120:36:fall:0``  25:120:6:2      25:120:6:2
+SVF     value heap 0 (16)       ``cfid:77:48:77:47:rise:1``    16:77:4:2       16:77:4:2
+======= ======================= ============================== =============== ===========
+
+* ``sa1`` in key table 3 (256 x 256), address 17, bit 5: the ``r0`` of element 1
+  in background 0.
+
+* ``sa0`` in value heap 3 (256 x 128), address 150, bit 90: the ``r1`` of
+  element 1 in background 0.
+* ``tff`` in index table 5 (256 x 64), address 201, bit 21: the ``r0`` of
+  element 2 in background 0.
+* ``cfin`` on a rise in value heap 1 (256 x 128), aggressor address 40, bit 7,
+  victim address 41, bit 7: the ``r0`` of element 1 at address 41 in
+  background 0.
+* ``adf`` in index buffer page 0 (256 x 64), address 100 also writing address
+  200: the ``r0`` of element 1 at address 200 in background 0.
+* ``cfin`` on a rise in key table 5 (256 x 256), address 90, aggressor bit 140
+  below victim bit 141: the ``r1`` of element 1 in background 0.
+* ``cfin`` on a fall in replay page 0, high half (256 x 128), address 170,
+  aggressor bit 65 above victim bit 64: the ``r0`` of element 2 in background 0.
+* ``cfid`` ``rise:1`` in key table 6 (256 x 256), address 45, aggressor bit 161
+  above victim bit 160. The bit numbers (``10100001`` and ``10100000``) differ
+  in bit 0 alone, so backgrounds 0 to 7 miss it and background 8 gives the
+  aggressor 1 and the victim 0. The aggressor was 0 in background 7 (bit 1 of
+  161), so the ``w0`` of element 0 raises it and forces the victim to 1, and the
+  ``r0`` of element 1 fails.
+* ``cfid`` ``fall:0`` in index buffer page 1 (256 x 64), address 120, aggressor
+  bit 35 below victim bit 36. The bit numbers (``100011`` and ``100100``) first
+  differ in bit 2, so background 6 finds it, with the aggressor 0 and the
+  victim 1. The aggressor was 0 in background 5 (bit 3 of 35), so element 0
+  leaves it, the ``w0`` of element 2 lowers it while writing the victim 1, and
+  that element's ``r0`` fails.
+* ``cfid`` ``rise:1`` in value heap 0 (256 x 128), address 77, aggressor bit 48
+  above victim bit 47, on the netlist. The bit numbers (``0110000`` and
+  ``0101111``) first differ in bit 4, so background 4 finds it, with the
+  aggressor 1 and the victim 0. The aggressor was 1 in background 3 (bit 5 of
+  48), so the ``w1`` of element 1 lowers it, the ``w0`` of element 2 raises it
+  and forces the victim to 1, and that element's ``r0`` fails.
+
+Each grouped run prints one line for each fault with the status that it read
+back, and goes on to the next fault when one reads another status, so that a run
+shows every result. It fails at its end if any fault missed. Group 1 ends at
+171 us of simulated time and group 2 at 137 us, against 34 us for each old
+single-fault run, so in the sign-off gate simulation, which ran at about 1.6 us
+of simulated time a second on the netlists of release 1.0, each grouped run can
+be expected to take about 110 s and 90 s for each start.
+
+We ran both grouped runs, with every status as in the table:
+
+* in our simulator, ``make bench-sim`` with all eleven runs passing (3.1 s and
+  3.2 s for the two groups, 26 s for the target);
+* in the sign-off command's function checks (lock, design, bench, coverage and
+  mutants) on these sources, which passed. The bench check took 100 s with its
+  build, and its eleven runs 9.5 s together, of which 2.1 s and 1.8 s for the
+  two groups. Mutants stayed at 26 of 30 and 17 of 20 caught, with the same
+  survivors, and coverage at 99.4% of lines and 96.9% of branches.
+
+The sign-off gate simulation was not run on these sources, because this working
+copy holds no synthesized or routed netlist.
+
+The status check was seen to fail on a copy of the testbench in which group 2
+expected background 0 for key table 6. The run printed
+``done 1 pass 0 macro 6 address 45 background 8 element 1, expected macro 6
+address 45 background 0 element 1`` for that fault, went on to pass the fourth,
+and ended with ``1 of 4 planted faults read back another status`` and ``BENCH
+FAIL``. Earlier, in the single runs in our simulator, the key table 6 run failed
+with background 0 expected and with the forced value 0, which background 0 finds
+as the derivation says (``6:45:0:1`` read against ``6:45:8:1``).
+
+Test-mode watch
+~~~~~~~~~~~~~~~
+
+``sram_test_pkg`` also holds the bit ``test_mode_watch``, for the testbench to
+set while it holds ``test_mode`` high. While it is set, every SRAM model raises
+an error at each ``clk`` edge at which its ``ce_in`` or ``we_in`` is not 0, with
+its instance name, both enables and the time, so a macro accessed in test mode
+fails the run. No reference into the design is needed.
+
+The watch was seen to fail on a copy of the testbench that set the bit for two
+cycles in the middle of ``+test=workload`` without raising ``test_mode``. The
+key and index macros of the banks in use reported errors such as
+``u_probe.gen_bank[1].u_bank.u_key.u_macro: ce_in 1 we_in 0 at 613.997 ns while
+test_mode is high``, and the run failed.
 
 Run time
 --------
@@ -337,27 +559,37 @@ parses the SVF subset that the script writes and stops with a failure on any
 statement that it cannot play. It holds ``trst_n`` low from power-on, releases
 ``rst_n`` after 16 cycles and then plays the file, with TCK at the file's
 frequency. It reports every BIST_STATUS read. The target first checks that the
-file is what the script writes, then plays it twice:
+file is what the script writes, then plays it three times:
 
 * on a good part, which must match every TDO and read done and pass;
 * with a rising transition fault at address 200, bit 100 of macro 22, which must
   fail only at step 7 and read done 1, pass 0, macro 22, address 200, background
-  0 and element 1.
+  0 and element 1;
+* with an idempotent coupling within word 77 of value heap macro 16, where a
+  rise of bit 48 forces bit 47 to 1, which must fail only at step 7 and read
+  done 1, pass 0, macro 16, address 77, background 4 and element 2, as derived
+  under "Planted faults".
 
-We ran it on the final netlist of layout r17 (``6_final.v``, which equals its
+We ran the target on the routed netlist of release 1.0 (layout r23,
 ``5_route.v``), in the zero-delay four-state simulation with the kit's cell
-models.
+models. The good part and the transition fault read as they did on the final
+netlist of layout r17.
 
 ============ ================================================== ==========
 run          BIST_STATUS read at steps 5 and 7                  run time
 ============ ================================================== ==========
-good part    ``000000``, ``000003`` (done, pass)                14 s
-fault        ``000000``, ``086459`` (macro 22, address 200,     11 s
+good part    ``000000``, ``000003`` (done, pass)                15 s
+transition   ``000000``, ``086459`` (macro 22, address 200,     17 s
              background 0, element 1)
+coupling     ``000000``, ``1226C1`` (macro 16, address 77,      18 s
+             background 4, element 2)
 ============ ================================================== ==========
 
-The run times are those of the last run of the target. Earlier runs of the same
-pair took up to 43 s each on a busier machine.
+The run times are those of that run of the target, which took 52 s in all
+beside a sign-off function check on three cores. After the SRAM models began to
+read ``sram_test_pkg``, we ran the target again on the same netlist. It read
+the same status in each run, in 27 s, 16 s and 14 s, 59 s in all. Earlier runs of the first two
+took up to 43 s each on a busier machine.
 
 Each check was also seen to fail:
 
@@ -366,7 +598,9 @@ Each check was also seen to fail:
 * the player on a copy with an SMASK added to step 7, which it does not play, so
   it stopped at that line;
 * the fault run with the fault setting left empty, which read a pass and failed
-  because a failure of macro 22 was expected.
+  because a failure of macro 22 was expected;
+* the coupling run with background 0 expected, which read background 4 and
+  failed.
 
 The SVF does not exercise abort, BYPASS, unknown instructions or a reset during
 a run. The RTL testbench covers those on the RTL and, in the sign-off
