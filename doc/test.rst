@@ -466,46 +466,37 @@ The specification leaves the following open, and the run checks none of it:
 
 Mutant ``sram_256x128.sv:64`` removes the ``test_mode`` term from the enable of
 replay macro 23. It changes only what that macro does while ``test_mode`` is
-high, which no port shows, so the run alone does not catch it, and it still
-survives. We first watched the macro pins from the bench with a monitor bound to
-the three SRAM models. It failed the run on a copy of the RTL outside the
-repository, in which line 64 lost its ``test_mode`` term in every 256 x 128
-wrapper::
+high, which no port shows, so the window alone does not catch it. The bench
+therefore sets ``test_mode_watch`` of ``sram_test_pkg`` (see "Test-mode watch"
+above) for exactly the cycles in which it drives ``test_mode`` high, and every
+SRAM model fails the run on an enable at its own pins. A monitor bound into the
+models from the bench caught the mutant too, but sign-off's design check rejects
+a bench that reaches inside the design and counts each ``bind`` as such a place
+(``bench/inside``), so the check lives in the models.
+
+On a copy of the RTL outside the repository, in which line 64 lost its
+``test_mode`` term in every 256 x 128 wrapper, the bound monitor stopped the
+``rst_n`` resets run::
 
   resets: stavanger_dict_tb.dut.u_page.u_replay.gen_slot[0].gen_macro[0].u_sram.u_macro:
   ce_in 1 we_in 0 with test_mode high in cycle 128972
 
-With it the mutant check caught the mutant, but sign-off's design check rejects a
-bench that reaches inside the design and counts each ``bind`` as such a place
-(``bench/inside``), so the monitor was taken out again. The check belongs in the
-SRAM models, which see their own pins, with the level of ``test_mode`` passed to
-them by the bench in a package. On a copy of the repository with that change
-the design check passed, and the mutant check caught the mutant in the ``trst_n``
-resets run, where the model of macro 23 stopped it::
-
-  %Error: fakeram_256x128.sv:194: ... gen_slot[1].gen_macro[1].u_sram.u_macro:
-  ce_in 1 we_in 0 with test_mode high at 55427758
-
-That change is not in the repository yet.
-
 The figures come from ``signoff run --only lock,design,bench,coverage,mutants``
-(the copy without ``lock``) on the default draw:
+on the default draw:
 
 ================================================= ========== ========== ==============
 bench                                             all        control    design check
 ================================================= ========== ========== ==============
-before the run (``fea9800``)                      26 of 30   17 of 20   pass
-run with the bound monitor                        26 of 30   18 of 20   fail
-run alone, as committed                           26 of 30   17 of 20   pass
-run with the check in the SRAM models (copy)      26 of 30   18 of 20   pass
+before the window (``fea9800``)                   26 of 30   17 of 20   pass
+window with a bound monitor                       26 of 30   18 of 20   fail
+window without any access check                   26 of 30   17 of 20   pass
+window with the watch in the SRAM models          26 of 30   18 of 20   pass
 ================================================= ========== ========== ==============
 
-The survivors of the run as committed are the seven of the release, the test_mode
-mutant among them. The window adds about 1 us of simulated time to each resets
-run (114 to 115 us and 59 to 60 us). ``make bench-sim`` passed all 12 runs in
-17 s. There the ``rst_n`` run took 2.3 to 2.6 s against 2.2 s before, and the
-``trst_n`` run 5.5 to 7.9 s against 6.2 s, so the extra time is within the spread
-of the machine's load.
+The last row is the run of the merged bench (run ``function`` at the commit that
+sets the watch), in which the test_mode mutant no longer survives. Six survivors
+remain, each with its reason in the README. The window adds about 1 us of
+simulated time to each resets run (114 to 115 us and 59 to 60 us).
 
 Test sequence
 -------------

@@ -1136,6 +1136,7 @@ module stavanger_dict_tb;
     test_window = 1'b1;
     out_enable = 1'b0;
     test_mode = 1'b1;
+    sram_test_pkg::test_mode_watch = 1'b1;
     repeat (window_cycles) begin
       @(posedge clk);
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
@@ -1143,6 +1144,7 @@ module stavanger_dict_tb;
     end
     @(negedge clk);
     test_mode = 1'b0;
+    sram_test_pkg::test_mode_watch = 1'b0;
     note($sformatf("test_mode high for %0d cycles from input beat %0d: %0d beats taken, %0d beats sent",
                    window_cycles, taken_before, in_taken - taken_before, sent_beats));
 
