@@ -230,7 +230,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS; clock report failed, key bank 4 lagged by 0.7 ps at FF
-   * - r23 BUFx12f beside each macro clock pin (release layout)
+   * - r23 BUFx12f beside each macro clock pin (release 1.0 layout)
      - 27aaad2
      - 2
      - final GDS, whole sign-off with release bars
@@ -241,6 +241,28 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (full5); IR 1.24% and 1.70%; least macro lead 11.6 ps, no lag; insertion 350.6 ps SS
+   * - r24 router at its default seed, record run rec24
+     - 03fe86f
+     - 2
+     - final GDS, whole sign-off with --record
+     - 120,642
+     - +25.6 (rec24)
+     - 0
+     - +11.8 (FF, rec24)
+     - 0
+     - 0
+     - SIGNOFF PASS (rec24); router clean after its 10th iteration; clock tree DEF equal to r23's
+   * - r24 release 1.0.1, make signoff in a clean clone
+     - 053a82a
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 120,642
+     - +25.6 (full6)
+     - 0
+     - +11.8 (FF, full6)
+     - 0
+     - 0
+     - SIGNOFF PASS (full6), 29 passed, record compared with rec24; IR 1.24% and 1.70%; least macro lead 11.6 ps, no lag; insertion 350.2 ps SS
 
 Records
 -------
@@ -256,5 +278,7 @@ Records
 * ``r20_power_grid.rst``: macro power counted once, the drop per layer of r17, and the interleaved M8 and M9 mesh.
 * ``r21_port_budgets.rst``: port budgets read again after the tree, and the reference register that the flow gate counts from.
 * ``r22_r23_signoff.rst``: the sign-off layouts, the macro clock lag of r22 and its fix, and the release run full5.
+* ``r24_router_seed.rst``: the router's seed, the short it stood in for, and the default-seed layout r24.
+* ``r24_release.rst``: release 1.0.1, its uninterrupted ``make signoff`` (run full6), CI and hand-off.
 
-Pictures of r06, r16, r17 and r23 are in ``pictures/``; the README's picture is r23.
+Pictures of r06, r16, r17, r23 and r24 are in ``pictures/``; the README's picture is r24.
