@@ -5,7 +5,7 @@ Run r24: release 1.0.1
 at four layout threads. It built r24 from synthesis to GDS, ran the whole sign-off
 run full6 with the release bars and then the project's own checks, and ended with
 exit 0 after 112 minutes. Its routed and final DEF equal those of the record run
-rec24 byte for byte (``runs/r24_router_seed.rst``), so the record check compared
+rec24 byte for byte (record "Run r24: the router at its default seed"), so the record check compared
 full6 with its own layout::
 
     PASS  bench        15 of 15 items passed, 164 s

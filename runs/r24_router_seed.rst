@@ -71,4 +71,4 @@ IR drop VDD, VSS                    1.24%, 1.70%     1.24%, 1.70%
 least macro lead at FF              11.6 ps          11.6 ps
 =================================== ================ ================
 
-The release run of 1.0.1 is described in ``r24_release.rst``.
+The release run of 1.0.1 is described in the record "Run r24: release 1.0.1".

@@ -7,57 +7,51 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-This is release 1.0 (see `doc/release.rst`).
+This is release 1.0.1 (see `doc/release.rst`).
 
-![routed layout r23: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
+![routed layout r24: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.851 ns | setup +23.6 ps, hold +11.5 ps (FF); 120 slack items of five modes and three corners pass, extracted | full5 |
-| sustained throughput, 512 distinct values | >= 75% of peak | 98% | full5, bench `workload` |
-| peak throughput, conflict-free hits | 100% | 100% | full5, bench `peak` |
-| index latency without bank conflict | <= 9 cycles | 8 (first group of a beat), checked by an RTL assertion in every run | full5, bench |
-| BIST run, TAP start to first status read with done | < 35,000 cycles | 32,398 | full5, bench `bist` |
-| BIST and TAP on the final netlist | start, pass and failing macro read back | the SVF passes a good part and reads macro 22, address 200 on a part with a planted fault | r23, `make svf-sim` |
-| cells at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,088 synthesized, 120,642 placed and repaired | full5 |
-| outline | <= 91,500 um2 | 91,497 um2 (321.5 x 284.6 um) | full5 |
-| utilization, aspect | 63% at start, <= 1.3 | 65.4% routed; 1.13 | full5 |
-| scan | 16 chains within 1% | 16 chains of 1,440 to 1,441 flops, 261 lockup latches | r23, floorplan check and hand-off trace |
-| SLVT share | <= 35% | 4.5% | r23, `make signoff` |
-| clock insertion, func and bist | <= 380 ps | 350.6 ps at SS | r23 clock report |
-| macro clock at FF | no lag; 20 ps advance planned | no macro lags; 25 of 26 lead by 20 ps or more, key bank 4 by 11.6 ps with +22.1 ps of input hold slack | r23 clock report, full5 |
-| global route overflow, router DRC | 0, 0 | 0, 0 | r23, full5 |
-| DRC, LVS | clean | clean; ASAP7 has no LVS deck, so the GDS was traced to the cells' pins | full5 |
-| equivalence, netlist simulation | proved, passes | routed netlist proved equal; every bench run passes on both netlists | full5 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | full5 |
-| coverage | 90% of lines and branches | 99.4% of lines, 96.9% of branches | full5 |
-| power (typical), BIST and full insert load | | 185.9 mW (130.1 mW in the macros) and 169.7 mW | full5, power_insert |
-| macro power | each at least 7, 4 or 2.5 mW | every macro at or over its figure on both workloads | `make signoff` on r23 |
-| static IR drop per rail | <= 2.4% at 1x load | VDD 1.24% (8.7 mV), VSS 1.70% (11.9 mV) | full5 |
+| clock at SS, 0.63 V, 100 C | 0.851 ns | setup +25.6 ps, hold +11.8 ps (FF); 120 slack items of five modes and three corners pass, extracted | full6 |
+| sustained throughput, 512 distinct values | >= 75% of peak | 98% | full6, bench `workload` |
+| peak throughput, conflict-free hits | 100% | 100% | full6, bench `peak` |
+| index latency without bank conflict | <= 9 cycles | 8 (first group of a beat), checked by an RTL assertion in every run | full6, bench |
+| BIST run, TAP start to first status read with done | < 35,000 cycles | 32,398 | full6, bench `bist` |
+| BIST fault classes | stuck-at, transition, coupling, address decoder | nine planted faults read back with the derived macro, address, background and element, on RTL and both netlists | full6, bench `bist_faults` |
+| BIST and TAP on the final netlist | start, pass and failing macro read back | the SVF passes a good part, reads macro 22, address 200 on a part with a transition fault and macro 16, address 77, background 4 on one with a coupling fault in a word | r24, `make svf-sim` |
+| cells at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,088 synthesized, 120,642 placed and repaired | full6 |
+| outline | <= 91,500 um2 | 91,497 um2 (321.5 x 284.6 um) | full6 |
+| utilization, aspect | 63% at start, <= 1.3 | 65.4% routed; 1.13 | full6 |
+| scan | 16 chains within 1% | 16 chains of 1,440 to 1,441 flops, 261 lockup latches | r24, floorplan check and hand-off trace |
+| SLVT share | <= 35% | 4.5% | r24, `make signoff` |
+| clock insertion, func and bist | <= 380 ps | 350.2 ps at SS | r24 clock report |
+| macro clock at FF | no lag; 20 ps advance planned | no macro lags; 25 of 26 lead by 20 ps or more, key bank 4 by 11.6 ps with +22.0 ps of input hold slack | r24 clock report, full6 |
+| global route overflow, router DRC | 0, 0 | 0, 0 (router at its default seed) | r24, full6 |
+| DRC, LVS | clean | clean; ASAP7 has no LVS deck, so the GDS was traced to the cells' pins | full6 |
+| equivalence, netlist simulation | proved, passes | routed netlist proved equal; every bench run passes on both netlists | full6 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | full6 |
+| coverage | 90% of lines and branches | 99.4% of lines, 96.9% of branches | full6 |
+| power (typical), BIST and full insert load | | 185.9 mW (130.1 mW in the macros) and 169.6 mW | full6, power_insert |
+| macro power | each at least 7, 4 or 2.5 mW | every macro at or over its figure on both workloads | `make signoff` on r24 |
+| static IR drop per rail | <= 2.4% at 1x load | VDD 1.24% (8.7 mV), VSS 1.70% (11.9 mV) | full6 |
 
 ## Status
 
-The design is **signed off**. `make signoff` in a clean clone at commit `a0f1990`
-built layout r23 with four threads, and its sign-off run stopped at once because the
-release bars can't record figures. At commit `27aaad2`, which records the figures of
-r22 and changes only the Makefile beside them, `make signoff` in the same clone kept
-the layout and ran the whole sign-off run full5 with the release bars (`signoff run
---release`): SIGNOFF PASS, 29 checks passed and five had
-nothing to judge (no frozen layout, no antenna rules in the kit, no rebuilt view, no
-hardened block, no planted fault). The project's own checks in the same target all
-passed: the second power run with full insert load, macro power against its figure
-on both workloads, the clock report, the SLVT share, the floorplan and scan check,
-the flow gate, and the scan-shift, four-state and BIST SVF netlist simulations.
-`make handoff` then built the views from that run, and every read-back check passed
-(`doc/integration.rst`). `signoff/pending` is empty.
+The design is **signed off**. `make signoff`, run once and uninterrupted in a clean
+clone at commit `053a82a` with four layout threads, built layout r24 and ran the
+whole sign-off run full6 with the release bars: SIGNOFF PASS, 29 checks passed,
+five had nothing to judge (no frozen layout, no antenna rules in the kit, no rebuilt
+view, no hardened block, no planted fault), and the record check compared the
+figures with those of the same layout. Every project check in the same target
+passed. `make handoff` then built the views from that run and passed every read-back
+check, and `.ci/run` on another clean clone of the same commit passed 11 of 11
+steps in 21 minutes. `signoff/pending` is empty.
 
 The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
-freeze"). Every figure above comes from run r23 and its sign-off run full5, at the
-commit named above. Commits after it change documents, records, pictures and the
-pending list, which is now empty, and one flow commit (`2080607`) that moves the
-constraint re-read after the clock tree into a script of its own; its rebuild gave
-r23's clock tree DEF and routed netlist byte for byte.
-`runs/README.rst` has every run, and `runs/r22_r23_signoff.rst` the last two.
+freeze"). Every figure above comes from r24 and full6 at commit `053a82a`; later
+commits change only documents and pictures. `runs/README.rst` has every run, and the run records "Run r24: the router at its
+default seed" and "Run r24: release 1.0.1" the last ones.
 
 ## Closed and open
 
@@ -88,7 +82,7 @@ Weaknesses that are known and listed:
   an unused read or one address bit at every access, which the command's own
   analysis does not finish on a design of this size, and one is the redundant idle
   guard of the sweep (`probe_core.sv:77`).
-- Three mutants of the control draw survive, and we found no port at which they show.
+- Two mutants of the control draw survive, and we found no port at which they show.
   - `allocator.sv:484` marks a forwarding entry landed on any write of its lane.
     At two lanes only the neighbouring groups' writes can do that while the entry
     waits, and with at most three writes queued on one bank its own write follows
@@ -99,44 +93,55 @@ Weaknesses that are known and listed:
     be set at the first edge of a reset, from the last state of a CONFIGURE, and the
     configuration registers are still held at the second edge, because the
     internal reset is high for at least two.
-  - `sram_256x128.sv:64` removes the `test_mode` gate of one replay macro. It shows
-    only with `test_mode` high while that macro is accessed. The RTL bench keeps
-    `test_mode` low, since the specification defines no port behaviour for stream
-    traffic in capture mode.
+- The specification defines no stream behaviour while `test_mode` is high in
+  mission traffic, nor whether traffic may resume after it without a reset. The
+  resets runs check that no macro is accessed in that window and reset the block
+  after it; the streams inside the window are not checked.
+- The assertion on the BIST pattern timing in `mbist_controller.sv` can fire at the
+  first `clk` edge of a run that starts from a random state before the reset has
+  acted (seen in two of six random starts of a fault-free BIST run in Verilator).
+  No bench run of the sign-off starts a BIST run that way, and the RTL is frozen.
 - The SRAM timing views are typical only, so every slack through a macro is an
   estimate, and macro power is what their Liberty gives.
 - The BIST start level is unknown until the TAP is reset, so `trst_n` must be low at
   power-on until `rst_n` has been released. The BIST SVF waits a fixed 1,600 TCK,
   which holds for a `clk` period of up to 0.990 ns, and it has been played in
-  zero-delay simulation only, with one planted fault.
+  zero-delay simulation only, with two planted faults.
+- The SRAM models plant every fault kind in some run except the idempotent
+  coupling between two words, and state coupling is not modelled.
 - Repair at global routing counts port budgets from the register that the clock
   tree step chose, which lay 5 to 8 ps after the mean clock arrival on r21. The
   flow gate and sign-off take the register nearest the mean of the layout that
   they judge (run r21's record).
 - One macro, key bank 4, leads its input registers by 11.6 ps at FF, under the
-  planned 20 ps, and holds its inputs by repair buffers (+22.1 ps of hold slack at
-  FF in every mode, run full5).
+  planned 20 ps, and holds its inputs by repair buffers (+22.0 ps of hold slack
+  at FF in every mode, run full6).
 - The worst cells of the IR drop are large clock buffers whose current runs along
   the M2 rail to the next M5 strap, so the drop there depends on where the tree
   builder puts its buffers.
-- The hand-off timing views are in func mode only, and the views read within
-  30 ps worse and 10 ps better than sign-off at the stream ports, a window chosen
-  after the first comparison on r17. The SRAM macros in the GDS are empty cells,
-  because the kit's SRAM models have no layout. M8 and M9 are not obstructed in the
-  abstract, so a top grid must not cross the block on them.
-- The SVF runs on the netlist plant one fault, a rising transition fault in macro
-  22. Two fault kinds of the SRAM models (`sa0` and `tff`) are planted in no run,
-  and coupling between bits of one word was not simulated.
+- The hand-off timing views read within a window derived in the integration notes
+  (71 ps below and 24 ps above sign-off at SS, 44 and 14 at FF), wider than the
+  differences seen, because the port net term is bounded from the worst scan
+  input and applied to every port. A stream input is compared with the worst
+  sign-off path that ends at a register from that port, which may not be the
+  worst path from the port. The shift and capture views equal the func view of
+  their corner apart from their names, since the case values touch only inputs
+  without arcs in a view. The FF constraint files may list the macro derates in
+  another order from one build to the next, which changes their checksums and not
+  their content. The SRAM macros in the GDS are empty cells, because the kit's SRAM
+  models have no layout.
+- The M6 short for which the router's seed had been set could not be reproduced at
+  the commit that set it, so its cause is unknown (run r24's record).
 - Layout runs are pinned to four threads, so that CI and `make signoff` build the
-  same layout (the clock tree of CI at `27aaad2` equals r23's). Runs before r20 used
-  other counts and are not rebuilt by the current flow.
+  same layout. Runs before r20 used other counts and are not rebuilt by the
+  current flow.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `stavanger_dict` |
-| `tb/` | self-checking bench, netlist benches, behavioural SRAM models with fault injection |
+| `tb/` | self-checking bench, netlist benches, behavioural SRAM models with fault injection and their package `sram_test_pkg` (faults planted during a run, test-mode watch) |
 | `model/` | Python reference model, stream decoder and the vector generator |
 | `tests/cases/` | bench vectors written by `model/make_cases.py`, the BIST SVF written by `scripts/bist_svf.py` |
 | `murphi/` | protocol models of the probe pipeline and the page messages |
@@ -167,6 +172,5 @@ flow at full size through detailed routing, a gate on the routed database (slack
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
 netlist and three netlist simulations (scan shift, four-state, and the BIST SVF on a good
-and a faulty part). A clean clone at commit `df7018e` took 15 minutes with 11 steps
-passed and none failed, and built the clock tree of r23 exactly.
+part and two faulty ones). A clean clone at commit `053a82a` took 21 minutes with 11 steps passed and none failed, and built the routed layout of r24 exactly.
 `build/` holds every result; make it a link to a scratch folder.
