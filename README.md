@@ -96,7 +96,7 @@ Weaknesses that are known and listed:
 - The specification defines no stream behaviour while `test_mode` is high in
   mission traffic, nor whether traffic may resume after it without a reset. The
   resets runs check that no macro is accessed in that window and reset the block
-  after it; the streams inside the window are not checked. The SRAM models learn
+  after it. The streams inside the window are not checked. The SRAM models learn
   of the window from a bit that the bench sets beside `test_mode`, not from the
   pin, and they need their package `sram_test_pkg` compiled ahead of them, which
   every compile list of the project and of the sign-off command does.
