@@ -685,9 +685,7 @@ module stavanger_dict_tb;
   endtask
 
   function automatic bit status_expected(input logic [22:0] status);
-    return status[1] === 1'b0 && int'(status[6:2]) == expect_macro && int'(status[14:7]) == expect_address
-           && (expect_background < 0 || int'(status[18:15]) == expect_background)
-           && (expect_element < 0 || int'(status[21:19]) == expect_element);
+    return sram_test_pkg::status_matches(status, '{expect_macro, expect_address, expect_background, expect_element});
   endfunction
 
   function automatic string expected_text();
@@ -700,25 +698,12 @@ module stavanger_dict_tb;
       fail($sformatf("BIST status %s, expected a failure of %s", status_text(status), expected_text()));
   endtask
 
-  // MACRO:ADDRESS[:BACKGROUND[:ELEMENT]], as +expect_fail gives it
   function automatic void read_expectation(input string text);
-    int values [4];
-    int fields;
-    fields = 0;
-    values = '{0, 0, -1, -1};
-    foreach (text[index]) begin
-      if (text[index] == ":") begin
-        fields++;
-        if (fields < 4)
-          values[fields] = 0;
-      end else if (text[index] >= "0" && text[index] <= "9" && fields < 4) begin
-        values[fields] = values[fields] * 10 + int'(text[index]) - int'("0");
-      end else begin
-        fail({"cannot read the expected status ", text});
-      end
-    end
-    if (fields < 1)
-      fail({"the expected status needs MACRO:ADDRESS, got ", text});
+    sram_test_pkg::expected_status_t values;
+    string problem;
+    problem = sram_test_pkg::read_expected_status(text, values);
+    if (problem != "")
+      fail({"expected status: ", problem});
     expect_macro = values[0];
     expect_address = values[1];
     expect_background = values[2];

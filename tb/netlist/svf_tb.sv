@@ -148,7 +148,7 @@ module svf_tb;
   logic [MAX_BITS-1:0] dr_mask;
 
   bit          expect_fail = 1'b0;
-  int          expect_fields [4] = '{0, 0, -1, -1};
+  sram_test_pkg::expected_status_t expect_fields = '{0, 0, -1, -1};
 
   // FAILURES
   // A line that cannot be played ends the run at once, because every later
@@ -603,37 +603,17 @@ module svf_tb;
   // EXPECTED FAILURE
   // +expect_fail=MACRO:ADDRESS[:BACKGROUND[:ELEMENT]], as in the RTL bench
   task automatic read_expect_fail(input string text);
-    int field;
-    field = 0;
-    expect_fields = '{0, 0, -1, -1};
-    foreach (text[index]) begin
-      if (text[index] == ":") begin
-        field++;
-        if (field > 3) begin
-          $error("SVF FAIL: +expect_fail=%s has more than four fields", text);
-          $finish;
-        end
-        expect_fields[field] = 0;
-      end else if (text[index] >= "0" && text[index] <= "9") begin
-        expect_fields[field] = expect_fields[field] * 10 + int'(text[index] - "0");
-      end else begin
-        $error("SVF FAIL: cannot read +expect_fail=%s", text);
-        $finish;
-      end
-    end
-    if (field < 1) begin
-      $error("SVF FAIL: +expect_fail needs MACRO:ADDRESS, got %s", text);
+    string problem;
+    problem = sram_test_pkg::read_expected_status(text, expect_fields);
+    if (problem != "") begin
+      $error("SVF FAIL: +expect_fail: %s", problem);
       $finish;
     end
     expect_fail = 1'b1;
   endtask
 
   function automatic bit expected_failure(logic [STATUS_BITS-1:0] status);
-    return status[0] === 1'b1 && status[1] === 1'b0 && int'(status[6:2]) == expect_fields[0]
-        && int'(status[14:7]) == expect_fields[1]
-        && (expect_fields[2] < 0 || int'(status[18:15]) == expect_fields[2])
-        && (expect_fields[3] < 0 || int'(status[21:19]) == expect_fields[3])
-        && status[22] === 1'b0;
+    return status[0] === 1'b1 && sram_test_pkg::status_matches(status, expect_fields) && status[22] === 1'b0;
   endfunction
 
   // SEQUENCE
