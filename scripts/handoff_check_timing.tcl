@@ -10,22 +10,20 @@ lassign [dict get $window $corner] below above
 
 # PORTS
 # Each with its direction and budget in ps.
+set streams {
+  s_axis_tvalid {input 340}
+  s_axis_tready {output 340}
+  m_axis_tready {input 425}
+  m_axis_tvalid {output 425}
+}
 switch $mode {
   func {
     set period 851
-    set checked {
-      s_axis_tvalid {input 340}
-      s_axis_tready {output 340}
-      m_axis_tready {input 425}
-      m_axis_tvalid {output 425}
-    }
+    set checked $streams
   }
   capture {
     set period 851
-    set checked {
-      s_axis_tvalid {input 340}
-      m_axis_tvalid {output 425}
-    }
+    set checked [dict filter $streams key s_axis_tvalid m_axis_tvalid]
   }
   shift {
     set period 5000
