@@ -58,7 +58,6 @@
     "top": "stavanger_dict_tb",
     "files": [
       "tb/macros/sram_test_pkg.sv",
-      "tb/macros/sram_model.sv",
       "tb/macros/fakeram7_256x256.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeram_256x64.sv",

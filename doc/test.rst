@@ -122,9 +122,7 @@ are kept, and the run goes on to its end after a failure.
 Planted faults
 --------------
 
-The three kit memories share one behavioural model (``sram_model``), which each
-of their modules holds at the size of its macro, so every fault kind behaves the
-same in every memory. The models plant one fault in one macro, chosen by the setting
+The bench's SRAM models plant one fault in one macro, chosen by the setting
 ``PATH:KIND:...``, where ``PATH`` is the instance path of the macro table
 below. A setting comes from the plusarg ``+sram_fault`` at time 0, or from the
 package ``sram_test_pkg`` during a run: the testbench calls ``plant_fault`` with

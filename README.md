@@ -144,7 +144,7 @@ Weaknesses that are known and listed:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `stavanger_dict` |
-| `tb/` | self-checking bench, netlist benches, one behavioural SRAM model with fault injection held by the three kit memories, and its package `sram_test_pkg` (faults planted during a run, test-mode watch, the expected BIST status) |
+| `tb/` | self-checking bench, netlist benches, behavioural SRAM models with fault injection and their package `sram_test_pkg` (faults planted during a run, test-mode watch, the expected BIST status) |
 | `model/` | Python reference model, stream decoder and the vector generator |
 | `tests/cases/` | bench vectors written by `model/make_cases.py`, the BIST SVF written by `scripts/bist_svf.py` |
 | `murphi/` | protocol models of the probe pipeline and the page messages |
