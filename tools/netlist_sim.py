@@ -19,9 +19,8 @@ MODEL_FILES = [
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 ]
-# The package that the SRAM models read, and the model that the three kit
-# macros hold, come before them.
-MACRO_MODELS = ["tb/macros/sram_test_pkg.sv", "tb/macros/sram_model.sv", "tb/macros/fakeram7_256x256.sv",
+# The package that the SRAM models read comes before them.
+MACRO_MODELS = ["tb/macros/sram_test_pkg.sv", "tb/macros/fakeram7_256x256.sv",
                 "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv"]
 BENCHES = {"scan": "scan_shift_tb", "xprop": "xprop_tb", "svf": "svf_tb"}
 THRESHOLDS = ["R", "L", "SL"]
