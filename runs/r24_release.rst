@@ -62,3 +62,36 @@ read-back and the release notes its checksums.
 
 Nothing failed. The gate simulation of the grouped fault runs and the watch in
 the resets runs on the netlists were first run here.
+
+After the release commit
+------------------------
+
+A read of the change found the three SRAM models identical but for their size,
+the expected BIST status read and compared in both testbenches, and the stream
+budgets written twice in the hand-off timing check. We first moved the model
+into one module, ``sram_model``, held by the three kit memories. The sign-off
+coverage check then failed, because it builds the RTL alone with each macro's
+listed model and the packages that the model names, and not with other bench
+modules::
+
+    ERROR coverage     1 of 2 items passed, 81 s
+            error run: the RTL does not build alone: %Error: tb/macros/sram_model.sv:210:9:
+            Package/class for ':: reference' not found: 'sram_test_pkg'
+
+The models went back to one file each (commit ``f51f014``). The status reader and
+compare moved into ``sram_test_pkg`` for both testbenches, and the check's
+stream ports into one list. At commit ``c5e494d`` these passed:
+
+================================================ ===================================
+run                                              result
+================================================ ===================================
+sign-off lock, design, bench, coverage, mutants  pass, 26 of 30 and 18 of 20 caught
+sign-off gate simulation on r24's netlists        22 of 22 items passed, 735 s
+every bench run in the project's simulator        11 passed, 0 failed
+scan-shift, four-state and SVF netlist runs       pass, same three statuses as full6
+hand-off read-back on r24 and full6               every check passed (commit ``456e06b``)
+================================================ ===================================
+
+Both status readers were seen to fail on a bad input: the RTL bench on
+``+expect_fail=3:17:0:1:9`` (more than four fields) and the SVF bench on
+``+expect_fail=16:77:x``.

@@ -1,5 +1,5 @@
 Run r24: the router at its default seed
-======================================
+=======================================
 
 Since the first routes, ``flow/config.mk`` set the detailed router's seed to 7,
 with the note that the default seed had left a short on M6 in the band at two

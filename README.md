@@ -49,9 +49,15 @@ check, and `.ci/run` on another clean clone of the same commit passed 11 of 11
 steps in 21 minutes. `signoff/pending` is empty.
 
 The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
-freeze"). Every figure above comes from r24 and full6 at commit `053a82a`; later
-commits change only documents and pictures. `runs/README.rst` has every run, and the run records "Run r24: the router at its
-default seed" and "Run r24: release 1.0.1" the last ones.
+freeze"). Every figure above comes from r24 and full6 at commit `053a82a`. Later
+commits change documents and pictures, and move the reading and comparison of
+an expected BIST status into the SRAM models' package for both testbenches and
+the stream budgets of the hand-off timing check into one list. The layout, RTL and
+constraints are those of `053a82a`. On those commits the sign-off function
+checks, the gate simulation on r24's netlists, every bench run, the netlist
+simulations and the hand-off read-back passed again (run record "Run r24: release
+1.0.1", last section). `runs/README.rst` has every run, and the run records "Run
+r24: the router at its default seed" and "Run r24: release 1.0.1" the last ones.
 
 ## Closed and open
 
