@@ -10,6 +10,10 @@ RTL (frozen at commit ``bd9f099``) nor the constraints, apart from comments. One
 layout setting changed: the router runs at its default seed. ``make signoff`` ran
 once, uninterrupted, in a clean clone at commit ``053a82a``, and every figure
 below comes from that run (sign-off run full6) and the ``make handoff`` after it.
+Later commits change documents and two pieces of test code (the expected BIST
+status is read in one place for both testbenches, and the hand-off timing check
+lists the stream ports once), on which the function checks, the gate simulation,
+the netlist runs and the hand-off read-back passed again.
 
 What changed, and what shows it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
