@@ -194,39 +194,58 @@ if {$macro_latest ne "" && $macro_latest > $max_insertion} {
 # only: the advance is a means, and such a macro's input hold at FF is judged by
 # sign-off and listed in the specification.
 #
-# Hold buffers are the buffers and delay cells (BUF*, HB*) in series on the
-# nets into the macro's data, address and enable pins, counted from each pin
-# back to the first driver that is neither. Each is counted once for its
-# macro, even where it drives several of the macro's pins.
-proc hold_buffers {macro} {
-  set buffers [dict create]
+# Hold buffers are the cells that hold repair put into the macro's input cone,
+# from its data, address and enable pins back to the registers that drive
+# them. Repair names each of them hold<N>. Buffers of design and setup repair
+# in the same cone are counted apart, since they carry no hold delay by intent.
+proc input_buffers {macro} {
+  set hold [dict create]
+  set other [dict create]
+  set seen [dict create]
+  set frontier {}
   foreach term [$macro getITerms] {
-    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "clk"} {
-      continue
-    }
-    set net [$term getNet]
-    while {$net ne "NULL"} {
-      set driver [driver_of $net]
-      if {$driver eq ""} {
-        break
-      }
-      set inst [$driver getInst]
-      if {![regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
-        break
-      }
-      dict set buffers [$inst getName] 1
-      set net [[$inst findITerm A] getNet]
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "clk" && [$term getNet] ne "NULL"} {
+      lappend frontier [$term getNet]
     }
   }
-  dict size $buffers
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      if {[string match hold* [$inst getName]]} {
+        dict set hold [$inst getName] 1
+      } elseif {[regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
+        dict set other [$inst getName] 1
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend next [$term getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  list [dict size $hold] [dict size $other]
 }
 
 set least_lead ""
 set lagging 0
 set total_buffers 0
+set total_other 0
 set rows 0
 if {$corner eq "fast"} {
-  puts [format "%s FF: %-60s %8s %10s %7s %7s" $mode macro clock registers lead buffers]
+  puts [format "%s FF: %-60s %8s %10s %7s %7s %7s" $mode macro clock registers lead hold other]
 }
 foreach macro [expr {$corner eq "fast" ? $macros : {}}] {
   set name [timer_name $macro]
@@ -248,10 +267,11 @@ foreach macro [expr {$corner eq "fast" ? $macros : {}}] {
     continue
   }
   set lead [expr {$earliest - $macro_arrival}]
-  set buffers [hold_buffers $macro]
+  lassign [input_buffers $macro] buffers others
   incr total_buffers $buffers
+  incr total_other $others
   incr rows
-  puts [format "%s FF: %-60s %8.1f %10.1f %7.1f %7d" $mode $name $macro_arrival $earliest $lead $buffers]
+  puts [format "%s FF: %-60s %8.1f %10.1f %7.1f %7d %7d" $mode $name $macro_arrival $earliest $lead $buffers $others]
   if {$lead < 0} {
     miss [format "%s FF: macro %s lags its input registers by %.1f ps" $mode $name [expr {-$lead}]]
     incr lagging
@@ -267,8 +287,8 @@ if {$corner eq "fast"} {
   if {$rows == 0 || $rows != [llength $macros]} {
     miss "$mode FF: lead measured at $rows of [llength $macros] macros"
   } else {
-    puts [format "%s FF: least macro lead %.1f ps, %d macros lag, %d hold buffers at macro inputs" \
-      $mode $least_lead $lagging $total_buffers]
+    puts [format "%s FF: least macro lead %.1f ps, %d macros lag, %d hold buffers and %d other buffers in the macro input cones" \
+      $mode $least_lead $lagging $total_buffers $total_other]
   }
 }
 
