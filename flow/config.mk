@@ -65,7 +65,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 0 ps on the estimates before routing, and to the margin
+# of the specification on the routed design. Just under 0 keeps the repair
+# from padding ends that already meet.
+export HOLD_SLACK_MARGIN = -0.5
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
@@ -75,6 +78,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
 export ROUTE_OVERFLOW_LIMIT ?= 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# ROUTED REPAIR
+# Hold and setup are repaired once more on the routed design, timed on an
+# extraction with sign-off's rules and via resistances.
+export EXTRACTION_TCL = $(FLOW_SCRIPTS)/extraction.tcl
+export ROUTED_HOLD_MARGIN = 6
+export ROUTED_REPAIR_ROUNDS = 3
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -8,8 +8,11 @@ FLOORPLAN_HOOKS = $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pdn.
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin. SDFH stays free so that repair can size
-# the scan flops, and the rest is the platform's own list.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*
+# the scan flops, and the rest is the platform's own list, but for the hold
+# cells HB1xp67 to HB4xp67, which its *xp* pattern also bars. HB4xp67 gives the
+# delay of three BUFx2 in the area of one BUFx4.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
@@ -59,7 +62,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def
 
-ROUTE_HOOKS = $(addprefix flow/,route_layers.tcl route_check.tcl)
+ROUTE_HOOKS = $(addprefix flow/,route_layers.tcl route_check.tcl extraction.tcl) $(ROUTED_REPAIR_HOOK)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ORFS) do-route

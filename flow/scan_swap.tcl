@@ -31,6 +31,37 @@ foreach cell [all_registers -rise_clock clk -edge_triggered] {
   incr swapped
 }
 
+# CLOCK GATES FROM SYNTHESIS
+# Synthesis ties the test enable of each clock gate that it infers to a tie-low
+# cell. Each takes scan_en instead, as the gates of the RTL do, so that every
+# flop behind a gate shifts while scan_en is high.
+set retied 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set tie ""
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+        set tie [$term getInst]
+      }
+    }
+  }
+  if {$tie eq ""} {
+    error "clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr retied
+}
+puts "Scan swap: $retied clock gates from synthesis take scan_en as test enable"
+
 set left 0
 foreach cell [all_registers -rise_clock clk -edge_triggered] {
   if {[string match DFFHQN* [get_property [get_lib_cells -of_objects $cell] name]]} {
