@@ -40,6 +40,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# CLOCK GATING
+# Enables shared by at least 16 register bits get a clock gate instead of the
+# hold multiplexer. Their test enable is tied low here and moved to scan_en
+# after the floorplan.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 # DESIGN
 read_rtl -top stavanger_dict $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -13,8 +13,11 @@ define SYNTH_RECIPE
 endef
 
 # LAYOUT
-# The stock flow runs on the layout tool through OPENROAD_EXE.
-PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+# The stock flow runs on the layout tool through OPENROAD_EXE. The repair on
+# the routed design is the layout tool's own command, so its hook lives here.
+ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  POST_DETAIL_ROUTE_TCL=$(abspath $(ROUTED_REPAIR_HOOK))
 PNR_SCRIPT = $(PNR_EXE) -no_splash -threads $(THREADS) -exit
 
 # EQUIVALENCE
