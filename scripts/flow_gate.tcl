@@ -10,12 +10,21 @@ set block [ord::get_db_block]
 # The saved constraints name the port reference register that the clock tree
 # step chose before repair and routing. After the tree the constraints are read
 # again, so that port budgets count from the mean arrival of this layout, as in
-# sign-off.
+# sign-off. A routed layout is timed on the extraction that its last repair
+# used, with sign-off's rules and via resistances.
+set flow_dir [file join [file dirname [info script]] .. flow]
 if {$stage eq "3_place"} {
   estimate_parasitics -placement
+} elseif {[string match 5_* $stage] || [string match 6_* $stage]} {
+  source [file join $flow_dir extraction.tcl]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/gate_$stage.spef
+  write_spef $spef
+  read_spef $spef
+  source [file join $flow_dir tree_constraints.tcl]
 } else {
   estimate_parasitics -global_routing
-  source [file join [file dirname [info script]] .. flow tree_constraints.tcl]
+  source [file join $flow_dir tree_constraints.tcl]
 }
 
 foreach corner {slow fast} {
