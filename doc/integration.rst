@@ -179,6 +179,42 @@ The stream budgets are the specification's (the assembler is farther away than t
 shredder). Test pins get 40% of their clock's period. The paths between ``clk`` and
 ``tck`` are bounded to 851 ps and carry no hold check.
 
+Minimum delays of the stream ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream inputs come over the shared spine from registers of a neighbouring
+slice, clocked by the same spine. At FF, the earliest that such an input can
+change at our pin, counted from the clock at our reference register, is the
+least clock-to-output of the launching register, plus the least wire between
+the slices, less the time by which the launching register may be clocked ahead
+of our reference.
+
+* The fastest rising-edge flop of the kit, ``DFFHQNx1_ASAP7_75t_SL``, gives
+  22.3 ps at FF at its smallest slew and load, 21.1 ps with the 5% early
+  derate.
+* The slices abut on the spine, so the least wire is taken as 0 ps.
+* The insertion target holds every slice's register clocks under 380 ps at SS
+  and sets no lower bound. Even two slices of this build, matched at their
+  reference registers, differ by the spread of one tree: on r24 the registers
+  arrive from 188.9 to 230.9 ps at FF and the reference at 204.2 ps, so a
+  neighbour may launch 15.3 ps ahead of its own reference. A slice of another
+  build is bounded by nothing but the cap.
+
+For a matched neighbour of this build the least input delay is therefore
+21.1 + 0 - 15.3 = 5.8 ps before any skew of the spine between the two
+references, and for any other neighbour it is below 0. The locked limits of the
+specification also hold the stream inputs' ``-min`` at 0 ps at most. The minimum
+stays 0 ps for every stream input and output, and the requirement on the
+neighbours is the one of release 1.0.1: an input must hold until the clock edge
+at the reference register at FF, and the block changes no output before that
+edge. The block itself gives more than that: on r24 its earliest stream output
+changed 67.2 ps after the reference at FF (``m_axis_tkeep[21]``).
+
+The hold buffers that release 1.0.1 put on the stream inputs (1,439 of 3,540)
+came from the repair before routing, whose estimate clocked the input registers
+late, and from its 15 ps margin, not from the 0 ps minimum. Release 1.1 repairs
+hold last on the routed design (see the specification, "Timing repair margins").
+
 Supply and power
 ----------------
 

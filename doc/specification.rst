@@ -508,7 +508,12 @@ control the test. ``scan_out`` is driven low until the chains are stitched.
 
 Stage registers, the staging rows and the BIST engine are clock-gated through
 ``clock_gate`` (``ICGx1``). Its test enable comes from ``scan_en``, so the gated flops
-shift.
+shift. Synthesis also turns every other register enable that 16 or more bits share
+into an ``ICGx1`` in place of the hold multiplexer (490 gates over 7,589 bits at
+release 1.1, among them the SRAM read-data registers, the beat buffers of the packer
+and encoder and the accumulators). Their test enable is moved to ``scan_en`` after the
+floorplan. Each gated branch is a clock net of its own, so a chain that passes between
+them takes a lockup latch (917 at release 1.1, 261 before).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -640,7 +645,45 @@ key bank 4 (``u_key.u_macro``)   11.6 ps    +22.1 ps at ``wd_in[137]`` (run full
 ================================ ========== ============================================
 
 The hold slack is the same in all five modes, because the case values of the modes
-do not reach the paths into the macros.
+do not reach the paths into the macros. Release 1.1 (run r25) gates the SRAM
+read-data registers and more stage registers, and there every macro leads its input
+registers by at least 25.1 ps at FF (key banks 4 and 5), so no macro input needs a
+hold buffer. The registers arrive from 302.9 to 373.9 ps at SS, 6.1 ps under the
+insertion limit, because a gated branch adds a clock gate and its own buffers.
+
+Timing repair margins
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired three times: after the clock tree on wires estimated from the
+placement, after global routing on wires estimated from the global routes, and
+on the routed design, timed on an extraction with sign-off's rules and via
+resistances. Each margin below is what the layout tool's slack at that stage
+must show for sign-off's extracted slack to meet the constraints, which already
+hold the 8 ps hold and 25 ps setup uncertainty. They come from layout r24,
+endpoint by endpoint, in mode func at FF for hold and at SS for setup (run
+record "Run r25: hold repair on the routed design").
+
+=================================== ============================== ========= ========
+repair                              stage's slack less sign-off's  p95       largest
+=================================== ============================== ========= ========
+hold, estimate after the tree       E_cts - S, ends under 40 ps    +2.5 ps   +30.9 ps
+hold, estimate after global route   E_grt - S, ends under 40 ps    +3.7 ps   +21.9 ps
+hold, extraction of the routed      E_rcx - S, ends under 40 ps    +1.6 ps   +5.4 ps
+design
+setup, extraction of the routed     E_rcx - S, ends under 60 ps    -0.3 ps   +0.5 ps
+design
+=================================== ============================== ========= ========
+
+The estimates err by up to 31 ps either way, mostly on the clock branches, and
+the error falls on any endpoint. A margin that covered it before routing would
+pad some 1,900 endpoints that meet hold at sign-off, and the stream inputs, whose
+capture registers the estimate clocks late, by 15 ps more (median). Before
+routing, repair therefore aims at 0 ps on the estimate (-0.5 ps in the flow,
+which keeps the layout tool from padding ends that already meet), and the
+repair on the routed design aims at 6 ps, the largest difference of its
+extraction rounded up. Setup is repaired to 0 ps at every stage, because the
+routed extraction is at most 0.5 ps optimistic against sign-off and the design
+keeps more slack than that.
 
 IR drop
 ~~~~~~~
@@ -914,3 +957,10 @@ from r06 on. The whole sign-off runs on r16 and r17 called for no RTL change,
 since what they found lay in the power grid script and in the bench's SRAM
 models. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and its commit message names that reason.
+
+The power split of r24 before release 1.1 (run record "Run r24: power and hold
+repair before any change") shows enabled registers that are clocked every
+cycle: the beat buffers of the packer (1.65 mW at full insert load) and the
+encoder, the SRAM read-data registers (5.5 mW in all) and the accumulators. Their
+enables are written in the RTL, so synthesis turns them into clock gates, and
+the RTL stays frozen at ``bd9f099`` for release 1.1.
