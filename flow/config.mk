@@ -23,6 +23,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # FLOORPLAN
 # Core size from the synthesized area, macro rows and pins by query.
 export CORE_TARGET_UTILIZATION = 63
+# Core height at RTL freeze (run r17): 1,046 rows, die 321.5 x 284.6 um.
+export FROZEN_CORE_HEIGHT = 282.42
 export CORE_MAX_ASPECT = 1.3
 export KEY_CHANNEL = 23
 export MACRO_CHANNEL = 12

@@ -52,6 +52,15 @@ set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set core_height [expr {max($core_height, $core_width / $::env(CORE_MAX_ASPECT))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# The outline was fixed at RTL freeze. A later netlist that needs fewer rows
+# keeps the frozen height, and one that needs more stops here.
+if {[info exists ::env(FROZEN_CORE_HEIGHT)] && $::env(FROZEN_CORE_HEIGHT) ne ""} {
+  if {$core_height > $::env(FROZEN_CORE_HEIGHT) + 0.001} {
+    error [format "the cells need a core %.3f um high, over the frozen %.3f um" $core_height $::env(FROZEN_CORE_HEIGHT)]
+  }
+  set core_height $::env(FROZEN_CORE_HEIGHT)
+}
+
 # The die starts at the block origin, which is a VSS bump site.
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
