@@ -42,7 +42,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk $(FL
 # PLACEMENT
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/channel_blockages.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/port_buffers.tcl \
+  flow/channel_blockages.tcl
 	$(ORFS) do-place
 
 # First global route on the placed design, to judge congestion before the tree.

@@ -158,3 +158,5 @@ puts [format "Scan stitch: %d flops in %d chains of %d to %d, %d lockup latches"
 
 # Lockup latches are new instances, so their supply pins join the grid here.
 global_connect
+
+source [file join [file dirname [info script]] port_buffers.tcl]
