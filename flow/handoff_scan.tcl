@@ -6,7 +6,7 @@ set chains 16
 # the trace walks through them and keeps the parity of the inversions.
 proc repeater_sense {master} {
   set name [$master getName]
-  if {[string match INV* $name]} {
+  if {[string match INV* $name] || [string match CKINV* $name]} {
     return 1
   }
   if {[string match BUF* $name] || [string match HB* $name]} {

@@ -236,7 +236,8 @@ if {$high_wires > 0} {
 
 # SCAN CHAINS
 # Follow each chain from scan_in through SI and QN, across lockup latches and
-# the buffers that repair adds, to scan_out. A design before global placement
+# the buffers and inverters that repair adds (clock inverters among them), to
+# scan_out. A design before global placement
 # is not stitched yet, which is only reported.
 proc next_stage {net chain} {
   set nets [list $net]
@@ -262,7 +263,7 @@ proc next_stage {net chain} {
       if {$pin eq "D" && [string match DLL* $master]} {
         return [list lockup $inst]
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
