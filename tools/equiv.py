@@ -21,7 +21,7 @@ SCAN_OUTPUT = "scan_out"
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
-PASS_THROUGH = ("BUF", "HB", "INV")
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 
 
 def unpacked_lib(name, folder):
