@@ -1,6 +1,182 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 recovers power and area that release 1.0.1 spent on hold repair and
+the clock network, on layout r27, at the same outline and with the same RTL
+(frozen at ``bd9f099``), testbench and constraints. Every figure below comes from
+the whole sign-off run rec27 on r27 (``signoff run --record`` at commit ``9edefd8``),
+its power run at full insert load and the project's scripts on the same layout, and the run records "Run r24: power and hold
+repair before any change", "Run r25: clock gating in synthesis and hold repair on
+the routed design" and "Run r27: release 1.1" give the runs behind each change.
+
+What changed, and what shows it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Baseline. r24 was measured before any change: power by group and unit on both
+  workloads, hold buffers by endpoint class with their delay at FF and SS, and the
+  worst setup paths that carry them (``scripts/power_split.py``,
+  ``scripts/hold_classes.tcl``, ``scripts/hold_paths.tcl``). The stream inputs held
+  1,439 of the 3,540 hold buffers, and the enabled registers were clocked every
+  cycle.
+* Clock gates from synthesis. Every register enable that 16 or more bits share
+  gets an ``ICGx1`` in place of its hold multiplexer (490 gates over 7,589 bits),
+  with its test enable on ``scan_en``. The RTL is unchanged; the equivalence proof
+  takes each gate as the enable of its registers. Chains that cross between gated
+  branches take lockup latches (915, from 261).
+* Hold repair. Repair before routing aims at 0 ps on its estimates, and the last
+  repair runs on the routed design, timed on an extraction with sign-off's rules and
+  via resistances, with a margin of 6 ps. Both margins are derived in the
+  specification ("Timing repair margins") from r24, endpoint by endpoint, where the
+  estimates erred by up to 31 ps and the routed extraction by at most 5.4 ps. The
+  kit's hold cells (HB1xp67 to HB4xp67) replace chains of buffers.
+* Macro inputs. The clock report's "hold buffers at macro inputs" of r24 (1,716)
+  were design and setup repair buffers; it now counts the hold cells in each
+  macro's input cone (31 on r24, 0 on r27) and the other buffers apart.
+* Stream ports. The minimum input and output delays are derived in the
+  integration notes from the neighbours on the spine. The derivation gives at most
+  5.8 ps for a matched neighbour of this build and below 0 for any other, so the
+  minimum stays 0 ps.
+* The core keeps its height of RTL freeze (die 321.5 x 284.6 um), every signal port
+  meets exactly one buffer whose net repair leaves alone, the flow gate times a
+  routed layout on the routed extraction, and the scan traces pass through clock
+  inverters.
+* ``runs/signoff.csv`` holds the figures of r27 (record run rec27).
+
+Targets
+~~~~~~~
+
+============================================ ===================== ============ ============
+target of release 1.1                        limit                 r24 (1.0.1)  r27 (1.1)
+============================================ ===================== ============ ============
+hold repair cells                            at most 1,770         3,540        1,095
+logic power at full insert load (typical)    at most 40.6 mW       45.2 mW      36.1 mW
+power in parallel BIST (typical)             at most 185.9 mW      185.9 mW     179.3 mW
+standard-cell area                           under 17,956 um2 (1)  18,138 um2   17,371 um2
+placed cells                                 under 120,642         120,642      106,869
+setup slack at SS, every mode                at least +20 ps       +25.6 ps     +30.3 ps
+hold slack at FF, every mode                 at least 0            +11.8 ps     +5.4 ps
+clock insertion at SS, func and bist         at most 380 ps        350.2 ps     360.8 ps
+least macro lead at FF                       no lag                11.6 ps      31.5 ps
+static IR drop, VDD and VSS                  at most 2.4%          1.24, 1.70%  1.18, 1.23%
+SLVT share                                   at most 35%           4.5%         6.4%
+scan chains                                  16, within 1%         1,440-1,441  1,440-1,441
+outline                                      at most 91,500 um2    91,497 um2   91,497 um2
+============================================ ===================== ============ ============
+
+(1) r24's 18,138 um2 less the hold buffer area removed: 294 um2 of BUFx2 and BUFx4
+in r24 against 112 um2 of HB cells in r27.
+
+Every power figure is an estimate, because the SRAM models are typical only. Of
+the 9.1 mW less logic power at full insert load, the registers give 8.2 mW
+(23.7 to 15.6 mW) and the repair buffers 1.1 mW, while the clock network draws
+12.5 mW against 12.2 mW, with 527 clock gates in place of 37.
+
+Verdicts
+~~~~~~~~
+
+* Record run rec27 on r27 (``signoff run --record``, commit ``9edefd8``): SIGNOFF
+  PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not
+  applicable. Power run at full insert load on r27: 160.6 mW.
+* The project's checks on r27: clock report (insertion 308.2 to 360.8 ps at SS,
+  least macro lead 31.5 ps at FF, no hold cell in any macro input cone), floorplan
+  and scan check, SLVT share 6.4%, flow gate (+28.6 ps setup, +6.6 ps hold on the
+  routed extraction), equivalence proof, scan-shift, four-state and the three BIST
+  SVF netlist simulations: all passed.
+
+Rebuilding release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 rebuilds from its commit: ``git checkout 053a82a`` in a clean clone,
+then ``make signoff`` and ``make handoff``. The testbench of that commit is the one
+that the lock holds, and its flow, constraints and ``runs/signoff.csv`` are those of
+r24.
+
+What stays weak
+~~~~~~~~~~~~~~~
+
+* The pipeline model holds the built re-read, write throttle and entry lifetime
+  only for one bank and for chunks of at most four groups, which keeps it within
+  five minutes. Its lifetime margin is one edge.
+* Each reset is tested at its minimum length in every cycle of the BIST crossings,
+  but no status read can be captured inside the done crossing after an abort,
+  because changing the instruction takes 12 ``tck``. A start or abort that
+  ``trst_n`` cuts in the first two ``clk`` cycles of its passage may go either way,
+  and the bench accepts both.
+* Without the reload of the probe core's entry count at a fallback every bench run
+  still passes. We found no port at which it shows, since the chunk stays plain
+  until its end reloads the count, so the protocol model's rule 7 rests on the
+  dictionary page count alone, which the case ``count_load`` checks.
+* Four mutants of the sign-off draw survive: three change only an SRAM's idle pins,
+  an unused read or one address bit at every access, which the command's own
+  analysis does not finish on a design of this size, and one is the redundant idle
+  guard of the sweep (``probe_core.sv:77``).
+* Two mutants of the control draw survive, and we found no port at which they show.
+  ``allocator.sv:484`` marks a forwarding entry landed on any write of its lane; at
+  two lanes only the neighbouring groups' writes can do that while the entry waits,
+  and with at most three writes queued on one bank its own write follows within
+  three cycles and restarts the age count, so forwarding never stops early (at four
+  lanes up to seven writes can queue on one bank, so the mutant could show there).
+  ``page_controller.sv:196`` drops the reset of ``config_load``. The pulse can only
+  be set at the first edge of a reset, from the last state of a CONFIGURE, and the
+  configuration registers are still held at the second edge, because the internal
+  reset is high for at least two.
+* The specification defines no stream behaviour while ``test_mode`` is high in
+  mission traffic, nor whether traffic may resume after it without a reset. The
+  resets runs check that no macro is accessed in that window and reset the block
+  after it. The streams inside the window are not checked. The SRAM models learn of
+  the window from a bit that the bench sets beside ``test_mode``, not from the pin,
+  and they need their package ``sram_test_pkg`` compiled ahead of them, which every
+  compile list of the project and of the sign-off command does.
+* The assertion on the BIST pattern timing in ``mbist_controller.sv`` can fire at
+  the first ``clk`` edge of a run that starts from a random state before the reset
+  has acted (seen in two of six random starts of a fault-free BIST run in
+  Verilator). No bench run of the sign-off starts a BIST run that way, and the RTL
+  is frozen.
+* The SRAM timing and power views are typical only, so every slack through a macro,
+  the macro power and every power figure are estimates, and the macros in the GDS
+  are empty cells.
+* The BIST start level is unknown until the TAP is reset, so ``trst_n`` must be low
+  at power-on until ``rst_n`` has been released. The BIST SVF waits a fixed
+  1,600 TCK, which holds for a ``clk`` period of up to 0.990 ns, and it has been
+  played in zero-delay simulation only, with two planted faults.
+* The SRAM models plant every fault kind in some run except the idempotent coupling
+  between two words, and state coupling is not modelled.
+* The repair on the routed design counts port budgets from the register that the
+  clock tree step chose. Sign-off takes the register nearest the mean of the layout
+  that it judges. On r24 the choice moved the stream inputs' hold estimate by under
+  1 ps.
+* The repair before routing still pads endpoints whose estimate is pessimistic: on
+  r27 it added 1,094 hold cells, and the repair on the routed design only 1. The
+  stream inputs' estimate was 15 ps pessimistic (median) on r24.
+* The clock network draws more than on r24, because each of the 527 clock gates
+  drives a branch of its own with about 4.6 buffers. Its leaf buffers and the macro
+  branches (BUFx12f repeaters and BUFx4 pads) were not resized.
+* The hold cells are free to every repair, so design and setup repair also use
+  HB1xp67 as a small buffer, at port buffers too.
+* The clock gates that synthesis infers sit in the netlist only, not behind the
+  RTL's ``clock_gate`` wrapper.
+* The worst cells of the IR drop are large clock buffers whose current runs along
+  the M2 rail to the next M5 strap, so the drop there depends on where the tree
+  builder puts its buffers.
+* The hand-off timing views read within a window derived in the integration notes
+  (71 ps below and 24 ps above sign-off at SS, 44 and 14 at FF), wider than the
+  differences seen, because the port net term is bounded from the worst scan input
+  and applied to every port. A stream input is compared with the worst sign-off
+  path that ends at a register from that port, which may not be the worst path
+  from the port. The shift and capture views equal the func view of their corner
+  apart from their names. The FF constraint files may list the macro derates in
+  another order from one build to the next, which changes their checksums and not
+  their content.
+* The M6 short for which the router's seed had been set until release 1.0 could not
+  be reproduced, so its cause is unknown (run record "Run r24: the router at its
+  default seed").
+* Layout runs are pinned to four threads, so that CI and ``make signoff`` build the
+  same layout. Runs before r20 used other counts and are not rebuilt by the current
+  flow.
+
 Release 1.0.1
 -------------
 

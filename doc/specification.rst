@@ -513,7 +513,7 @@ into an ``ICGx1`` in place of the hold multiplexer (490 gates over 7,589 bits at
 release 1.1, among them the SRAM read-data registers, the beat buffers of the packer
 and encoder and the accumulators). Their test enable is moved to ``scan_en`` after the
 floorplan. Each gated branch is a clock net of its own, so a chain that passes between
-them takes a lockup latch (917 at release 1.1, 261 before).
+them takes a lockup latch (915 at release 1.1, 261 before).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -645,11 +645,11 @@ key bank 4 (``u_key.u_macro``)   11.6 ps    +22.1 ps at ``wd_in[137]`` (run full
 ================================ ========== ============================================
 
 The hold slack is the same in all five modes, because the case values of the modes
-do not reach the paths into the macros. Release 1.1 (run r25) gates the SRAM
+do not reach the paths into the macros. Release 1.1 (layout r27) gates the SRAM
 read-data registers and more stage registers, and there every macro leads its input
-registers by at least 25.1 ps at FF (key banks 4 and 5), so no macro input needs a
-hold buffer. The registers arrive from 302.9 to 373.9 ps at SS, 6.1 ps under the
-insertion limit, because a gated branch adds a clock gate and its own buffers.
+registers by at least 31.5 ps at FF (key bank 4), so no macro input needs a hold
+cell. The registers arrive from 308.2 to 360.8 ps at SS, 19.2 ps under the insertion
+limit.
 
 Timing repair margins
 ~~~~~~~~~~~~~~~~~~~~~

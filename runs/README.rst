@@ -263,6 +263,83 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (full6), 29 passed, record compared with rec24; IR 1.24% and 1.70%; least macro lead 11.6 ps, no lag; insertion 350.2 ps SS
+   * - r24 baseline before release 1.1 (measurement only)
+     - 33555a0
+     - 2
+     - r24 and full6 measured: power split, hold classes, setup paths
+     - 120,642
+     - +25.6 (full6)
+     - 0
+     - +11.8 (FF, full6)
+     - 0
+     - 0
+     - 3,540 hold buffers, 1,439 at stream inputs; logic power 45.2 mW at full insert load
+   * - r25a clock gates from synthesis
+     - pre
+     - 2
+     - final GDS, sign-off power and slack
+     - 113,243
+     - +36.1 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0
+     - 4,661 hold buffers; 162.0 mW full insert (logic 37.6), 181.5 mW BIST; 938 lockups
+   * - r25b r24 with the hold cells freed
+     - pre
+     - 2
+     - routed
+     - n/a
+     - not judged
+     - n/a
+     - not judged
+     - 0
+     - n/a
+     - 2,628 hold cells
+   * - r25c to r25f hold margins before routing and routed repair
+     - pre
+     - 2
+     - routed
+     - n/a
+     - +15.0 to +42.4 (routed extraction)
+     - 0
+     - +2.1 to +7.2 (routed extraction)
+     - 0
+     - n/a
+     - 687 to 5,479 hold cells (run r25's record)
+   * - r25 clock gates, hold cells, routed hold repair; record run rec25
+     - 3368a74
+     - 2
+     - final GDS, whole sign-off with --record, stopped
+     - 107,992
+     - +38.9 (flow gate, routed extraction)
+     - 0
+     - +6.3 (FF, flow gate)
+     - 0
+     - 0
+     - 1,673 hold cells; rec25: electrical fails (s_axis_tuser[0] unbuffered), IR errors (die 4 um lower)
+   * - r26 outline of RTL freeze
+     - pre
+     - 2
+     - final GDS
+     - n/a
+     - +19.8 (routed extraction)
+     - 0
+     - +6.2 (routed extraction)
+     - 0
+     - 0
+     - 937 hold cells; port fault still in
+   * - r27 port buffers kept; record run rec27
+     - 9edefd8
+     - 2
+     - final GDS, whole sign-off with --record
+     - 106,869
+     - +30.3 (rec27)
+     - 0
+     - +5.4 (FF, rec27)
+     - 0
+     - 0
+     - SIGNOFF PASS (rec27), 28 passed; 1,095 hold cells; 179.3 mW BIST, 160.6 mW full insert (logic 36.1); IR 1.18% and 1.23%; insertion 360.8 ps SS; least macro lead 31.5 ps
 
 Records
 -------
@@ -280,5 +357,8 @@ Records
 * ``r22_r23_signoff.rst``: the sign-off layouts, the macro clock lag of r22 and its fix, and the release run full5.
 * ``r24_router_seed.rst``: the router's seed, the short it stood in for, and the default-seed layout r24.
 * ``r24_release.rst``: release 1.0.1, its uninterrupted ``make signoff`` (run full6), CI and hand-off.
+* ``r24_baseline.rst``: r24 measured before release 1.1: power by group and unit, hold buffers by class, setup paths through hold buffers.
+* ``r25_hold_repair.rst``: clock gates from synthesis, the repair margins, hold cells and the hold repair on the routed design.
+* ``r27_release.rst``: the record run of r25, the frozen outline and port buffers of r26 and r27, and release 1.1.
 
-Pictures of r06, r16, r17, r23 and r24 are in ``pictures/``; the README's picture is r24.
+Pictures of r06, r16, r17, r23, r24, r25 and r27 are in ``pictures/``; the README's picture is r27.

@@ -7,143 +7,75 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-This is release 1.0.1 (see `doc/release.rst`).
+This is release 1.1 (see `doc/release.rst`). Its figures come from layout r27 and
+its record run rec27; those of release 1.0.1 from r24 and full6 at `053a82a`.
 
-![routed layout r24: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
+![routed layout r27: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | measured | run |
+| target | limit | 1.0.1: r24, full6 | 1.1: r27, rec27 |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.851 ns | setup +25.6 ps, hold +11.8 ps (FF); 120 slack items of five modes and three corners pass, extracted | full6 |
-| sustained throughput, 512 distinct values | >= 75% of peak | 98% | full6, bench `workload` |
-| peak throughput, conflict-free hits | 100% | 100% | full6, bench `peak` |
-| index latency without bank conflict | <= 9 cycles | 8 (first group of a beat), checked by an RTL assertion in every run | full6, bench |
-| BIST run, TAP start to first status read with done | < 35,000 cycles | 32,398 | full6, bench `bist` |
-| BIST fault classes | stuck-at, transition, coupling, address decoder | nine planted faults read back with the derived macro, address, background and element, on RTL and both netlists | full6, bench `bist_faults` |
-| BIST and TAP on the final netlist | start, pass and failing macro read back | the SVF passes a good part, reads macro 22, address 200 on a part with a transition fault and macro 16, address 77, background 4 on one with a coupling fault in a word | r24, `make svf-sim` |
-| cells at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,088 synthesized, 120,642 placed and repaired | full6 |
-| outline | <= 91,500 um2 | 91,497 um2 (321.5 x 284.6 um) | full6 |
-| utilization, aspect | 63% at start, <= 1.3 | 65.4% routed; 1.13 | full6 |
-| scan | 16 chains within 1% | 16 chains of 1,440 to 1,441 flops, 261 lockup latches | r24, floorplan check and hand-off trace |
-| SLVT share | <= 35% | 4.5% | r24, `make signoff` |
-| clock insertion, func and bist | <= 380 ps | 350.2 ps at SS | r24 clock report |
-| macro clock at FF | no lag; 20 ps advance planned | no macro lags; 25 of 26 lead by 20 ps or more, key bank 4 by 11.6 ps with +22.0 ps of input hold slack | r24 clock report, full6 |
-| global route overflow, router DRC | 0, 0 | 0, 0 (router at its default seed) | r24, full6 |
-| DRC, LVS | clean | clean; ASAP7 has no LVS deck, so the GDS was traced to the cells' pins | full6 |
-| equivalence, netlist simulation | proved, passes | routed netlist proved equal; every bench run passes on both netlists | full6 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | full6 |
-| coverage | 90% of lines and branches | 99.4% of lines, 96.9% of branches | full6 |
-| power (typical), BIST and full insert load | | 185.9 mW (130.1 mW in the macros) and 169.6 mW | full6, power_insert |
-| macro power | each at least 7, 4 or 2.5 mW | every macro at or over its figure on both workloads | `make signoff` on r24 |
-| static IR drop per rail | <= 2.4% at 1x load | VDD 1.24% (8.7 mV), VSS 1.70% (11.9 mV) | full6 |
+| setup at SS (0.63 V, 100 C), every mode | 1.1: >= +20 ps at 0.851 ns | +25.6 ps | +30.3 ps |
+| hold at FF, every mode | >= 0 | +11.8 ps | +5.4 ps |
+| hold repair cells | 1.1: <= 1,770 | 3,540 | 1,095 (HB cells) |
+| logic power, full insert load (typical) | 1.1: <= 40.6 mW | 45.2 mW (169.6 mW in all) | 36.1 mW (160.6 mW in all) |
+| power, parallel BIST (typical) | 1.1: <= 185.9 mW | 185.9 mW | 179.3 mW |
+| standard-cell area | 1.1: under 18,138 um2 less the hold area removed (182 um2) | 18,138 um2 | 17,371 um2 |
+| placed cells | 1.1: under 120,642 | 120,642 | 106,869 |
+| cells synthesized at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,088 | 84,524 |
+| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% |
+| index latency without bank conflict | <= 9 cycles | 8 | 8 |
+| BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 |
+| BIST fault classes | stuck-at, transition, coupling, address decoder | nine planted faults read back on RTL and netlists | the same, and the SVF on the r27 netlist |
+| outline | <= 91,500 um2 | 91,497 um2 | 91,497 um2 |
+| utilization, aspect | 63% at start, <= 1.3 | 65.4%, 1.13 | 64.6%, 1.13 |
+| scan | 16 chains within 1% | 1,440 to 1,441 flops, 261 lockups | 1,440 to 1,441 flops, 915 lockups |
+| SLVT share | <= 35% | 4.5% | 6.4% |
+| clock insertion, func and bist, SS | <= 380 ps | 350.2 ps | 360.8 ps |
+| macro clock at FF | no lag | least lead 11.6 ps | least lead 31.5 ps |
+| static IR drop per rail at 1x load | <= 2.4% | VDD 1.24%, VSS 1.70% | VDD 1.18%, VSS 1.23% |
+| global route overflow, router DRC, DRC, LVS | 0, 0, clean, clean | as the limit | as the limit |
+| equivalence, gate-level bench | proved, passes | proved, 22 of 22 | proved, 22 of 22 |
+| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| coverage, lines and branches | 90% | 99.4%, 96.9% | 99.4%, 96.9% |
+
+Power figures are estimates, because the SRAM models are typical only.
 
 ## Status
 
-The design is **signed off**. `make signoff`, run once and uninterrupted in a clean
-clone at commit `053a82a` with four layout threads, built layout r24 and ran the
-whole sign-off run full6 with the release bars: SIGNOFF PASS, 29 checks passed,
-five had nothing to judge (no frozen layout, no antenna rules in the kit, no rebuilt
-view, no hardened block, no planted fault), and the record check compared the
-figures with those of the same layout. Every project check in the same target
-passed. `make handoff` then built the views from that run and passed every read-back
-check, and `.ci/run` on another clean clone of the same commit passed 11 of 11
-steps in 21 minutes. `signoff/pending` is empty.
+Release 1.1 meets every target of the table. The whole sign-off run rec27 on r27
+(`signoff run --record` at commit `9edefd8`) gave SIGNOFF PASS with 28 checks
+passed and wrote `runs/signoff.csv`; the full insert load was measured in its own
+power run on the same layout. The clock report, the floorplan and scan check, the
+SLVT share, the flow gate, the equivalence proof and the netlist simulations passed
+on r27. `signoff/pending` is empty.
 
 The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
-freeze"). Every figure above comes from r24 and full6 at commit `053a82a`. Later
-commits change documents and pictures, and move the reading and comparison of
-an expected BIST status into the SRAM models' package for both testbenches and
-the stream budgets of the hand-off timing check into one list. The layout, RTL and
-constraints are those of `053a82a`. On those commits the sign-off function
-checks, the gate simulation on r24's netlists, every bench run, the netlist
-simulations and the hand-off read-back passed again (run record "Run r24: release
-1.0.1", last section). `runs/README.rst` has every run, and the run records "Run
-r24: the router at its default seed" and "Run r24: release 1.0.1" the last ones.
+freeze"). `runs/README.rst` has every run; the run records "Run r24: power and
+hold repair before any change", "Run r25: clock gating in synthesis and hold
+repair on the routed design" and "Run r27: release 1.1" are the last ones.
 
-## Closed and open
+## Known weaknesses
 
-Closed: specification, interface and review table; reference model and vector cases;
-both protocol models; full-size RTL with every planned unit, frozen; the
-self-checking bench with its figures, its mutants and its coverage; constraints for
-the five modes; synthesis, floorplan, power grid, scan insertion and stitching, clock
-tree, routing and GDS; the whole sign-off; the project's own checks; the hand-off
-views, the integration notes and the BIST description with its SVF.
+Each is told in full in the release notes, section "What stays weak".
 
-Open: nothing is open against a target. The weaknesses below are known and listed.
-
-Weaknesses that are known and listed:
-
-- The pipeline model holds the built re-read, write throttle and entry lifetime only
-  for one bank and for chunks of at most four groups, which keeps it within five
-  minutes. Its lifetime margin is one edge.
-- Each reset is tested at its minimum length in every cycle of the BIST crossings,
-  but no status read can be captured inside the done crossing after an abort,
-  because changing the instruction takes 12 `tck`. A start or abort that `trst_n`
-  cuts in the first two `clk` cycles of its passage may go either way, and the bench
-  accepts both.
-- Without the reload of the probe core's entry count at a fallback every bench run
-  still passes. We found no port at which it shows, since the chunk stays plain until
-  its end reloads the count, so the protocol model's rule 7 rests on the dictionary
-  page count alone, which the case `count_load` checks.
-- Four mutants of the sign-off draw survive: three change only an SRAM's idle pins,
-  an unused read or one address bit at every access, which the command's own
-  analysis does not finish on a design of this size, and one is the redundant idle
-  guard of the sweep (`probe_core.sv:77`).
-- Two mutants of the control draw survive, and we found no port at which they show.
-  - `allocator.sv:484` marks a forwarding entry landed on any write of its lane.
-    At two lanes only the neighbouring groups' writes can do that while the entry
-    waits, and with at most three writes queued on one bank its own write follows
-    within three cycles and restarts the age count, so forwarding never stops
-    early. At four lanes up to seven writes can queue on one bank, so the mutant
-    could show there.
-  - `page_controller.sv:196` drops the reset of `config_load`. The pulse can only
-    be set at the first edge of a reset, from the last state of a CONFIGURE, and the
-    configuration registers are still held at the second edge, because the
-    internal reset is high for at least two.
-- The specification defines no stream behaviour while `test_mode` is high in
-  mission traffic, nor whether traffic may resume after it without a reset. The
-  resets runs check that no macro is accessed in that window and reset the block
-  after it. The streams inside the window are not checked. The SRAM models learn
-  of the window from a bit that the bench sets beside `test_mode`, not from the
-  pin, and they need their package `sram_test_pkg` compiled ahead of them, which
-  every compile list of the project and of the sign-off command does.
-- The assertion on the BIST pattern timing in `mbist_controller.sv` can fire at the
-  first `clk` edge of a run that starts from a random state before the reset has
-  acted (seen in two of six random starts of a fault-free BIST run in Verilator).
-  No bench run of the sign-off starts a BIST run that way, and the RTL is frozen.
-- The SRAM timing views are typical only, so every slack through a macro is an
-  estimate, and macro power is what their Liberty gives.
-- The BIST start level is unknown until the TAP is reset, so `trst_n` must be low at
-  power-on until `rst_n` has been released. The BIST SVF waits a fixed 1,600 TCK,
-  which holds for a `clk` period of up to 0.990 ns, and it has been played in
-  zero-delay simulation only, with two planted faults.
-- The SRAM models plant every fault kind in some run except the idempotent
-  coupling between two words, and state coupling is not modelled.
-- Repair at global routing counts port budgets from the register that the clock
-  tree step chose, which lay 5 to 8 ps after the mean clock arrival on r21. The
-  flow gate and sign-off take the register nearest the mean of the layout that
-  they judge (run r21's record).
-- One macro, key bank 4, leads its input registers by 11.6 ps at FF, under the
-  planned 20 ps, and holds its inputs by repair buffers (+22.0 ps of hold slack
-  at FF in every mode, run full6).
-- The worst cells of the IR drop are large clock buffers whose current runs along
-  the M2 rail to the next M5 strap, so the drop there depends on where the tree
-  builder puts its buffers.
-- The hand-off timing views read within a window derived in the integration notes
-  (71 ps below and 24 ps above sign-off at SS, 44 and 14 at FF), wider than the
-  differences seen, because the port net term is bounded from the worst scan
-  input and applied to every port. A stream input is compared with the worst
-  sign-off path that ends at a register from that port, which may not be the
-  worst path from the port. The shift and capture views equal the func view of
-  their corner apart from their names, since the case values touch only inputs
-  without arcs in a view. The FF constraint files may list the macro derates in
-  another order from one build to the next, which changes their checksums and not
-  their content. The SRAM macros in the GDS are empty cells, because the kit's SRAM
-  models have no layout.
-- The M6 short for which the router's seed had been set could not be reproduced at
-  the commit that set it, so its cause is unknown (run r24's record).
-- Layout runs are pinned to four threads, so that CI and `make signoff` build the
-  same layout. Runs before r20 used other counts and are not rebuilt by the
-  current flow.
+- The pipeline model covers one bank and chunks of at most four groups.
+- No status read can be captured inside the BIST done crossing after an abort.
+- Dropping the entry count reload at a fallback shows at no port.
+- Four mutants of the sign-off draw and two of the control draw survive, each with its reason.
+- Stream behaviour while `test_mode` is high in mission traffic is not specified.
+- The BIST pattern-timing assertion can fire from a random start before reset.
+- SRAM views are typical only: slacks through macros and all power figures are estimates.
+- `trst_n` must be low at power-on until `rst_n` is released; the SVF waits a fixed 1,600 TCK.
+- Idempotent coupling between two words is not planted in the SRAM models.
+- The routed repair counts port budgets from the tree step's reference register.
+- Repair before routing still pads ends whose estimate is pessimistic (1,094 of 1,095 hold cells).
+- The clock network draws more than in r24, and its buffers were not resized.
+- Design and setup repair also use the hold cell HB1xp67 as a small buffer.
+- The clock gates that synthesis infers are not behind the RTL's wrapper.
+- The worst IR cells are large clock buffers on the M2 rail.
+- The hand-off timing views are read back within a wide window.
+- The cause of the M6 short of the old router seed is unknown.
+- Layout runs are pinned to four threads.
 
 ## Layout of the repository
 
@@ -181,5 +113,5 @@ flow at full size through detailed routing, a gate on the routed database (slack
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
 netlist and three netlist simulations (scan shift, four-state, and the BIST SVF on a good
-part and two faulty ones). A clean clone at commit `053a82a` took 21 minutes with 11 steps passed and none failed, and built the routed layout of r24 exactly.
+part and two faulty ones).
 `build/` holds every result; make it a link to a scratch folder.
