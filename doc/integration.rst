@@ -91,22 +91,22 @@ clock        period         modes                    pin
 ============ ============== ======================== =====================================
 
 The block's clock tree adds the delays below to the clock at its ``clk`` pin. They
-come from the project's clock report of layout r24 in ``make signoff``, with
+come from the project's clock report of layout r27 in ``make signoff``, with
 extracted parasitics and the clock pin driven by a ``BUFx4_ASAP7_75t_R`` as in the
 constraints. The func and bist modes give the same figures, because they hold the
 same case values.
 
 ========================== ===================== ===================== ==============
-``clk`` insertion, r24     SS, 0.63 V, 100 C     FF                    limit
+``clk`` insertion, r27     SS, 0.63 V, 100 C     FF                    limit
 ========================== ===================== ===================== ==============
-register clock pins        298.4 to 350.2 ps     188.9 to 230.9 ps     380 ps at SS
-register skew              51.8 ps               42.0 ps
-macro clock pins, latest   276.9 ps              186.5 ps              380 ps at SS
+register clock pins        308.2 to 360.8 ps     193.9 to 233.1 ps     380 ps at SS
+register skew              52.6 ps               39.2 ps
+macro clock pins, latest   266.6 ps              177.6 ps              380 ps at SS
 ========================== ===================== ===================== ==============
 
-The report counts 23,308 registers, the 261 lockup latches included. The latest
-register at SS lies 29.8 ps under the 380 ps to which the slices on the shared spine
-are matched. The port budgets do not count from the pin but from one register near
+The report counts 23,962 registers, the 915 lockup latches included. The latest
+register at SS lies 19.2 ps under the 380 ps to which the slices on the shared spine
+are matched. Of the registers, 18,891 sit behind the 527 clock gates. The port budgets do not count from the pin but from one register near
 the mean of the tree, and the ``.insertion`` file of each view gives its arrival.
 
 Resets
@@ -224,7 +224,7 @@ Bumps and supply pins
 The block expects the chip's bumps on a 50 um grid for each rail, with 16 um pads,
 placed against the block origin (the lower left corner of the die). VSS sits at
 (50i, 50j) um and VDD at (25 + 50i, 25 + 50j) um. On the 321.516 x 284.580 um die
-of r24, 42 pads of each rail overlap the block in seven columns and six rows. The
+of r24 and r27, 42 pads of each rail overlap the block in seven columns and six rows. The
 VSS pads on the west and south edges and the VDD pads on the east edge overlap it
 only in part.
 
@@ -252,6 +252,8 @@ estimate.
 =================== ======= =========== ============ ================ ================ ======
 workload            layout  total (mW)  macros (mW)  VDD drop         VSS drop         run
 =================== ======= =========== ============ ================ ================ ======
+parallel BIST       r27     179.3       129.9        1.18% (8.3 mV)   1.23% (8.6 mV)   rec27
+full insert load    r27     160.6       124.5        not run          not run          pins27
 parallel BIST       r24     185.9       130.1        1.24% (8.7 mV)   1.70% (11.9 mV)  full6
 full insert load    r24     169.6       124.5        not run          not run          full6
 =================== ======= =========== ============ ================ ================ ======
@@ -264,7 +266,7 @@ Layers
 ------
 
 Signals use M1 to M7, and M8 and M9 carry power only. The router uses M2 to M7 for
-signals and M5 to M7 for the clock. The power grid below is that of r24.
+signals and M5 to M7 for the clock. The power grid below is that of r24 and r27.
 
 ======= ========================================= =========================================
 layer   signals and pins                          power
@@ -309,12 +311,12 @@ mission clock for capture.
 Scan insertion left the following to the chip:
 
 * ATPG. No patterns have been made. The chains were checked by a shift simulation
-  through every chain, and capture mode was timed at 0.851 ns in sign-off (full6 on
-  r24). The chip generates the patterns from the netlist and the chain file. With
+  through every chain, and capture mode was timed at 0.851 ns in sign-off (rec27 on
+  r27). The chip generates the patterns from the netlist and the chain file. With
   ``test_mode`` high the macros are neither read nor written, so their read data
   must be taken as unknown. The TAP registers on ``tck`` are in no chain.
-* Chain concatenation. There are 16 chains of 1,440 to 1,441 flops with 5 to 29
-  lockup latches each, 261 in all (chain file of the r24 hand-off), so a load takes
+* Chain concatenation. There are 16 chains of 1,440 to 1,441 flops with 29 to 125
+  lockup latches each, 915 in all (chain file of the r27 hand-off), so a load takes
   1,441 shift cycles, 7.2 us at 200 MHz. A chain starts with a flop at its
   ``scan_in`` and ends with the QN of a flop at its ``scan_out``, with no lockup
   latch at either end. Where the chip joins chains to each other or to other
@@ -334,7 +336,7 @@ and ``test_mode`` low and the streams idle. A run holds the datapath in reset an
 closes both streams. The tester sequence is given in the memory BIST and TAP note,
 section "Test sequence", and ``tests/cases/bist.svf`` holds it (1,760 TCK, 35.2 us
 at 50 MHz, for a ``clk`` period of up to 0.990 ns). It passed on the final netlist
-of r24 in zero-delay simulation, and read back both planted faults (a rising
+of r27 in zero-delay simulation, and read back both planted faults (a rising
 transition in macro 22, and a coupling within a word of macro 16 that only
 background 4 finds).
 
@@ -433,12 +435,13 @@ and the sign-off timer on the same arc. Such a difference shows as a failure. Th
 window replaces the 30 ps below and 10 ps above that were chosen after the first
 comparison on r17.
 
-Results on r24
+Results on r27
 ~~~~~~~~~~~~~~
 
-The hand-off of layout r24 with the sign-off run full6, in the clean clone of the
-release commit right after its ``make signoff``, took 14.5 minutes with three
-jobs. Every check passed:
+The hand-off of layout r27 with the sign-off run full7, in the clean clone of the
+release commit right after its ``make signoff``, took 9.5 minutes with three jobs.
+Every check passed, with the same figures as the hand-off from the record run
+rec27 on the same layout:
 
 * abstract: 321.516 x 284.580 um as in the DEF, 629 pins agree (293 west on M4,
   293 east on M4, 38 south on M5, ``rst_n`` and ``tck`` north on M5, ``clk``
@@ -446,66 +449,64 @@ jobs. Every check passed:
   the special wires of the DEF, with 4,760 and 4,602 via shapes and 114 bump
   segments a rail on them, and obstructions cover M1 to M7 and no pin;
 * GDS: extent equal to the die, 629 of 629 pins labelled;
-* scan chains: 23,047 flops and 261 lockup latches on 16 chains;
+* scan chains: 23,047 flops and 915 lockup latches on 16 chains;
 * timing views: every slack inside the window, as below. The sign-off paths of
-  ``scan_in[0]`` and ``scan_out[0]`` end at ``u_page.u_input.skid_data[69]`` and
-  start at ``u_probe.gen_bank[5].u_bank.key_q[160]``, the first and last flop of
-  chain 0 in the chain file.
+  ``scan_in[0]`` and ``scan_out[0]`` end at ``u_page.u_input.skid_data[119]`` and
+  start at ``u_probe.u_allocator.gen_place[4].bucket_q[13]``, the first and last
+  flop of chain 0 in the chain file.
 
 ============== ======= ====== ====== ========== ========== ============
-port           mode    corner check  view (ps)  full6 (ps) view - full6
+port           mode    corner check  view (ps)  full7 (ps) view - full7
 ============== ======= ====== ====== ========== ========== ============
-s_axis_tvalid  func    SS     setup  72.3       70.6       +1.7
-s_axis_tvalid  func    SS     hold   63.9       60.8       +3.1
-s_axis_tready  func    SS     setup  114.2      129.0      -14.7
-s_axis_tready  func    SS     hold   250.4      268.5      -18.2
-m_axis_tready  func    SS     setup  55.2       53.0       +2.2
-m_axis_tready  func    SS     hold   80.5       77.3       +3.1
-m_axis_tvalid  func    SS     setup  116.9      135.7      -18.8
-m_axis_tvalid  func    SS     hold   138.4      162.4      -24.0
-s_axis_tvalid  func    FF     setup  244.5      246.6      -2.1
-s_axis_tvalid  func    FF     hold   31.4       29.9       +1.5
-s_axis_tready  func    FF     setup  281.9      292.5      -10.6
-s_axis_tready  func    FF     hold   129.3      141.4      -12.2
-m_axis_tready  func    FF     setup  209.4      208.5      +0.9
-m_axis_tready  func    FF     hold   35.2       33.8       +1.5
-m_axis_tvalid  func    FF     setup  245.7      258.6      -12.9
-m_axis_tvalid  func    FF     hold   77.1       92.0       -14.9
-scan_in[0]     shift   SS     setup  2644.7     2645.4     -0.7
-scan_in[0]     shift   SS     hold   155.7      149.2      +6.5
-scan_out[0]    shift   SS     setup  2676.3     2694.4     -18.1
-scan_out[0]    shift   SS     hold   216.1      236.1      -20.0
-scan_in[0]     shift   FF     setup  2814.9     2817.0     -2.1
-scan_in[0]     shift   FF     hold   59.2       54.7       +4.5
-scan_out[0]    shift   FF     setup  2780.7     2790.3     -9.7
-scan_out[0]    shift   FF     hold   144.3      155.0      -10.7
-s_axis_tvalid  capture SS     setup  72.3       70.6       +1.7
-s_axis_tvalid  capture SS     hold   63.9       60.8       +3.1
-m_axis_tvalid  capture SS     setup  116.9      135.7      -18.8
-m_axis_tvalid  capture SS     hold   138.4      162.4      -24.0
-s_axis_tvalid  capture FF     setup  244.5      246.6      -2.1
-s_axis_tvalid  capture FF     hold   31.4       29.9       +1.5
-m_axis_tvalid  capture FF     setup  245.7      258.6      -12.9
-m_axis_tvalid  capture FF     hold   77.1       92.0       -14.9
+s_axis_tvalid  func    SS     setup  55.5       48.9       +6.6
+s_axis_tvalid  func    SS     hold   79.6       85.1       -5.5
+s_axis_tready  func    SS     setup  102.4      120.3      -17.9
+s_axis_tready  func    SS     hold   216.4      239.2      -22.8
+m_axis_tready  func    SS     setup  63.3       60.4       +2.8
+m_axis_tready  func    SS     hold   70.2       66.8       +3.4
+m_axis_tvalid  func    SS     setup  81.3       102.1      -20.8
+m_axis_tvalid  func    SS     hold   144.1      170.5      -26.4
+s_axis_tvalid  func    FF     setup  235.4      234.4      +1.0
+s_axis_tvalid  func    FF     hold   44.5       48.1       -3.6
+s_axis_tready  func    FF     setup  273.4      284.1      -10.6
+s_axis_tready  func    FF     hold   133.3      145.6      -12.3
+m_axis_tready  func    FF     setup  217.1      216.1      +1.0
+m_axis_tready  func    FF     hold   20.8       19.4       +1.4
+m_axis_tvalid  func    FF     setup  233.9      246.5      -12.7
+m_axis_tvalid  func    FF     hold   77.6       92.6       -15.0
+scan_in[0]     shift   SS     setup  2653.1     2650.7     +2.4
+scan_in[0]     shift   SS     hold   114.4      110.3      +4.0
+scan_out[0]    shift   SS     setup  2642.2     2662.5     -20.2
+scan_out[0]    shift   SS     hold   234.0      256.0      -22.0
+scan_in[0]     shift   FF     setup  2836.1     2835.5     +0.6
+scan_in[0]     shift   FF     hold   36.7       34.6       +2.1
+scan_out[0]    shift   FF     setup  2789.4     2800.5     -11.1
+scan_out[0]    shift   FF     hold   128.3      140.1      -11.8
+s_axis_tvalid  capture SS     setup  55.5       48.9       +6.6
+s_axis_tvalid  capture SS     hold   79.6       85.1       -5.5
+m_axis_tvalid  capture SS     setup  81.3       102.1      -20.8
+m_axis_tvalid  capture SS     hold   144.1      170.5      -26.4
+s_axis_tvalid  capture FF     setup  235.4      234.4      +1.0
+s_axis_tvalid  capture FF     hold   44.5       48.1       -3.6
+m_axis_tvalid  capture FF     setup  233.9      246.5      -12.7
+m_axis_tvalid  capture FF     hold   77.6       92.6       -15.0
 ============== ======= ====== ====== ========== ========== ============
 
-The largest differences are 24.0 ps below sign-off at SS and 14.9 ps at FF, both
+The largest differences are 26.4 ps below sign-off at SS and 15.0 ps at FF, both
 on the hold of ``m_axis_tvalid``, where the reference register's shared clock path
-is not credited, and 6.5 ps above it, on the hold of ``scan_in[0]``, whose long
-port net the view holds as one capacitance. On r23 the same checks gave 27.7 ps
-below at SS, 16.7 ps at FF and 6.3 ps above.
+is not credited, and 6.6 ps above it, on the setup of ``s_axis_tvalid``. On r24
+the same checks gave 24.0 ps below at SS, 14.9 ps at FF and 6.5 ps above.
 
 The shift and capture views came out equal to the func view of their corner but
-for the library name and clock figures that differ by 0.01 ps or less, as on r23.
-The case values of these modes only hold ``scan_en`` and ``test_mode``, which have
-no arcs in any view.
+for the library name and clock figures that differ by 0.01 ps or less, as on r24. The case values of these modes
+only hold ``scan_en`` and ``test_mode``, which have no arcs in any view.
 
-The reference registers of the budgets on r24 are
-``u_probe.gen_bank[7].u_bank.u_key.rdata[248]`` at SS in every mode (312.7 ps
-late, 266.3 ps early, a spread of 46.4 ps), ``u_probe.u_allocator.gen_place[0].key_q[69]``
-at FF in func and capture (204.2 and 175.0 ps, 29.2 ps) and
-``u_page.u_index.gen_macro[1].u_sram.rdata[17]`` at FF in shift (203.7 and
-175.5 ps, 28.2 ps). Each spread lies under the reference register term of the
+The reference registers of the budgets on r27 are
+``u_page.u_encoder.u_beats.entry[0][3]`` at SS in every mode (323.6 ps late,
+273.6 ps early, a spread of 50.0 ps), ``u_probe.u_arbiter.group_horizon[41]``
+at FF in func and capture (211.4 and 181.6 ps, 29.8 ps) and
+``u_page.u_input.gen_halves.second_part[19]`` at FF in shift (210.9 and
+182.0 ps, 28.9 ps). Each spread lies under the reference register term of the
 window, which was bounded on r23.
 
 Each check was run once on a bad input and failed. On the r17 views these were the
@@ -526,22 +527,19 @@ r23 views:
 Open items
 ----------
 
-The design is signed off: run full6 on r24 passed with the release bars, and the
-project's own checks in ``make signoff`` passed. Nothing stands in the pending
-list. These were not judged or rest on estimates:
+The design is signed off: run full7 on r27 passed with the release bars, and the
+project's own checks in ``make signoff`` passed. Nothing stands in the pending list. These were
+not judged or rest on estimates:
 
 ========================= ===================================================== ===============
 item                      figure                                                run
 ========================= ===================================================== ===============
-SRAM timing and power     typical only, so the slacks through a macro (setup    full6
-                          +25.6 ps, hold +11.8 ps in all) and the macro power
+SRAM timing and power     typical only, so the slacks through a macro (setup    rec27
+                          +30.3 ps, hold +5.4 ps in all) and the macro power
                           are estimates
-macro clock advance, FF   key bank 4 leads its input registers by 11.6 ps,      r24 clock
-                          under the planned 20 ps, and holds its inputs by      report, full6
-                          repair buffers (+22.0 ps of hold slack at FF)
-IR drop, full insert load power measured (169.6 mW), drop judged at the larger  full6
+IR drop, full insert load power measured (160.6 mW), drop judged at the larger  rec27, pins27
                           BIST load only
-antennas                  not checked, because the kit has no antenna rules     full6
+antennas                  not checked, because the kit has no antenna rules     rec27
 ATPG                      no patterns                                           none
 ========================= ===================================================== ===============
 

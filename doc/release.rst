@@ -6,11 +6,13 @@ Release 1.1
 
 Release 1.1 recovers power and area that release 1.0.1 spent on hold repair and
 the clock network, on layout r27, at the same outline and with the same RTL
-(frozen at ``bd9f099``), testbench and constraints. Every figure below comes from
-the whole sign-off run rec27 on r27 (``signoff run --record`` at commit ``9edefd8``),
-its power run at full insert load and the project's scripts on the same layout, and the run records "Run r24: power and hold
-repair before any change", "Run r25: clock gating in synthesis and hold repair on
-the routed design" and "Run r27: release 1.1" give the runs behind each change.
+(frozen at ``bd9f099``), testbench and constraints. ``make signoff`` ran once,
+uninterrupted, in a clean clone at commit ``774f55f``, and every figure below comes
+from that run (sign-off run full7, with the same figures as the record run rec27 on
+the same layout) and the ``make handoff`` after it. The run records "Run r24: power
+and hold repair before any change", "Run r25: clock gating in synthesis and hold
+repair on the routed design" and "Run r27: release 1.1" give the runs behind each
+change. Later commits change documents only.
 
 What changed, and what shows it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,6 +79,19 @@ the 9.1 mW less logic power at full insert load, the registers give 8.2 mW
 Verdicts
 ~~~~~~~~
 
+* ``signoff run --release`` (run full7, inside ``make signoff`` in a clean clone at
+  commit ``774f55f``): SIGNOFF PASS, 29 checks passed, frozen, antenna, rebuilt, levels and faults
+  not applicable, and the record check compared 20 of 20 figures with rec27.
+* The project's own checks in ``make signoff`` on r27: all passed (full insert
+  power 160.6 mW, macro power on both workloads, worst macro input hold +19.2 ps
+  at FF at key banks 4 and 5, clock report, SLVT share 6.4%, floorplan and scan
+  check, flow gate, scan-shift, four-state and three BIST SVF netlist
+  simulations). ``make signoff`` took 86 minutes with four layout threads.
+* ``.ci/run`` on a clean clone at commit ``774f55f``: 11 of 11 steps in 19 minutes,
+  with the routed DEF of r27.
+* ``make handoff`` on r27 and full7, in the release clone: every read-back check
+  passed, in 9.5 minutes. The same hand-off from the record run rec27 gave the same
+  read-back figures and clock insertion files.
 * Record run rec27 on r27 (``signoff run --record``, commit ``9edefd8``): SIGNOFF
   PASS, 28 checks passed, frozen, antenna, rebuilt, levels, faults and record not
   applicable. Power run at full insert load on r27: 160.6 mW.
@@ -85,6 +100,48 @@ Verdicts
   and scan check, SLVT share 6.4%, flow gate (+28.6 ps setup, +6.6 ps hold on the
   routed extraction), equivalence proof, scan-shift, four-state and the three BIST
   SVF netlist simulations: all passed.
+
+Views
+~~~~~
+
+``make handoff`` writes these files into ``build/handoff``. The checksums are those
+of the build in the release clone from r27 and full7. Files of the same content (the
+func, bist and tap constraints of one corner, and the two SPEF files, since the kit
+has one set of extraction rules) have the same checksum.
+
+=================================== ================================================================
+file                                sha256
+=================================== ================================================================
+stavanger_dict_func_ss.sdc          428cd3456d8ad0409d6f3baddebb1ea544aa437e88815a5a12641cedd67e0e47
+stavanger_dict_func_ff.sdc          0e72487eb9916b4fa3e92600c6ebe35896abf1192529d097fd4d4d6b5649617b
+stavanger_dict_shift_ss.sdc         9097326f0a9944bfe5ce8f36d9f4b380e55fed820ae59aa56b3354057f197da3
+stavanger_dict_shift_ff.sdc         4f3e0507fff08df81029fe9b0a17bb7e5e41800aab1e98f8c1cd2470e96655de
+stavanger_dict_capture_ss.sdc       79b1202743e12ea64e0d74220b372db0fa0eae63e213e1a800cce95d802fba56
+stavanger_dict_capture_ff.sdc       9c598d16387a3317d120fe238cb2694d690c62bae4b6c0b4ed48fda5528f7af5
+stavanger_dict_bist_ss.sdc          428cd3456d8ad0409d6f3baddebb1ea544aa437e88815a5a12641cedd67e0e47
+stavanger_dict_bist_ff.sdc          0e72487eb9916b4fa3e92600c6ebe35896abf1192529d097fd4d4d6b5649617b
+stavanger_dict_tap_ss.sdc           428cd3456d8ad0409d6f3baddebb1ea544aa437e88815a5a12641cedd67e0e47
+stavanger_dict_tap_ff.sdc           0e72487eb9916b4fa3e92600c6ebe35896abf1192529d097fd4d4d6b5649617b
+stavanger_dict.gds                  ce53104429a4c57f99d944e3dbe2e990bd7e5c2ebf9011225b88513d46b464e5
+stavanger_dict.lef                  2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
+stavanger_dict.v                    569fac3a8113fa1177ba1cc1adbb951b46b8df955db974a5204f18b7c655df12
+stavanger_dict.phys.v               31bfdadf3633f5377a74393b71792d783e3cf5a8c0a74b7ffd04f9c420082aae
+stavanger_dict_scan_chains.txt      00a60efc77217ef32de34bcbe37747202aa4d148614b2d7b1b751c67417409c4
+stavanger_dict_ss.spef              0c7e61ce90a67543e2441cc53fdb1f54fb7aa3ba0802908ad0575b2b57ef6372
+stavanger_dict_ff.spef              0c7e61ce90a67543e2441cc53fdb1f54fb7aa3ba0802908ad0575b2b57ef6372
+stavanger_dict_func_ss.lib          dd42c0eecf961b450f48aa962428c6b7e04f864f7f92337a7a42f169c7fdbd52
+stavanger_dict_func_ff.lib          45220d6aa7f2d34997f8aeb122c22f68de6fcc06cbaf5a54fd5e9ac636a86e11
+stavanger_dict_shift_ss.lib         88f82eaa86d574273a79c84f99931904a333ecff0b5e0034cff1381dff3c1c92
+stavanger_dict_shift_ff.lib         455ba335eb9d25563b90ed1fe16d7ff8dc38b77323e59155a699701802143e41
+stavanger_dict_capture_ss.lib       3a76959ad85e054b781d6158f21c521f86ed13b10c178408e82a0ccef1d047dc
+stavanger_dict_capture_ff.lib       d163973041ff3301096ca8ecd82602d80d1f1db5e913e9fd6208ee21d5f57ece
+stavanger_dict_func_ss.insertion    1309b4dccdf7134caf0d5a6819ce08eb7261e90b10d430d60055e6cf14668d96
+stavanger_dict_func_ff.insertion    cf0f9be5fc63edba6bd334c56dfadcf9e469d3df9111d6e2a24d4f915bc29ac5
+stavanger_dict_shift_ss.insertion   e146fbf7dee0b4644a998472d6c202c9b60520d76b5802383b55ee87359680cd
+stavanger_dict_shift_ff.insertion   134b8e92056a98bde4d3723b3276ece653a0cf7f3c2850210acd40de2d2d9728
+stavanger_dict_capture_ss.insertion c4b71ff7e8c0bd3bca4711dae5a3513e7624a63433b731abb7f73deeafe0cea7
+stavanger_dict_capture_ff.insertion 41eb847a4c3c24cfd03168be0be26e5518f66b9830a23a8dedad3f05cf24702c
+=================================== ================================================================
 
 Rebuilding release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

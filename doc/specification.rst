@@ -33,7 +33,9 @@ synthesis gave 166,985 cells at 4 lanes and 98,738 at 2 (run r01), because the
 compare and allocate stages match every lane against every lane of both window
 slots and of the previous group, which grows faster than linearly. ``LANES`` is
 therefore 2, which comes nearest the 80,000-cell estimate, and the planned size is
-corrected to about 93,000 cells. At 2 lanes a beat is split into two groups in
+corrected to about 93,000 cells. Since release 1.1, synthesis turns shared
+register enables into clock gates in place of their multiplexers, and the
+netlist has 84,524 cells (sign-off run rec27). At 2 lanes a beat is split into two groups in
 consecutive cycles, slots 0 and 1 first. Figures in percent of peak are per lane,
 so the throughput targets are unchanged.
 

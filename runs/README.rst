@@ -340,6 +340,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (rec27), 28 passed; 1,095 hold cells; 179.3 mW BIST, 160.6 mW full insert (logic 36.1); IR 1.18% and 1.23%; insertion 360.8 ps SS; least macro lead 31.5 ps
+   * - r27 release 1.1, make signoff in a clean clone
+     - 774f55f
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 106,869
+     - +30.3 (full7)
+     - 0
+     - +5.4 (FF, full7)
+     - 0
+     - 0
+     - SIGNOFF PASS (full7), 29 passed, record compared with rec27; same routed and final DEF as rec27; every project check passed
 
 Records
 -------

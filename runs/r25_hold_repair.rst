@@ -54,14 +54,13 @@ Run record "Run r24: power and hold repair before any change" and the margin
 measurement of ``scripts/repair_margin.tcl`` compared, endpoint by endpoint, the
 layout tool's hold slack at each stage of r24 with sign-off's at FF:
 
-=============================== ====== ======== ======== ======== ========
-stage, ends under 40 ps          ends   min      median   p95      max
-=============================== ====== ======== ======== ======== ========
-after the tree (placement)       23,580 -40.9    +0.2     +2.5     +30.9
-after global routing             23,580 -34.3    +0.7     +3.7     +21.9
-routed, extraction with          22,999 -11.7    +0.7     +1.6     +5.4
-sign-off's rules and vias
-=============================== ====== ======== ======== ======== ========
+========================================== ====== ======== ======== ======== ========
+stage, ends under 40 ps                    ends   min      median   p95      max
+========================================== ====== ======== ======== ======== ========
+after the tree (placement)                 23,580 -40.9    +0.2     +2.5     +30.9
+after global routing                       23,580 -34.3    +0.7     +3.7     +21.9
+routed, extraction with sign-off's rules   22,999 -11.7    +0.7     +1.6     +5.4
+========================================== ====== ======== ======== ======== ========
 
 The stream inputs were pessimistic by 15 ps (median) after global routing, and
 their 255 repaired endpoints ended with at least 42 ps at sign-off. The large

@@ -99,3 +99,27 @@ workload=full_insert``) gave 160.6 mW, 36.1 mW of it logic::
 The power figures are estimates, because the SRAM models are typical only. The
 clock network drew 12.5 mW against r24's 12.2 mW: 527 clock gates with about 2,400
 buffers behind them replace r24's 37 gates, and the macro branches are unchanged.
+
+The release
+-----------
+
+``make signoff`` ran once, uninterrupted, in a clean clone at the release commit
+``774f55f`` with four layout threads (86 minutes). It built r27 again (routed
+and final DEF byte-identical to those of rec27) and ran the whole sign-off run
+full7 with the release bars::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stavanger_dict: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks in the same target passed: the power run at full insert load
+(160.6 mW), the macro power on both workloads, the macro input hold table (worst
++19.2 ps at FF, ``addr_in[3]`` of key banks 4 and 5), the clock report (308.2 to
+360.8 ps at SS, least macro lead 31.5 ps), the SLVT share (6.4%), the floorplan and
+scan check, the flow gate and the scan-shift, four-state and three SVF netlist
+simulations.
+
+``.ci/run`` on a clean clone of ``774f55f`` passed 11 of 11 steps in 19 minutes
+and built the same routed DEF. ``make handoff`` in the release clone passed every
+read-back check in 9.5 minutes (abstract, GDS, the chain trace of 23,047 flops and
+915 lockup latches, and the timing views of func, shift and capture at SS and FF
+inside their windows), with the figures that the integration notes give.

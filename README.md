@@ -8,11 +8,12 @@ from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM mac
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
 This is release 1.1 (see `doc/release.rst`). Its figures come from layout r27 and
-its record run rec27; those of release 1.0.1 from r24 and full6 at `053a82a`.
+the sign-off run full7 at commit `774f55f`; those of release 1.0.1 from r24 and
+full6 at `053a82a`.
 
 ![routed layout r27: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.0.1: r24, full6 | 1.1: r27, rec27 |
+| target | limit | 1.0.1: r24, full6 | 1.1: r27, full7 |
 |---|---|---|---|
 | setup at SS (0.63 V, 100 C), every mode | 1.1: >= +20 ps at 0.851 ns | +25.6 ps | +30.3 ps |
 | hold at FF, every mode | >= 0 | +11.8 ps | +5.4 ps |
@@ -21,7 +22,7 @@ its record run rec27; those of release 1.0.1 from r24 and full6 at `053a82a`.
 | power, parallel BIST (typical) | 1.1: <= 185.9 mW | 185.9 mW | 179.3 mW |
 | standard-cell area | 1.1: under 18,138 um2 less the hold area removed (182 um2) | 18,138 um2 | 17,371 um2 |
 | placed cells | 1.1: under 120,642 | 120,642 | 106,869 |
-| cells synthesized at LANES = 2 | plan 80,000, corrected to about 95,000 | 96,088 | 84,524 |
+| cells synthesized at LANES = 2 | plan 80,000, corrected to about 93,000 | 96,088 | 84,524 (clock gates in place of enable multiplexers) |
 | sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% |
 | index latency without bank conflict | <= 9 cycles | 8 | 8 |
 | BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 |
@@ -42,12 +43,17 @@ Power figures are estimates, because the SRAM models are typical only.
 
 ## Status
 
-Release 1.1 meets every target of the table. The whole sign-off run rec27 on r27
-(`signoff run --record` at commit `9edefd8`) gave SIGNOFF PASS with 28 checks
-passed and wrote `runs/signoff.csv`; the full insert load was measured in its own
-power run on the same layout. The clock report, the floorplan and scan check, the
-SLVT share, the flow gate, the equivalence proof and the netlist simulations passed
-on r27. `signoff/pending` is empty.
+The design is **signed off** and meets every target of the table. `make signoff`,
+run once and uninterrupted in a clean clone at commit `774f55f` with four layout
+threads (86 minutes), built layout r27 and ran the whole sign-off run full7 with
+the release bars: SIGNOFF PASS, 29 checks passed, five had nothing to judge (no
+frozen layout, no antenna rules in the kit, no rebuilt view, no hardened block, no
+planted fault), and the record check compared its figures with those of the record
+run rec27 on the same layout. Every project check in the same target passed,
+the full insert load among them (160.6 mW). `make handoff` then built the views from that run and passed every read-back
+check. `.ci/run` on another
+clean clone of `774f55f` passed 11 of 11 steps in 19 minutes. `signoff/pending` is
+empty.
 
 The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
 freeze"). `runs/README.rst` has every run; the run records "Run r24: power and
@@ -113,5 +119,6 @@ flow at full size through detailed routing, a gate on the routed database (slack
 constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
 on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
 netlist and three netlist simulations (scan shift, four-state, and the BIST SVF on a good
-part and two faulty ones).
+part and two faulty ones). A clean clone at commit `774f55f` took 19 minutes with 11
+steps passed and none failed, and built the routed layout of r27 exactly.
 `build/` holds every result; make it a link to a scratch folder.
