@@ -22,24 +22,27 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 0} {
     continue
   }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set pin [expr {$input ? "A" : "Y"}]
-  if {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0] $pin]} {
+  if {[$bterm getIoType] eq "INPUT"} {
+    lassign {A Y} outer_pin inner_pin
+  } else {
+    lassign {Y A} outer_pin inner_pin
+  }
+  if {[llength $iterms] == 1 && [is_buffer [lindex $iterms 0] $outer_pin]} {
     $net setDoNotTouch 1
     incr kept
     continue
   }
 
   # A new buffer takes the port's net, and the cells that were on it move
-  # behind the buffer.
+  # behind the buffer. The net is marked only once it is rewired.
   set inner [odb::dbNet_create $block port_net_$added]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $inner
   }
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$added]
-  [$buffer findITerm [expr {$input ? "A" : "Y"}]] connect $net
-  [$buffer findITerm [expr {$input ? "Y" : "A"}]] connect $inner
+  [$buffer findITerm $outer_pin] connect $net
+  [$buffer findITerm $inner_pin] connect $inner
   set box [$bterm getBBox]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]

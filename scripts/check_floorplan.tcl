@@ -237,8 +237,8 @@ if {$high_wires > 0} {
 # SCAN CHAINS
 # Follow each chain from scan_in through SI and QN, across lockup latches and
 # the buffers and inverters that repair adds (clock inverters among them), to
-# scan_out. A design before global placement
-# is not stitched yet, which is only reported.
+# scan_out. A design before global placement is not stitched yet, which is only
+# reported.
 proc next_stage {net chain} {
   set nets [list $net]
   set seen [dict create]
