@@ -659,11 +659,13 @@ Timing repair margins
 Hold is repaired three times: after the clock tree on wires estimated from the
 placement, after global routing on wires estimated from the global routes, and
 on the routed design, timed on an extraction with sign-off's rules and via
-resistances. Each margin below is what the layout tool's slack at that stage
-must show for sign-off's extracted slack to meet the constraints, which already
-hold the 8 ps hold and 25 ps setup uncertainty. They come from layout r24,
+resistances. The table gives how far each stage's slack lay above sign-off's
+extracted slack. A repair's margin must cover that difference, and the
+constraints already hold the 8 ps hold and 25 ps setup uncertainty. The figures
+come from layout r24,
 endpoint by endpoint, in mode func at FF for hold and at SS for setup (run
-record "Run r25: hold repair on the routed design").
+record "Run r25: clock gating in synthesis and hold repair on the routed
+design").
 
 =================================== ============================== ========= ========
 repair                              stage's slack less sign-off's  p95       largest

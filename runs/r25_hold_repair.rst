@@ -9,7 +9,7 @@ buffers at the stream inputs, the scan paths and short register paths, not at
 the macros. This record holds the layouts that decided the flow of r25, built
 from synthesis to GDS at four threads in worktrees of ``6df36b2`` with the
 change of each row, and r25 itself, built from ``3368a74``. Hold buffers are
-counted from the repair's messages (RSZ-0032) and in the final DEF (instances
+counted from each repair's report of inserted hold buffers and in the final DEF (instances
 ``hold<N>``).
 
 Power: clock gates from synthesis
@@ -121,7 +121,8 @@ from 302.9 to 373.9 ps at SS (r24: 298.4 to 350.2), 6.1 ps under the 380 ps
 limit, because a gated branch adds a clock gate and its own buffers. The SLVT
 share is 13.0% (r24: 4.5%), the scan chains hold 1,440 to 1,441 flops with 917
 lockup latches, and the scan, four-state and SVF netlist simulations pass. The
-whole sign-off of r25 is in run record "Run r25: release 1.1".
+whole sign-off of r25 and its two failures are in run record "Run r27: release
+1.1".
 
 Not done
 --------
