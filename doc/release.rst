@@ -12,7 +12,9 @@ from that run (sign-off run full7, with the same figures as the record run rec27
 the same layout) and the ``make handoff`` after it. The run records "Run r24: power
 and hold repair before any change", "Run r25: clock gating in synthesis and hold
 repair on the routed design" and "Run r27: release 1.1" give the runs behind each
-change. Later commits change documents only.
+change. Later commits change documents, and write the port buffer script more
+simply (commit ``3c4bbea``), after which a rebuild gave the routed DEF of r27 byte
+for byte.
 
 What changed, and what shows it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

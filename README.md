@@ -52,8 +52,9 @@ planted fault), and the record check compared its figures with those of the reco
 run rec27 on the same layout. Every project check in the same target passed,
 the full insert load among them (160.6 mW). `make handoff` then built the views from that run and passed every read-back
 check. `.ci/run` on another
-clean clone of `774f55f` passed 11 of 11 steps in 19 minutes. `signoff/pending` is
-empty.
+clean clone of `774f55f` passed 11 of 11 steps in 19 minutes. Later commits change
+documents and restate the port buffer script (`3c4bbea`); the flow rebuilt after it
+gave the routed DEF of r27 byte for byte. `signoff/pending` is empty.
 
 The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
 freeze"). `runs/README.rst` has every run; the run records "Run r24: power and
