@@ -1,9 +1,26 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-BUILD ?= build
 TOP = stavanger_dict
+
+# SPEED GRADES
+# GRADE=1175 (the default, 0.851 ns) or GRADE=1250 (0.800 ns): the same RTL,
+# outline and pins, each grade with its own sign-off configuration, clock
+# period and build folder. The SDC and the layout settings read the period
+# and the grade from the environment.
+GRADE ?= 1175
+ifeq ($(GRADE),1175)
 CONFIG = signoff/$(TOP).toml
+BUILD ?= build
+export CLK_PERIOD_PS = 851
+else ifeq ($(GRADE),1250)
+CONFIG = signoff/$(TOP)_1250.toml
+BUILD ?= build/g1250
+export CLK_PERIOD_PS = 800
+else
+$(error GRADE is 1175 or 1250, not $(GRADE))
+endif
+export GRADE
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -21,6 +38,7 @@ include murphi/models.mk
 
 help:
 	@echo "make ci        checks of every landing (the README's test command)"
+	@echo "GRADE=1250     with any target: the 1.25 GHz grade (default 1175)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off run"
 	@echo "make handoff   views for chip integration from the signed layout"
 	@echo "make model     protocol models (outside CI)"
@@ -37,6 +55,16 @@ model-test:
 # BIST SEQUENCE FOR THE TESTER
 svf:
 	$(PYTHON) scripts/bist_svf.py tests/cases/bist.svf
+
+# SPEED GRADE CONFIGURATION
+# The 1.25 GHz grade's sign-off configuration and design description are
+# written from the 1.175 GHz grade's; grade-config-check fails on a stale copy.
+.PHONY: grade-config grade-config-check
+grade-config:
+	$(PYTHON) scripts/grade_config.py
+
+grade-config-check:
+	$(PYTHON) scripts/grade_config.py --check
 
 # BENCH AND SIGN-OFF FUNCTION CHECKS
 function:

@@ -11,7 +11,17 @@ if {$sdc_mode ni {func bist tap shift capture flow}} {
 }
 
 # CLOCKS
-set clk_period 851
+# The mission period of the speed grade: 851 ps (1.175 GHz) unless
+# CLK_PERIOD_PS names another (800 for the 1.25 GHz grade). Scan shift runs at
+# 5 ns in both grades.
+set mission_period 851
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set mission_period $::env(CLK_PERIOD_PS)
+}
+if {$mission_period ni {851 800}} {
+  error "CLK_PERIOD_PS $mission_period is no speed grade"
+}
+set clk_period $mission_period
 if {$sdc_mode eq "shift"} {
   set clk_period 5000
 }
@@ -128,7 +138,7 @@ set_multicycle_path -hold 1 -from $background_registers
 # rst_n is asserted asynchronously and released through reset_sync. It takes a
 # zero delay only so that its paths have an arrival. They are bounded to one
 # mission clk period in every mode and carry no hold check.
-set crossing_bound 851
+set crossing_bound $mission_period
 set_input_delay {*}$clk_reference 0 [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

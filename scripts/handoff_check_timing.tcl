@@ -8,6 +8,13 @@ set work $::env(CHECK_WORK)
 set window {ss {71.0 24.0} ff {44.0 14.0}}
 lassign [dict get $window $corner] below above
 
+# PERIOD
+# The mission period of the speed grade, as in the SDC.
+set mission_period 851
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set mission_period $::env(CLK_PERIOD_PS)
+}
+
 # PORTS
 # Each with its direction and budget in ps.
 set streams {
@@ -18,11 +25,11 @@ set streams {
 }
 switch $mode {
   func {
-    set period 851
+    set period $mission_period
     set checked $streams
   }
   capture {
-    set period 851
+    set period $mission_period
     set checked [dict filter $streams key s_axis_tvalid m_axis_tvalid]
   }
   shift {
