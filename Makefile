@@ -117,8 +117,8 @@ signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/full || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only power -D workload=full_insert --out $(BUILD)/signoff/power_insert || status=1; \
-	$(PYTHON) scripts/check_macro_power.py $(BUILD)/signoff/full/power/instances.tsv bist || status=1; \
-	$(PYTHON) scripts/check_macro_power.py $(BUILD)/signoff/power_insert/power/instances.tsv full_insert || status=1; \
+	$(PYTHON) scripts/check_macro_power.py $(BUILD)/signoff/full/power/instances.tsv bist $(GRADE) || status=1; \
+	$(PYTHON) scripts/check_macro_power.py $(BUILD)/signoff/power_insert/power/instances.tsv full_insert $(GRADE) || status=1; \
 	$(PYTHON) scripts/macro_hold.py $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	CHECK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/check_vt_share.tcl || status=1; \

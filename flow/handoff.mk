@@ -115,7 +115,11 @@ $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval 
 
 # READ-BACK
 # Each view once, by the tool that integration would use. Every check runs,
-# and the target fails if any failed.
+# and the target fails if any failed. A faster grade must drop into the slot
+# of the 1.175 GHz grade, so its abstract is compared with that grade's
+# hand-off abstract, which make handoff writes first.
+DROP_IN_REFERENCE ?= build/handoff/stavanger_dict.lef
+
 handoff-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
@@ -136,4 +140,9 @@ handoff-check:
 	  grep -E '^(port|[sm]_axis|scan_|chain|PASS|FAIL|Error)' $(HANDOFF_CHECKS)/timing_check_$${mode}_$$corner.log \
 	    || { echo "FAIL timing view $$mode $$corner: no result"; status=1; }; \
 	done; done; \
+	if [ "$(GRADE)" != 1175 ]; then \
+	  $(PYTHON) scripts/handoff_compare_abstracts.py $(HANDOFF)/stavanger_dict.lef $(DROP_IN_REFERENCE) \
+	    > $(HANDOFF_CHECKS)/drop_in.log 2>&1 || status=1; \
+	  cat $(HANDOFF_CHECKS)/drop_in.log; \
+	fi; \
 	exit $$status

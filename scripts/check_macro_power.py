@@ -2,14 +2,17 @@ import csv
 import re
 import sys
 
-# Whole power of each macro in the specification (IR drop section)
+# Whole power of each macro in the specification (IR drop section), scaled
+# with the clock for the 1.25 GHz grade
 SPECIFIED_MW = {
-    "fakeram7_256x256": 7.0,
-    "fakeram_256x128": 4.0,
-    "fakeram_256x64": 2.5,
+    "1175": {"fakeram7_256x256": 7.0, "fakeram_256x128": 4.0, "fakeram_256x64": 2.5},
+    "1250": {"fakeram7_256x256": 7.45, "fakeram_256x128": 4.26, "fakeram_256x64": 2.66},
+}
+LIMITS = {
+    "1175": "signoff/stavanger_dict.limits.toml",
+    "1250": "signoff/stavanger_dict_1250.limits.toml",
 }
 MACRO_COUNT = 26
-LIMITS = "signoff/stavanger_dict.limits.toml"
 
 
 def fail(text):
@@ -17,25 +20,27 @@ def fail(text):
     sys.exit(1)
 
 
-def added_mw():
+def added_mw(limits, specified):
     # The power check adds macro_mw to each macro on top of its Liberty power,
     # and its instance table holds the Liberty part only.
-    added = {name: 0.0 for name in SPECIFIED_MW}
-    with open(LIMITS) as stream:
+    added = {name: 0.0 for name in specified}
+    with open(limits) as stream:
         for line in stream:
             match = re.match(r"^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)", line)
             if match:
                 if match.group(1) not in added:
-                    fail(f"{LIMITS} adds power to an unknown macro {match.group(1)}")
+                    fail(f"{limits} adds power to an unknown macro {match.group(1)}")
                 added[match.group(1)] = float(match.group(2))
     return added
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: check_macro_power.py INSTANCES_TSV WORKLOAD_NAME")
+    if len(sys.argv) not in (3, 4) or (len(sys.argv) == 4 and sys.argv[3] not in SPECIFIED_MW):
+        fail("usage: check_macro_power.py INSTANCES_TSV WORKLOAD_NAME [GRADE: 1175 or 1250]")
     table, workload = sys.argv[1], sys.argv[2]
-    added = added_mw()
+    grade = sys.argv[3] if len(sys.argv) == 4 else "1175"
+    specified = SPECIFIED_MW[grade]
+    added = added_mw(LIMITS[grade], specified)
     rows = []
     with open(table) as stream:
         reader = csv.DictReader(stream, delimiter="\t")
@@ -43,19 +48,19 @@ def main():
         if missing:
             fail(f"{table} has no column {sorted(missing)}")
         for row in reader:
-            if row["cell"] in SPECIFIED_MW:
+            if row["cell"] in specified:
                 rows.append((row["instance"], row["cell"], float(row["total_w"]) * 1e3))
     if len(rows) != MACRO_COUNT:
         fail(f"{table} lists {len(rows)} macros, not {MACRO_COUNT}")
 
     failures = 0
-    print(f"macro power, workload {workload} (mW: Liberty + added = analysed, specified)")
+    print(f"macro power, grade {grade}, workload {workload} (mW: Liberty + added = analysed, specified)")
     for instance, cell, liberty in sorted(rows):
         analysed = liberty + added[cell]
-        verdict = "ok  " if analysed >= SPECIFIED_MW[cell] else "FAIL"
+        verdict = "ok  " if analysed >= specified[cell] else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict} {instance} {cell}: {liberty:.2f} + {added[cell]:.2f} = {analysed:.2f}, "
-              f"at least {SPECIFIED_MW[cell]:.1f}")
+              f"at least {specified[cell]:.2f}")
     if failures:
         fail(f"{failures} macros under their specified power")
     print(f"all {MACRO_COUNT} macros at or over their specified power")

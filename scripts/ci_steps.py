@@ -2,8 +2,9 @@ import subprocess
 import sys
 import time
 
-# Each step is a make target. A step that fails or cannot run counts as failed,
-# and the later steps still run so that one landing shows every miss.
+# Each step is a make target, with GRADE=1250 for the 1.25 GHz grade. A step
+# that fails or cannot run counts as failed, and the later steps still run so
+# that one landing shows every miss.
 STEPS = [
     ("model", "model-test"),
     ("function", "function"),
@@ -16,6 +17,10 @@ STEPS = [
     ("scan_shift", "scan-sim"),
     ("four_state", "xprop-sim"),
     ("bist_svf", "svf-sim"),
+    ("grade_config", "grade-config-check"),
+    ("grade_synthesis", "synth GRADE=1250"),
+    ("grade_early", "early GRADE=1250"),
+    ("grade_floorplan", "checks GRADE=1250"),
 ]
 
 DEPENDS = {
@@ -27,6 +32,8 @@ DEPENDS = {
     "scan_shift": "layout",
     "four_state": "layout",
     "bist_svf": "layout",
+    "grade_early": "grade_synthesis",
+    "grade_floorplan": "grade_synthesis",
 }
 
 
@@ -43,7 +50,7 @@ def main():
             continue
         start = time.time()
         print(f"STEP {name}: make {target}", flush=True)
-        code = subprocess.call(["make", "--no-print-directory", target])
+        code = subprocess.call(["make", "--no-print-directory", *target.split()])
         minutes = (time.time() - start) / 60
         results[name] = code == 0
         verdict = "PASS" if code == 0 else f"FAIL (exit {code})"

@@ -1,15 +1,3 @@
-"""Writes the 1.25 GHz grade's sign-off configuration and design description.
-
-The grade has the RTL, bench, macros, scan, crossings and power sources of the
-1.175 GHz grade, so its files are written from that grade's own:
-
-  signoff/stavanger_dict.toml -> signoff/stavanger_dict_1250.toml
-  design.json                 -> designs/stavanger_dict_1250.json
-
-The grade differs in its locked limits, its clock period (800 ps, passed to the
-SDC as CLK_PERIOD_PS in every mode) and its build folder. With --check, the
-script fails if either file differs from what it writes.
-"""
 import argparse
 import json
 import re
@@ -22,6 +10,10 @@ GRADE_DESIGN = "designs/stavanger_dict_1250.json"
 GRADE_LIMITS = "signoff/stavanger_dict_1250.limits.toml"
 GRADE_BUILD = "build/g1250/"
 PERIOD_PS = 800
+
+# The grade shares RTL, bench, macros, scan, crossings and power sources with
+# the 1.175 GHz grade, and differs in its locked limits, clock period and build
+# folder.
 HEADER = (
     "# STAVANGER-DICT 1.25 GHz grade. Written by scripts/grade_config.py from\n"
     f"# {BASE_CONFIG}: edit that file and run make grade-config.\n"
@@ -69,7 +61,7 @@ def grade_design(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Writes the 1.25 GHz grade's configuration and design description.")
     parser.add_argument("--check", action="store_true", help="fail if a written file differs")
     arguments = parser.parse_args()
     wanted = {
