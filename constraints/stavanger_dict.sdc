@@ -153,3 +153,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# In the layout flow scan_en and test_mode also reach the test enables of the
+# TAP's clock gates, where the bound above would give these static pins one
+# mission cycle. They keep their five cycles there too.
+if {$sdc_mode eq "flow"} {
+  set_max_delay [expr {5 * $mission_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks tck]
+}
