@@ -387,6 +387,70 @@ revised, and the revision was reviewed in the same way.
      - The clock report on every tree change; sign-off hold at FF at every macro
        input (``scripts/macro_hold.py`` in ``make signoff``).
 
+Round five: the 1.25 GHz grade
+------------------------------
+
+The plan's speed grade was reviewed before any layout of it, on the plan, the
+grade's locked limits and release 1.1's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The outline is frozen at 91,497 um2, and the floorplan stops when the
+       cells need more than the frozen core holds at 63% (about 16,200 um2).
+       r27's netlist needs about 15,400 um2, so 5% of growth stops the grade,
+       and a synthesis retargeted to 800 ps can add 20% or more.
+     - high
+     - The plan gives the area budget. Speed comes first from Vt swaps and
+       sizing after placement, and synthesis settings and any RTL change must
+       fit the same area.
+     - Run record "Run r27 at 0.800 ns" (budget 16,219 um2 against 15,373 um2
+       with scan); the floorplan check in every grade build and in CI
+       (``grade_floorplan``).
+   * - R19
+     - The lock check compares every locked file, so a sign-off run at the 1.1
+       or 1.0.1 release commit fails on the missing grade limits file, and the
+       release notes' "commit from which 1.1 rebuilds" no longer holds as
+       written.
+     - medium
+     - The release notes say that an older release commit needs the current
+       lock's new file copied in. At the 1.2 commit the 1.175 GHz grade
+       rebuilds r27's routed DEF, or is signed off again with every figure of
+       release 1.1 kept.
+     - Both grades' ``make signoff`` in clean clones at the 1.2 commit.
+   * - R20
+     - The locked netlist benches fix ``clk`` at 1.175 GHz, so the scan,
+       four-state and SVF simulations cannot run at 0.800 ns without changing a
+       locked file.
+     - medium
+     - They run as locked on the grade's netlist. They are zero-delay, so the
+       period changes only the ratio of ``clk`` to TCK, and the notes say that
+       the grade's period is not simulated there. The SVF's fixed wait holds at
+       0.800 ns (32,398 cycles are about 1,300 of its 1,600 TCK).
+     - The three netlist simulations on the grade's netlist in ``make signoff
+       GRADE=1250``.
+   * - R21
+     - A shift view at 0.800 ns would have no sign-off run to be read back
+       against, since the shift clock is 5 ns in both grades.
+     - low
+     - Func and capture views at 0.800 ns, shift at 5 ns, each at SS and FF.
+     - The grade's hand-off read-back (``make handoff GRADE=1250``).
+   * - R22
+     - ``cells = 160000`` with the size check's ratio of 1.5 lets synthesis
+       reach 240,000 cells, above the 110,000 that fit this machine in one
+       level.
+     - low
+     - Kept in both grades. The setting is twice the level's estimate, and the
+       grade has the same RTL. The area budget of R18 binds long before it.
+     - The size check in both grades' sign-off runs.
+
 Found by mutation
 -----------------
 
