@@ -1,0 +1,96 @@
+Runs r28 to r32: the 1.25 GHz grade
+===================================
+
+The grade builds with ``make GRADE=1250``: the same RTL, flow and outline as
+the 1.175 GHz grade, with ``clk`` at 800 ps in synthesis, layout and
+sign-off. Each run below was judged at the clock tree and global route stages
+of the flow's own log before its routed result was read. Layout figures are
+the flow's (its routed extraction, flow mode) unless a line names a sign-off
+run. Hold cells are the cells of hold repair (``hold<N>``), as in release 1.1's
+table.
+
+r28: the grade on release 1.1's flow (commit ``a9bba5b``)
+----------------------------------------------------------
+
+Synthesis at 800 ps gave 84,868 cells and 53,616 um2, 21 um2 more than at
+851 ps, and an estimated miss of 35 ps (29 ps at 851 ps, where the layout
+then met with +30 ps). The repairs after the clock tree and after global
+routing both named the same worst path::
+
+    [INFO LPN-0116] The worst path runs from scan_en to clockgate$_490/SE, with slack -37.238.
+
+``clockgate$_490`` gates TAP registers, so its test enable is a ``tck``
+endpoint. In the layout flow ``scan_en`` is left free, and the crossing bound
+from ``clk`` to ``tck`` (one mission period, 800 ps) outranks the five-cycle
+multicycle that the flow gives ``scan_en``. With the pin's 320 ps budget on
+top of the 341 ps reference latency the path cannot meet, and the repair
+spent its worst-path effort on it. Sign-off never sees it, because every
+sign-off mode holds ``scan_en``. The run then stopped at global route with
+one gcell edge one track over on M5 at (109, 198), the mouth of the channel
+between the index macros of banks 0 and 2.
+
+r29: five cycles for scan_en into the TAP's clock gates (``7861c03``)
+---------------------------------------------------------------------
+
+In the flow mode the constraints now give ``scan_en`` and ``test_mode``
+five mission periods to ``tck`` endpoints too (a ``set_max_delay`` from the
+two ports to ``tck``, which outranks the clock-to-clock bound). After the
+clock tree one end missed by 4.9 ps (``s_axis_tvalid`` to
+``u_page.u_input.grp_lane_valid[0]``), global routing had no overflow, and
+the routed design met::
+
+    worst slack max 20.98
+    worst slack min 6.57
+
+Sign-off's timing on r29 (``signoff run signoff/stavanger_dict_1250.toml
+--only slack,electrical,clocks``, run ``g29_slack``) gave +29.3 ps of setup
+at SS in func, capture, bist and tap (``u_page.u_input.grp_lane_valid[0]``)
+and +6.0 ps of hold at FF. No grade-only setting was needed: the same flow
+closes both grades, and the stream input registers that missed on r27 at
+800 ps are placed and repaired for the grade's own period.
+
+r30: the 1.175 GHz grade with the same constraint fix (``7861c03``)
+-------------------------------------------------------------------
+
+The fix changes the flow mode of both grades, so the 1.175 GHz layout moved.
+At 851 ps the path had about +14 ps, but it still drew the repair: r30
+routes with +43.6 ps of setup against r27's +29.4 ps on the flow's
+extraction, with fewer cells and fewer hold cells.
+
+r31 and r32: hold cells barred from setup and design repair (rejected)
+----------------------------------------------------------------------
+
+Setup and design repair use HB1xp67 as a small buffer (about 1,400 cells in
+r30 and 1,700 in r29, named ``rebuffer``, ``input``, ``output`` and
+``load_slew``). To keep the kit's hold cells for hold repair alone, both
+grades were built with HB1xp67 to HB4xp67 in the barred list, freed only
+around the hold repair after the clock tree and after global routing (the
+global route step's single repair call split into a setup call and a hold
+call), and barred in the repair on the routed design. The hold repair then
+had to do the padding that the small HB buffers had done on the way, and
+setup fell in both grades. The change was taken out again.
+
+Figures
+-------
+
+============================= ======== ======== ======== ======== ======== ========
+figure                        r27      r30      r31      r28      r29      r32
+============================= ======== ======== ======== ======== ======== ========
+grade (GHz)                   1.175    1.175    1.175    1.25     1.25     1.25
+worst setup after the tree    +10.9    +17.3    +15.9    -37.2    -4.9     -7.9
+(ps, flow)                                               (scan_en)
+worst setup after global      +24.9    +45.3    +20.8    -19.8    +15.9    -2.8
+route (ps, flow)                                         (scan_en)
+worst setup, routed (ps)      +29.4    +43.6    +7.3     not      +21.0    +10.7
+                                                         routed
+worst hold, routed (ps)       +6.6     +6.1     +6.1              +6.6     +6.3
+hold cells                    1,095    675      2,097             743      951
+other HB cells                1,478    1,422    167               1,682    118
+standard-cell area (um2)      17,371   17,290   17,508   17,534   17,419   17,533
+                                                         (global
+                                                         route)
+placed cells                  106,869  106,400  110,152           108,258  110,274
+============================= ======== ======== ======== ======== ======== ========
+
+r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27 at 0.800
+ns"). r29 and r30 are the layouts of release 1.2.
