@@ -8,7 +8,9 @@ column chunk, and sends RLE/bit-packed hybrid index pages, plain pages and the
 dictionary page to the assembler. A page falls back to plain when the dictionary
 stops paying, and the rest of its chunk then stays plain.
 
-The block is flat, in ASAP7, at 1.175 GHz (0.851 ns) at SS, 0.63 V, 100 C. It holds
+The block is flat, in ASAP7, at 1.175 GHz (0.851 ns) at SS, 0.63 V, 100 C, and
+since release 1.2 also in a 1.25 GHz grade (0.800 ns) of the same RTL and
+outline (section "Speed grade 1.25 GHz"). It holds
 about 80,000 cells and 26 SRAM macros, with full scan, memory BIST and an IEEE 1149.1
 TAP. What is seen at the ports and in the test registers, including the output
 formats, is given in the interface specification. This document gives the design
@@ -688,6 +690,48 @@ repair on the routed design aims at 6 ps, the largest difference of its
 extraction rounded up. Setup is repaired to 0 ps at every stage, because the
 routed extraction is at most 0.5 ps optimistic against sign-off and the design
 keeps more slack than that.
+
+Speed grade 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.25 GHz grade runs ``clk`` at 0.800 ns in ``func``, ``capture``, ``bist``
+and ``tap``. Scan shift (5 ns), ``tck``, the uncertainties, the OCV and the
+stream budgets in picoseconds are those of the 1.175 GHz grade, and so are the
+RTL, the bench, the outline, the pins and every other target. Both grades
+build from one checkout (``make GRADE=1250``). The constraints take the
+period from ``CLK_PERIOD_PS``, and the grade's sign-off configuration
+``signoff/stavanger_dict_1250.toml`` is written from the 1.175 GHz one by
+``scripts/grade_config.py``.
+
+======================================= ========= =========
+budget                                  1.175 GHz 1.25 GHz
+======================================= ========= =========
+register to register, less setup unc.   826 ps    775 ps
+stream input path after 340 ps          486 ps    435 ps
+stream output path before 425 ps        401 ps    350 ps
+scan pins (40% of the mission period)   340 ps    320 ps
+crossing bound (one mission period)     851 ps    800 ps
+macro power, 256x256 / 256x128 / 256x64 7 / 4 /   7.45 /
+                                        2.5 mW    4.26 /
+                                                  2.66 mW
+======================================= ========= =========
+
+Release 1.1's layout r27 misses 0.800 ns by 20.7 ps on twelve paths, the
+stream inputs of ``u_page.u_input`` and registers of ``u_page.u_estimator``,
+none through a macro (run record "Run r27 at 0.800 ns"). The frozen core holds
+16,219 um2 of cells at 63%, 846 um2 above r27's synthesized netlist with its
+scan flops, so the grade's netlist may grow by 5.5% at most. Synthesis at
+0.800 ns adds 21 um2, and the same flow and settings close the grade: run r29
+routes with +29.3 ps of setup at SS at sign-off. The one flow change of
+release 1.2 is a constraint of the flow mode, which gives ``scan_en`` and
+``test_mode`` five mission periods into the test enables of the TAP's clock
+gates as well (run record "Runs r28 to r32"). Vt swaps, sizing and the clock
+tree are the flow's own. No SLVT target, useful skew or RTL change was
+needed, and the RTL stays frozen at ``bd9f099`` for both grades.
+
+The repair margins of section "Timing repair margins" hold for the grade:
+hold at FF does not depend on the period, and the grade's routed repair ended
+within 0.6 ps of sign-off's hold slack at FF.
 
 IR drop
 ~~~~~~~
