@@ -39,6 +39,37 @@ its mode's constraints at one corner, so that no other corner's delays reach it.
 A view carries no clock period, so the top applies the mode's clock itself (5 ns
 in shift).
 
+Speed grades
+------------
+
+The block comes in two grades, built from one checkout: 1.175 GHz (the
+default) and 1.25 GHz (``make GRADE=1250 signoff`` and ``make GRADE=1250
+handoff``, whose views go to ``build/g1250/handoff``). Both have the same
+RTL, the same outline, the same pins (name, layer and shape) and the same M8
+and M9 supply straps, so either abstract drops into one slot and the top's
+grid, bumps and pin routes do not change. The grade's hand-off read-back
+compares its abstract with the 1.175 GHz grade's and fails on any difference
+in outline, pins or straps.
+
+What differs between the grades:
+
+* ``clk`` runs at 0.800 ns in ``func``, ``capture``, ``bist`` and ``tap``
+  (0.851 ns in the 1.175 GHz grade). Shift stays at 5 ns and ``tck`` at
+  20 ns, and the stream budgets are the same in picoseconds (340 and 425 ps).
+  The top applies the grade's period to the views, and the SDC files of each
+  grade's hand-off carry its own period.
+* Each grade has its own layout, so the netlists, GDS, SPEF, timing views,
+  insertion delays and the order of the scan chains differ. The chain count,
+  the chain lengths within 1%, the scan ports and the TAP protocol are the
+  same, and the BIST SVF serves both, because its fixed wait of 1,600 TCK
+  covers the run at either period.
+* Power rises with the clock. The macros are counted at 7.45, 4.26 and
+  2.66 mW in the 1.25 GHz grade, against 7, 4 and 2.5 mW.
+
+The locked netlist benches fix ``clk`` at 1.175 GHz. The scan, four-state and
+SVF simulations of the 1.25 GHz grade run its netlist with that clock. They
+are zero-delay, so the grade's period is not simulated there.
+
 Using the views
 ---------------
 
