@@ -88,5 +88,11 @@ export EXTRACTION_TCL = $(FLOW_SCRIPTS)/extraction.tcl
 export ROUTED_HOLD_MARGIN = 6
 export ROUTED_REPAIR_ROUNDS = 3
 
+# The 1.25 GHz grade's routed extraction read hold at FF up to 6.6 ps above
+# sign-off's (run r29, ends under 40 ps), so its margin is 7 ps.
+ifeq ($(GRADE),1250)
+export ROUTED_HOLD_MARGIN = 7
+endif
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1

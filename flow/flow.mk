@@ -107,9 +107,9 @@ clock-report: $(FLOW_RESULTS)/6_final.def
 	done; done; exit $$status
 
 # PICTURES
-# The routed layout for the run record and the README, and the congestion of
-# the first global route over the placement it was routed on, drawn from the
-# DEF with KLayout's Python module.
+# The routed layout for the run record and, for the 1.175 GHz grade, the
+# README, and the congestion of the first global route over the placement it
+# was routed on, drawn from the DEF with KLayout's Python module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_RUN ?= latest
 CONGESTION_REPORT = $(FLOW_WORK)/reports/asap7/stavanger_dict/base/3_groute_congestion.rpt
@@ -119,6 +119,6 @@ pictures: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def
 	mkdir -p runs/pictures
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(FLOW_RESULTS)/6_final.def \
 	  runs/pictures/$(PICTURE_RUN)_final_layout.png 600
-	cp runs/pictures/$(PICTURE_RUN)_final_layout.png doc/layout.png
+	if [ "$(GRADE)" = 1175 ]; then cp runs/pictures/$(PICTURE_RUN)_final_layout.png doc/layout.png; fi
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(FLOW_RESULTS)/3_place.def \
 	  runs/pictures/$(PICTURE_RUN)_placement_congestion.png 600 $(CONGESTION_REPORT)
