@@ -721,17 +721,22 @@ stream inputs of ``u_page.u_input`` and registers of ``u_page.u_estimator``,
 none through a macro (run record "Run r27 at 0.800 ns"). The frozen core holds
 16,219 um2 of cells at 63%, 846 um2 above r27's synthesized netlist with its
 scan flops, so the grade's netlist may grow by 5.5% at most. Synthesis at
-0.800 ns adds 21 um2, and the same flow and settings close the grade: run r29
-routes with +29.3 ps of setup at SS at sign-off. The one flow change of
-release 1.2 is a constraint of the flow mode, which gives ``scan_en`` and
+0.800 ns adds 21 um2, and the flow of the 1.175 GHz grade closes the grade:
+run r29 routes with +29.3 ps of setup at SS at sign-off. Release 1.2 changes
+the flow in two places. A constraint of the flow mode gives ``scan_en`` and
 ``test_mode`` five mission periods into the test enables of the TAP's clock
-gates as well (run record "Runs r28 to r32"). Vt swaps, sizing and the clock
-tree are the flow's own. No SLVT target, useful skew or RTL change was
+gates as well, in both grades, and the grade's routed hold margin is 7 ps
+(below, run record "Runs r28 to r33"). Vt swaps, sizing and the clock tree
+are the flow's own. No SLVT target, useful skew or RTL change was
 needed, and the RTL stays frozen at ``bd9f099`` for both grades.
 
-The repair margins of section "Timing repair margins" hold for the grade:
-hold at FF does not depend on the period, and the grade's routed repair ended
-within 0.6 ps of sign-off's hold slack at FF.
+The repair margins of section "Timing repair margins" were measured again
+on the grade's layout r29 in the same way. Before routing the estimates err
+by up to 48 ps (31 ps on r24), so repair there still aims at 0 ps. The routed
+extraction read hold at FF up to 6.6 ps above sign-off (two stream inputs
+with 19 ps or more at sign-off), so by the same rule the grade's routed
+repair aims at 7 ps. Its setup was pessimistic at every end under 60 ps, and
+the setup margin stays 0 (run record "Runs r28 to r33").
 
 IR drop
 ~~~~~~~

@@ -1,4 +1,4 @@
-Runs r28 to r32: the 1.25 GHz grade
+Runs r28 to r33: the 1.25 GHz grade
 ===================================
 
 The grade builds with ``make GRADE=1250``: the same RTL, flow and outline as
@@ -70,6 +70,37 @@ call), and barred in the repair on the routed design. The hold repair then
 had to do the padding that the small HB buffers had done on the way, and
 setup fell in both grades. The change was taken out again.
 
+r33: the routed hold margin derived again for the grade (``b5ccd4d``)
+---------------------------------------------------------------------
+
+The margin measurement of the specification ("Timing repair margins") was
+repeated on r29 with ``scripts/repair_margin.tcl`` and ``.py``: the layout
+tool's hold slack at FF in func at each stage against that of r29's sign-off
+run rec29, endpoint by endpoint, as on r24. The sessions were read the way
+r24's were, and rerunning the script on r24's stored sessions gave r25's
+figures exactly.
+
+========================================== ====== ======= ======== ======== ========
+stage, ends under 40 ps                    ends   min     median   p95      max
+========================================== ====== ======= ======== ======== ========
+after the tree (placement)                 22,314 -28.1   +0.3     +4.0     +48.0
+after global routing                       22,314 -24.2   +0.6     +3.9     +15.7
+routed, extraction with sign-off's rules   22,276 -11.3   +0.7     +1.7     +6.6
+========================================== ====== ======= ======== ======== ========
+
+The routed extraction read two stream input ends (``skid_data[88]`` and
+``skid_data[150]``) 6.6 and 6.2 ps above sign-off, because it gives the long
+port-side nets about 10% more capacitance. Both have at least 19 ps at
+sign-off, and among the 56 ends under 10 ps the largest difference is 1.3 ps.
+By the specification's rule, the largest difference rounded up, the grade's
+routed margin is 7 ps. Setup on the routed extraction was pessimistic at
+every one of the 44 ends under 60 ps (by 2.2 ps at least), so the setup
+margin stays 0.
+
+r33 is r29 with ``ROUTED_HOLD_MARGIN = 7`` for the grade. It is the same
+layout up to the routed repair, which inserted 8 hold buffers instead of 7
+and left hold at 7.13 ps and setup at 20.98 ps on its extraction.
+
 Figures
 -------
 
@@ -93,4 +124,4 @@ placed cells                  106,869  106,400  110,152           108,258  110,2
 ============================= ======== ======== ======== ======== ======== ========
 
 r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27 at 0.800
-ns"). r29 and r30 are the layouts of release 1.2.
+ns"). r30 and r33 are the layouts of release 1.2.
