@@ -3,17 +3,17 @@ stavanger_dict,bench_bist_cycles,32398
 stavanger_dict,bench_peak_lane_pct,100
 stavanger_dict,bench_plain_lane_pct,100
 stavanger_dict,bench_sustained_lane_pct,98
-stavanger_dict,cell_area_um2,17370.7
+stavanger_dict,cell_area_um2,17290
 stavanger_dict,core_area_um2,90192.5
 stavanger_dict,die_area_um2,91497
 stavanger_dict,excepted_endpoints,42250
 stavanger_dict,exceptions,14
-stavanger_dict,hold_slack_ns,0.005422
+stavanger_dict,hold_slack_ns,0.005625
 stavanger_dict,max_delays_ns,0.851
 stavanger_dict,multicycles,3
 stavanger_dict,period_ns,0.851
-stavanger_dict,power_mw,179.304
-stavanger_dict,setup_slack_ns,0.030312
+stavanger_dict,power_mw,178.901
+stavanger_dict,setup_slack_ns,0.049128
 stavanger_dict,synth_cells,84524
-stavanger_dict,timed_endpoints,258829
-stavanger_dict,wire_length_um,1.90401e+06
+stavanger_dict,timed_endpoints,258834
+stavanger_dict,wire_length_um,1.89169e+06
