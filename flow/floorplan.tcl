@@ -137,18 +137,25 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set band_pins [format "%.2f-%.2f" [expr {$band_y0 + $halo}] [expr {$band_y1 - $halo}]]
 
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:$band_pins
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:$band_pins
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode tms tdi tdo trst_n}] -region bottom:*
+# The 1.25 GHz grade takes every pin of the 1.175 GHz grade (PIN_PLACEMENT,
+# flow/pins.tcl), so that either grade drops into the same slot. Pins placed so
+# stay where they are in the later pin placement of the flow.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:$band_pins
+  set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:$band_pins
+  set_io_pin_constraint -pin_names [port_names {scan_* test_mode tms tdi tdo trst_n}] -region bottom:*
 
-# The clock enters above the channel nearest the middle of the die, where its
-# trunk runs down to the band. Reset and TCK sit beside it.
-set middle [expr {$die_x1 / 2}]
-set trunk_x [lindex [lsort -real -index 0 [lmap center $channel_centers {
-  list [expr {abs($center - $middle)}] $center
-}]] 0 1]
-place_pin -pin_name clk -layer M7 -location [list $trunk_x $die_y1] -force_to_die_boundary
-set_io_pin_constraint -pin_names {rst_n tck} \
-  -region [format "top:%.2f-%.2f" [expr {$trunk_x - 10}] [expr {$trunk_x + 10}]]
+  # The clock enters above the channel nearest the middle of the die, where its
+  # trunk runs down to the band. Reset and TCK sit beside it.
+  set middle [expr {$die_x1 / 2}]
+  set trunk_x [lindex [lsort -real -index 0 [lmap center $channel_centers {
+    list [expr {abs($center - $middle)}] $center
+  }]] 0 1]
+  place_pin -pin_name clk -layer M7 -location [list $trunk_x $die_y1] -force_to_die_boundary
+  set_io_pin_constraint -pin_names {rst_n tck} \
+    -region [format "top:%.2f-%.2f" [expr {$trunk_x - 10}] [expr {$trunk_x + 10}]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+}

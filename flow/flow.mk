@@ -5,6 +5,9 @@ SYNTH_NETLIST = $(BUILD)/synth/stavanger_dict.v
 FLOW_WORK = $(abspath $(BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/stavanger_dict/base
 FLOORPLAN_HOOKS = $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl supply_pins.tcl layer_rc.tcl)
+ifeq ($(GRADE),1250)
+FLOORPLAN_HOOKS += flow/pins.tcl
+endif
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin. SDFH stays free so that repair can size
@@ -38,6 +41,21 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SDC)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk $(FLOORPLAN_HOOKS)
 	$(ORFS) do-floorplan
+
+# PIN PLACEMENT
+# The 1.25 GHz grade places its pins from flow/pins.tcl, which this target
+# writes from the 1.175 GHz grade's placed design, so that both grades drop
+# into one slot.
+PIN_FILE = flow/pins.tcl
+.PHONY: pin-placement
+
+pin-placement: $(FLOW_RESULTS)/3_place.odb
+	test "$(GRADE)" = 1175
+	PIN_FILE=$(abspath $(BUILD)/pins.tcl) $(ORFS) run RUN_SCRIPT=$(abspath scripts/write_pins.tcl) \
+	  RUN_LOG_NAME_STEM=write_pins > $(BUILD)/write_pins.log 2>&1 || (tail -5 $(BUILD)/write_pins.log; exit 1)
+	{ echo "# Pins of the 1.175 GHz grade, written by make pin-placement from its placed design."; \
+	  grep '^place_pin ' $(BUILD)/pins.tcl | grep -v -e '-pin_name VDD ' -e '-pin_name VSS '; } > $(PIN_FILE)
+	test $$(grep -c '^place_pin ' $(PIN_FILE)) -eq 627
 
 # PLACEMENT
 place: $(FLOW_RESULTS)/3_place.odb
