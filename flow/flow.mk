@@ -57,6 +57,15 @@ pin-placement: $(FLOW_RESULTS)/3_place.odb
 	  grep '^place_pin ' $(BUILD)/pins.tcl | grep -v -e '-pin_name VDD ' -e '-pin_name VSS '; } > $(PIN_FILE)
 	test $$(grep -c '^place_pin ' $(PIN_FILE)) -eq 627
 
+# A committed pin file that differs from the 1.175 GHz grade's placed design
+# fails here: the grades would no longer share their pins.
+.PHONY: pin-placement-check
+pin-placement-check: $(FLOW_RESULTS)/3_place.odb
+	cp $(PIN_FILE) $(BUILD)/pins.committed.tcl
+	$(MAKE) --no-print-directory pin-placement PIN_FILE=$(BUILD)/pins.current.tcl
+	diff $(BUILD)/pins.committed.tcl $(BUILD)/pins.current.tcl \
+	  && echo "pin placement: $(PIN_FILE) holds the pins of this layout"
+
 # PLACEMENT
 place: $(FLOW_RESULTS)/3_place.odb
 
