@@ -424,7 +424,8 @@ grade's locked limits and release 1.1's figures.
        lock's new file copied in. At the 1.2 commit the 1.175 GHz grade
        rebuilds r27's routed DEF, or is signed off again with every figure of
        release 1.1 kept.
-     - Both grades' ``make signoff`` in clean clones at the 1.2 commit.
+     - **open**: both grades' ``make signoff`` in clean clones at the 1.2
+       commit. The rebuild note is in the release notes' 1.2 section.
    * - R20
      - The locked netlist benches fix ``clk`` at 1.175 GHz, so the scan,
        four-state and SVF simulations cannot run at 0.800 ns without changing a
@@ -434,14 +435,15 @@ grade's locked limits and release 1.1's figures.
        period changes only the ratio of ``clk`` to TCK, and the notes say that
        the grade's period is not simulated there. The SVF's fixed wait holds at
        0.800 ns (32,398 cycles are about 1,300 of its 1,600 TCK).
-     - The three netlist simulations on the grade's netlist in ``make signoff
+     - The three netlist simulations on r33's netlist (``make GRADE=1250
+       scan-sim xprop-sim svf-sim``, all passed), and again in ``make signoff
        GRADE=1250``.
    * - R21
      - A shift view at 0.800 ns would have no sign-off run to be read back
        against, since the shift clock is 5 ns in both grades.
      - low
      - Func and capture views at 0.800 ns, shift at 5 ns, each at SS and FF.
-     - The grade's hand-off read-back (``make handoff GRADE=1250``).
+     - **open**: the grade's hand-off read-back (``make GRADE=1250 handoff``).
    * - R22
      - ``cells = 160000`` with the size check's ratio of 1.5 lets synthesis
        reach 240,000 cells, above the 110,000 that fit this machine in one
@@ -449,7 +451,7 @@ grade's locked limits and release 1.1's figures.
      - low
      - Kept in both grades. The setting is twice the level's estimate, and the
        grade has the same RTL. The area budget of R18 binds long before it.
-     - The size check in both grades' sign-off runs.
+     - The size check in both grades' record runs (rec30, rec33: passed).
 
 Found by mutation
 -----------------

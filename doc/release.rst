@@ -1,6 +1,154 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.25 GHz grade (``clk`` at 0.800 ns) of the same block
+beside the 1.175 GHz grade. Both grades have the RTL of release 1.1 (frozen at
+``bd9f099``), its testbench, outline, pins and supply straps, and both build
+from one checkout: ``make signoff`` builds the 1.175 GHz grade, ``make
+GRADE=1250 signoff`` the 1.25 GHz grade. One flow change reaches both grades,
+so the 1.175 GHz grade has a new layout (r30) with a record run of its own. The
+grade's layout is r34, which is r33 with the pins of the 1.175 GHz grade. The
+release run of both grades is still to come (see "Verdicts"). The run
+records "Run r27 at 0.800 ns: the 1.25 GHz grade before any change" and "Runs
+r28 to r34: the 1.25 GHz grade" give the runs behind each item.
+
+What changed, and what shows it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Grades. ``GRADE`` selects the sign-off configuration, the clock period
+  (``CLK_PERIOD_PS``, which the constraints read) and the build folder. The
+  grade's configuration and design description are written from the 1.175 GHz
+  ones by ``scripts/grade_config.py``, and ``make grade-config-check`` fails
+  on a stale copy. The grade's locked limits scale the macro power with the
+  clock. ``scripts/check_macro_power.py`` takes the grade.
+* Baseline. r27 at 0.800 ns missed setup by 20.7 ps at SS on twelve paths,
+  six stream inputs and six estimator paths, none through a macro
+  (``scripts/setup_classes.tcl``). The frozen core leaves 846 um2 for the
+  grade's netlist to grow.
+* Flow constraint. In the layout flow, ``scan_en`` and ``test_mode`` keep
+  their five mission cycles into the test enables of the TAP's clock gates,
+  where the ``clk`` to ``tck`` crossing bound gave them one. At 0.800 ns that
+  path was the worst of every repair (-37 ps). Sign-off modes hold both pins
+  and are unchanged. It moved the 1.175 GHz layout too.
+* Grade margin. The repair margins were measured again on the grade's layout,
+  and its routed hold margin is 7 ps (6.6 ps largest error of its routed
+  extraction, against 5.4 ps on r24). The 1.175 GHz grade keeps 6 ps.
+* Tried and taken back: the hold cells barred from setup and design repair
+  (runs r31 and r32). Hold repair then had to pad what the small HB buffers
+  had padded on the way, and at 1.175 GHz the hold cells rose from 675 to
+  2,097 and the routed setup fell from +43.6 to +7.3 ps.
+* Pins. The flow places pins by the cells that they connect to, so the grade's
+  own netlist moved 579 of its 627 signal pins (r33). The grade now places every
+  signal pin from ``flow/pins.tcl``, written from the 1.175 GHz grade's placed
+  design by ``make pin-placement`` and checked against it by ``make
+  pin-placement-check`` (in CI), and r34's abstract matches r30's in outline,
+  pins and straps.
+* Checks. CI builds the grade's synthesis and placement beside the 1.175 GHz
+  flow and runs its early check and floorplan check. The grade's hand-off
+  read-back compares its abstract with the 1.175 GHz grade's
+  (``scripts/handoff_compare_abstracts.py``). ``scripts/leakage_ss.tcl``
+  gives leakage at SS by threshold voltage.
+* ``runs/signoff.csv`` holds the figures of r30 (record run rec30). The grade's
+  row follows from the record run of r34 (see "Verdicts").
+
+Targets
+~~~~~~~
+
+================================= ======================== =========== =========== ===========
+target                            limit                    r27 (1.1)   r30 (1.2,   r33 (1.2,
+                                                                       1.175 GHz)  1.25 GHz)
+================================= ======================== =========== =========== ===========
+setup slack at SS, every mode     at least +20 ps (1.175), +30.3 ps    +49.1 ps    +29.3 ps
+                                  +10 ps (1.25 GHz)
+hold slack at FF, every mode      at least 0               +5.4 ps     +5.6 ps     +6.4 ps
+hold repair cells                 at most 1,770 (1.1)      1,095       675         744
+logic power at full insert load   at most 40.6 mW (1.1)    36.1 mW     35.5 mW     37.8 mW
+power at full insert load                                  160.6 mW    159.9 mW    169.1 mW
+power in parallel BIST            at most 185.9 mW (1.1)   179.3 mW    178.9 mW    189.4 mW
+standard-cell area                under 17,956 um2 (1.1)   17,371 um2  17,290 um2  17,419 um2
+placed cells                      under 120,642 (1.1)      106,869     106,400     108,259
+clock insertion at SS, func, bist at most 380 ps           360.8 ps    355.7 ps    360.1 ps
+least macro lead at FF            no lag                   31.5 ps     25.4 ps     22.3 ps
+worst macro input hold at FF      at least 0               +19.2 ps    +16.4 ps    +21.7 ps
+static IR drop, VDD and VSS       at most 2.4%             1.18, 1.23% 1.37, 1.35% 1.22, 1.33%
+SLVT share                        at most 35%              6.4%        6.4%        7.8%
+cell leakage at SS                                         987 uW      948 uW      1,038 uW
+scan chains                       16, within 1%            1,440-1,441 1,440-1,441 1,440-1,441
+lockup latches                                             915         916         956
+outline                           at most 91,500 um2       91,497 um2  91,497 um2  91,497 um2
+================================= ======================== =========== =========== ===========
+
+Limits marked (1.1) are the targets of release 1.1, which the 1.175 GHz grade
+keeps. The grade's column is r33. r34, the grade's release layout, has the same
+netlist with the 1.175 GHz grade's pins, 1,045 hold cells, 17,536 um2 of
+standard cells and 108,980 placed cells, and +24.3 ps of setup and +7.1 ps of
+hold on the flow's routed extraction; its sign-off figures follow from its
+record run. Every power figure is an estimate, because the SRAM models are typical
+only, and the leakage at SS (``scripts/leakage_ss.tcl``) counts the standard
+cells only. The 1.25 GHz grade draws 9.2 mW more at full insert load and
+10.5 mW more in BIST, mostly in the macros, whose power scales with the clock.
+
+Verdicts
+~~~~~~~~
+
+* Record run rec30 on r30 (``signoff run signoff/stavanger_dict.toml --record``,
+  commit ``c6565ad``): SIGNOFF PASS, 28 passed, frozen, antenna, rebuilt,
+  levels, faults and record not applicable.
+* Record run rec33 on r33 (``signoff run signoff/stavanger_dict_1250.toml
+  --record``, commit ``b5ccd4d``): SIGNOFF PASS, 28 passed, frozen, antenna,
+  rebuilt, levels, faults and record not applicable.
+* The project's checks on r33: macro power on both workloads, worst macro input
+  hold +21.7 ps, clock report (insertion 293.9 to 360.1 ps at SS, least macro
+  lead 22.3 ps, no hold cell in a macro input cone), SLVT share 7.8%, floorplan
+  and scan check, flow gate, scan-shift, four-state and the three BIST SVF
+  netlist simulations: all passed. On r30: macro power on both workloads, worst
+  macro input hold +16.4 ps, clock report (insertion 301.5 to 355.7 ps, least
+  lead 25.4 ps, one hold cell in a macro input cone), SLVT share 6.4%,
+  floorplan and scan check: all passed, and the flow gate, equivalence and
+  netlist simulations passed in CI.
+* ``.ci/run`` on a clean clone at ``c6565ad``: 15 of 15 steps in 19 minutes,
+  with the routed DEF of r30.
+* The drop-in comparison of the abstracts (outline, pins, M8 and M9 straps),
+  each abstract written by the hand-off's own step: r33 against r30 failed on
+  579 moved pins, r34 against r30 passed, and r30 against release 1.1's r27
+  passed.
+* Not yet run: the record run of r34, ``make signoff`` of both grades at one
+  release commit in clean clones, and ``make handoff`` of both grades with their
+  read-backs. Release 1.2 is not released until they pass.
+
+Rebuilding releases 1.1 and 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 rebuilds from ``774f55f`` and release 1.0.1 from ``053a82a``, each in
+a clean clone with ``make signoff`` and ``make handoff``. The lock check compares
+every locked file, and those commits predate the grade's limits, so
+``signoff/stavanger_dict_1250.limits.toml`` of this release must be copied into
+the clone before ``make signoff``. Nothing else of the older commit changes.
+
+What stays weak
+~~~~~~~~~~~~~~~
+
+Every weakness of release 1.1 stands, but for the one below that the grade's
+runs measured. New with release 1.2:
+
+* The hold cells are free to every repair, so design and setup repair use HB1xp67
+  as a small buffer (about 1,400 cells in r30 and 1,700 in r33). Barring them
+  there (runs r31 and r32) tripled the hold repair cells at 1.175 GHz and cost
+  36 ps of routed setup, because those small buffers pad hold on the way.
+* The locked netlist benches run the 1.25 GHz grade's netlist with a 1.175 GHz
+  ``clk`` in zero delay, so the grade's period is not simulated there. The
+  signoff bench runs the RTL at each grade's own clock (32,363 BIST cycles at
+  1.25 GHz against 32,398).
+* The grade's routed extraction reads hold at FF up to 6.6 ps above sign-off on
+  long stream input nets, so its routed margin is 7 ps and the 1.175 GHz grade's
+  stays 6 ps from r24. The margins before routing were not measured on r30.
+* Key bank 4's clock leads its input registers by 22.3 ps at FF in the 1.25 GHz
+  grade and 25.4 ps in r30, against 31.5 ps in r27; none lags.
+* r30 has one hold cell in a macro input cone, which r27 had not.
+
 Release 1.1
 -----------
 
@@ -149,7 +297,8 @@ Rebuilding release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0.1 rebuilds from its commit: ``git checkout 053a82a`` in a clean clone,
-then ``make signoff`` and ``make handoff``. The testbench of that commit is the one
+then ``make signoff`` and ``make handoff`` (since release 1.2 with the grade's
+limits file copied in first, as the 1.2 section says). The testbench of that commit is the one
 that the lock holds, and its flow, constraints and ``runs/signoff.csv`` are those of
 r24.
 

@@ -726,9 +726,14 @@ run r29 routes with +29.3 ps of setup at SS at sign-off. Release 1.2 changes
 the flow in two places. A constraint of the flow mode gives ``scan_en`` and
 ``test_mode`` five mission periods into the test enables of the TAP's clock
 gates as well, in both grades, and the grade's routed hold margin is 7 ps
-(below, run record "Runs r28 to r33"). Vt swaps, sizing and the clock tree
+(below, run record "Runs r28 to r34"). Vt swaps, sizing and the clock tree
 are the flow's own. No SLVT target, useful skew or RTL change was
 needed, and the RTL stays frozen at ``bd9f099`` for both grades.
+
+The grade takes every signal pin of the 1.175 GHz grade from
+``flow/pins.tcl``, which ``make pin-placement`` writes from that grade's
+placed design. The flow would otherwise place the pins by the grade's own
+netlist, which moved 579 of 627 of them (r33).
 
 The repair margins of section "Timing repair margins" were measured again
 on the grade's layout r29 in the same way. Before routing the estimates err
@@ -736,7 +741,7 @@ by up to 48 ps (31 ps on r24), so repair there still aims at 0 ps. The routed
 extraction read hold at FF up to 6.6 ps above sign-off (two stream inputs
 with 19 ps or more at sign-off), so by the same rule the grade's routed
 repair aims at 7 ps. Its setup was pessimistic at every end under 60 ps, and
-the setup margin stays 0 (run record "Runs r28 to r33").
+the setup margin stays 0 (run record "Runs r28 to r34").
 
 IR drop
 ~~~~~~~

@@ -351,6 +351,94 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (full7), 29 passed, record compared with rec27; same routed and final DEF as rec27; every project check passed
+   * - r27 at 0.800 ns, before any change (b1250_timing)
+     - a9bba5b
+     - 2
+     - sign-off timing of r27's layout at 0.800 ns
+     - 106,869
+     - -20.7 (SS)
+     - -0.096
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 12 endpoints miss: 6 stream inputs, 6 estimator paths; none through a macro
+   * - r28 1.25 GHz grade on release 1.1's flow
+     - a9bba5b
+     - 2
+     - global route (1 edge over)
+     - n/a
+     - -19.8 (global route, scan_en to a TAP clock gate)
+     - n/a
+     - n/a
+     - 1
+     - not routed
+     - synthesis at 800 ps: 84,868 cells, +21 um2
+   * - r29 scan_en five cycles into the TAP's clock gates (g29_slack; rec29 stopped)
+     - 7861c03
+     - 2
+     - final GDS, sign-off timing; rec29 stopped after 21 checks passed
+     - 108,258
+     - +29.3 (SS, g29_slack)
+     - 0
+     - +6.0 (FF, g29_slack)
+     - 0
+     - 0
+     - 743 hold cells; SLVT 7.8%; superseded by r33
+   * - r31 1.175 GHz, hold cells barred from setup and design repair
+     - 7861c03 and a change not kept
+     - 2
+     - final GDS
+     - 110,152
+     - +7.3 (routed extraction)
+     - 0
+     - +6.1 (routed extraction)
+     - 0
+     - 0
+     - rejected: 2,097 hold cells against 675 in r30
+   * - r32 1.25 GHz, hold cells barred from setup and design repair
+     - 7861c03 and a change not kept
+     - 2
+     - final GDS
+     - 110,274
+     - +10.7 (routed extraction)
+     - 0
+     - +6.3 (routed extraction)
+     - 0
+     - 0
+     - rejected: 951 hold cells against 743, setup -10 ps
+   * - r33 1.25 GHz, routed hold margin 7 ps; record run rec33
+     - b5ccd4d
+     - 2
+     - final GDS, whole sign-off with --record
+     - 108,259
+     - +29.3 (SS, rec33)
+     - 0
+     - +6.4 (FF, rec33)
+     - 0
+     - 0
+     - SIGNOFF PASS (rec33), 28 passed; 744 hold cells; 189.4 mW BIST, 169.1 mW full insert (logic 37.8); IR 1.22% and 1.33%; insertion 360.1 ps SS; least macro lead 22.3 ps; SLVT 7.8%; 579 pins differ from r30's
+   * - r30 1.175 GHz with the flow-mode constraint fix; record run rec30
+     - c6565ad
+     - 2
+     - final GDS, whole sign-off with --record
+     - 106,400
+     - +49.1 (SS, rec30)
+     - 0
+     - +5.6 (FF, rec30)
+     - 0
+     - 0
+     - SIGNOFF PASS (rec30), 28 passed; 675 hold cells; 178.9 mW BIST, 159.9 mW full insert (logic 35.5); IR 1.37% and 1.35%; insertion 355.7 ps SS; least macro lead 25.4 ps; CI 15 of 15 on its DEF
+   * - r34 1.25 GHz with the pins of the 1.175 GHz grade
+     - 756b115
+     - 2
+     - final GDS; record run not finished
+     - 108,980
+     - +24.3 (routed extraction)
+     - 0
+     - +7.1 (routed extraction)
+     - 0
+     - 0
+     - 1,045 hold cells; abstract equal to r30's (drop-in read-back)
 
 Records
 -------
@@ -371,5 +459,7 @@ Records
 * ``r24_baseline.rst``: r24 measured before release 1.1: power by group and unit, hold buffers by class, setup paths through hold buffers.
 * ``r25_hold_repair.rst``: clock gates from synthesis, the repair margins, hold cells and the hold repair on the routed design.
 * ``r27_release.rst``: the record run of r25, the frozen outline and port buffers of r26 and r27, and release 1.1.
+* ``r27_grade_baseline.rst``: r27 timed at 0.800 ns before any change for the 1.25 GHz grade: failing paths by class, the worst paths split, the area budget.
+* ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
 
-Pictures of r06, r16, r17, r23, r24, r25 and r27 are in ``pictures/``; the README's picture is r27.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29 and r30 are in ``pictures/``; the README's picture is r30.

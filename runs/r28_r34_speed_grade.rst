@@ -1,4 +1,4 @@
-Runs r28 to r33: the 1.25 GHz grade
+Runs r28 to r34: the 1.25 GHz grade
 ===================================
 
 The grade builds with ``make GRADE=1250``: the same RTL, flow and outline as
@@ -101,27 +101,62 @@ r33 is r29 with ``ROUTED_HOLD_MARGIN = 7`` for the grade. It is the same
 layout up to the routed repair, which inserted 8 hold buffers instead of 7
 and left hold at 7.13 ps and setup at 20.98 ps on its extraction.
 
+r33 passed the whole sign-off run with ``--record`` (rec33 at ``b5ccd4d``:
+SIGNOFF PASS, 28 passed, setup +29.3 ps at SS, hold +6.4 ps at FF).
+
+r34: the pins of the 1.175 GHz grade (``756b115``)
+--------------------------------------------------
+
+The drop-in read-back (``scripts/handoff_compare_abstracts.py``) of r33's
+abstract against r30's failed on the pins::
+
+    pins FAIL: 579 differences (629 pins, 629 in the reference (627 signal, 2 supply), ...)
+      pin m_axis_tdata[0]: new M4 RECT 321.432 115.68 321.516 115.704, reference M4 RECT 321.432 97.728 321.516 97.752
+
+The flow places the pins twice, in the floorplan by region and again after
+the first global placement by the cells they connect to. The grade's netlist
+differs from the 1.175 GHz grade's, so 579 of its 627 signal pins landed
+elsewhere, though outline and straps matched. The grade now places every
+signal pin from ``flow/pins.tcl``, which ``make pin-placement`` writes from
+the 1.175 GHz grade's placed design, and the later pin placement leaves
+pins placed so where they are (``Number of I/O 0``). ``make
+pin-placement-check`` fails when the committed file no longer holds the
+1.175 GHz grade's pins. r30 itself does not change.
+
+r34's abstract matches r30's::
+
+    PASS abstracts match: outline, 629 pins and the M8 and M9 straps of VDD, VSS
+
+With the pins of the 1.175 GHz grade the stream pins sit where that grade's
+placement put them, and r34 came out with +14.9 ps after the clock tree,
++2.6 ps after global routing and +24.3 ps of setup and +7.1 ps of hold on the
+routed extraction.
+
 Figures
 -------
 
-============================= ======== ======== ======== ======== ======== ========
-figure                        r27      r30      r31      r28      r29      r32
-============================= ======== ======== ======== ======== ======== ========
-grade (GHz)                   1.175    1.175    1.175    1.25     1.25     1.25
-worst setup after the tree    +10.9    +17.3    +15.9    -37.2    -4.9     -7.9
-(ps, flow)                                               (scan_en)
-worst setup after global      +24.9    +45.3    +20.8    -19.8    +15.9    -2.8
-route (ps, flow)                                         (scan_en)
-worst setup, routed (ps)      +29.4    +43.6    +7.3     not      +21.0    +10.7
-                                                         routed
-worst hold, routed (ps)       +6.6     +6.1     +6.1              +6.6     +6.3
-hold cells                    1,095    675      2,097             743      951
-other HB cells                1,478    1,422    167               1,682    118
-standard-cell area (um2)      17,371   17,290   17,508   17,534   17,419   17,533
-                                                         (global
-                                                         route)
-placed cells                  106,869  106,400  110,152           108,258  110,274
-============================= ======== ======== ======== ======== ======== ========
+========================== ======= ======= ======= ========= ======= ======= ======= =======
+figure                     r27     r30     r31     r28       r29     r32     r33     r34
+========================== ======= ======= ======= ========= ======= ======= ======= =======
+grade (GHz)                1.175   1.175   1.175   1.25      1.25    1.25    1.25    1.25
+worst setup after the tree +10.9   +17.3   +15.9   -37.2     -4.9    -7.9    -4.9    +14.9
+(ps, flow)                                         (scan_en)
+worst setup after global   +24.9   +45.3   +20.8   -19.8     +15.9   -2.8    +15.9   +2.6
+route (ps, flow)                                   (scan_en)
+worst setup, routed (ps)   +29.4   +43.6   +7.3    not       +21.0   +10.7   +21.0   +24.3
+                                                   routed
+worst hold, routed (ps)    +6.6    +6.1    +6.1              +6.6    +6.3    +7.1    +7.1
+setup at SS, sign-off (ps) +30.3   +49.1                     +29.3           +29.3
+hold at FF, sign-off (ps)  +5.4    +5.6                      +6.0            +6.4
+hold cells                 1,095   675     2,097             743     951     744     1,045
+other HB cells             1,478   1,422   167               1,682   118     1,682   1,409
+standard-cell area (um2)   17,371  17,290  17,508  17,534    17,419  17,533  17,419  17,536
+                                                   (global
+                                                   route)
+placed cells               106,869 106,400 110,152           108,258 110,274 108,259 108,980
+========================== ======= ======= ======= ========= ======= ======= ======= =======
 
-r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27 at 0.800
-ns"). r30 and r33 are the layouts of release 1.2.
+Sign-off figures are those of rec27 and full7 (r27), rec30 (r30), g29_slack (r29)
+and rec33 (r33). r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
+at 0.800 ns"). r30 and r34 are the layouts of release 1.2. r34 has 301 hold
+cells more than r33. Where they sit was not analysed.

@@ -7,82 +7,72 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-This is release 1.1 (see `doc/release.rst`). Its figures come from layout r27 and
-the sign-off run full7 at commit `774f55f`; those of release 1.0.1 from r24 and
-full6 at `053a82a`.
+This is release 1.2, a candidate: it adds a 1.25 GHz grade (`clk` at 0.800 ns) of the
+same block beside the 1.175 GHz grade, and both build from this checkout
+(`make GRADE=1250 ...` for the faster grade). Release 1.1's figures come from layout
+r27 and sign-off run full7 at commit `774f55f`. Release 1.2's come from layout r30
+(1.175 GHz, record run rec30 at `c6565ad`) and, for the 1.25 GHz grade, from r33
+(record run rec33 at `b5ccd4d`). The grade's release layout is r34, which is r33 with
+the pins of the 1.175 GHz grade (commit `756b115`). Its record run has not finished.
 
-![routed layout r27: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
+![routed layout r30: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.0.1: r24, full6 | 1.1: r27, full7 |
-|---|---|---|---|
-| setup at SS (0.63 V, 100 C), every mode | 1.1: >= +20 ps at 0.851 ns | +25.6 ps | +30.3 ps |
-| hold at FF, every mode | >= 0 | +11.8 ps | +5.4 ps |
-| hold repair cells | 1.1: <= 1,770 | 3,540 | 1,095 (HB cells) |
-| logic power, full insert load (typical) | 1.1: <= 40.6 mW | 45.2 mW (169.6 mW in all) | 36.1 mW (160.6 mW in all) |
-| power, parallel BIST (typical) | 1.1: <= 185.9 mW | 185.9 mW | 179.3 mW |
-| standard-cell area | 1.1: under 18,138 um2 less the hold area removed (182 um2) | 18,138 um2 | 17,371 um2 |
-| placed cells | 1.1: under 120,642 | 120,642 | 106,869 |
-| cells synthesized at LANES = 2 | plan 80,000, corrected to about 93,000 | 96,088 | 84,524 (clock gates in place of enable multiplexers) |
-| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% |
-| index latency without bank conflict | <= 9 cycles | 8 | 8 |
-| BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 |
-| BIST fault classes | stuck-at, transition, coupling, address decoder | nine planted faults read back on RTL and netlists | the same, and the SVF on the r27 netlist |
-| outline | <= 91,500 um2 | 91,497 um2 | 91,497 um2 |
-| utilization, aspect | 63% at start, <= 1.3 | 65.4%, 1.13 | 64.6%, 1.13 |
-| scan | 16 chains within 1% | 1,440 to 1,441 flops, 261 lockups | 1,440 to 1,441 flops, 915 lockups |
-| SLVT share | <= 35% | 4.5% | 6.4% |
-| clock insertion, func and bist, SS | <= 380 ps | 350.2 ps | 360.8 ps |
-| macro clock at FF | no lag | least lead 11.6 ps | least lead 31.5 ps |
-| static IR drop per rail at 1x load | <= 2.4% | VDD 1.24%, VSS 1.70% | VDD 1.18%, VSS 1.23% |
-| global route overflow, router DRC, DRC, LVS | 0, 0, clean, clean | as the limit | as the limit |
-| equivalence, gate-level bench | proved, passes | proved, 22 of 22 | proved, 22 of 22 |
-| mutants (all, control) | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| coverage, lines and branches | 90% | 99.4%, 96.9% | 99.4%, 96.9% |
+| target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, rec30 | 1.2, 1.25 GHz: r33, rec33 |
+|---|---|---|---|---|
+| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +30.3 ps | +49.1 ps | +29.3 ps |
+| hold at FF, every mode | >= 0 | +5.4 ps | +5.6 ps | +6.4 ps |
+| hold repair cells | 1.175 GHz: <= 1,770 | 1,095 | 675 | 744 |
+| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.1 mW (160.6 mW in all) | 35.5 mW (159.9 mW in all) | 37.8 mW (169.1 mW in all) |
+| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 179.3 mW | 178.9 mW | 189.4 mW |
+| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,371 um2 | 17,290 um2 | 17,419 um2 |
+| placed cells | 1.175 GHz: under 120,642 | 106,869 | 106,400 | 108,259 |
+| cells synthesized at LANES = 2 | about 93,000 | 84,524 | 84,524 | 84,842 |
+| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
+| BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 | 32,363 |
+| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.6%, 1.13 | 91,497 um2, 64.5%, 1.13 | 91,497 um2, 64.6%, 1.13 |
+| pins and supply straps | the same in both grades | | the drop-in reference | r33: 579 pins moved; r34: equal to r30's |
+| scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 956 lockups |
+| SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,038 uW) |
+| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 35.5 mW (159.9 mW in all)ION | 360.1 ps |
+| macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.3 ps |
+| static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.22%, VSS 1.33% |
+| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit | as the limit |
+| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% |
 
-Power figures are estimates, because the SRAM models are typical only.
+Power figures are estimates, because the SRAM models are typical only. The signoff
+bench runs each grade's RTL at that grade's clock. The locked netlist benches (scan,
+four-state, SVF) run both grades' netlists at 1.175 GHz in zero delay, so the
+1.25 GHz period is not simulated there.
 
 ## Status
 
-The design is **signed off** and meets every target of the table. `make signoff`,
-run once and uninterrupted in a clean clone at commit `774f55f` with four layout
-threads (86 minutes), built layout r27 and ran the whole sign-off run full7 with
-the release bars: SIGNOFF PASS, 29 checks passed, five had nothing to judge (no
-frozen layout, no antenna rules in the kit, no rebuilt view, no hardened block, no
-planted fault), and the record check compared its figures with those of the record
-run rec27 on the same layout. Every project check in the same target passed,
-the full insert load among them (160.6 mW). `make handoff` then built the views from that run and passed every read-back
-check. `.ci/run` on another
-clean clone of `774f55f` passed 11 of 11 steps in 19 minutes. Later commits change
-documents and restate the port buffer script (`3c4bbea`); the flow rebuilt after it
-gave the routed DEF of r27 byte for byte. `signoff/pending` is empty.
+Release 1.1 is **signed off** (run full7). For release 1.2 both grades pass a whole
+sign-off run with `--record` on their layouts (rec30 and rec33: SIGNOFF PASS, 28
+passed), and the project's own checks passed on r33 (macro power, macro input hold,
+clock report, SLVT share, floorplan and scan, flow gate, scan, four-state and three SVF
+netlist simulations). `.ci/run` on a clean clone of `c6565ad` passed 15 of 15 steps in
+19 minutes and built r30's routed DEF. The drop-in comparison then found r33's pins
+moved against r30's (579 of 627); r34 takes r30's pins and its abstract matches r30's.
+**Still open** for release 1.2: the record run of r34, `make signoff` of both grades at
+one release commit in clean clones, and both hand-offs with their read-backs.
+`signoff/pending` is empty.
 
-The RTL is frozen at commit `bd9f099` (see the specification, section "RTL
-freeze"). `runs/README.rst` has every run; the run records "Run r24: power and
-hold repair before any change", "Run r25: clock gating in synthesis and hold
-repair on the routed design" and "Run r27: release 1.1" are the last ones.
+The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
+"RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
+records "Run r27 at 0.800 ns: the 1.25 GHz grade before any change" and "Runs r28 to
+r34: the 1.25 GHz grade" are the last ones.
 
 ## Known weaknesses
 
-Each is told in full in the release notes, section "What stays weak".
+The ones that matter to integration. The release notes, section "What stays weak",
+give every one in full.
 
-- The pipeline model covers one bank and chunks of at most four groups.
-- No status read can be captured inside the BIST done crossing after an abort.
-- Dropping the entry count reload at a fallback shows at no port.
-- Four mutants of the sign-off draw and two of the control draw survive, each with its reason.
-- Stream behaviour while `test_mode` is high in mission traffic is not specified.
-- The BIST pattern-timing assertion can fire from a random start before reset.
 - SRAM views are typical only: slacks through macros and all power figures are estimates.
 - `trst_n` must be low at power-on until `rst_n` is released; the SVF waits a fixed 1,600 TCK.
-- Idempotent coupling between two words is not planted in the SRAM models.
-- The routed repair counts port budgets from the tree step's reference register.
-- Repair before routing still pads ends whose estimate is pessimistic (1,094 of 1,095 hold cells).
-- The clock network draws more than in r24, and its buffers were not resized.
-- Design and setup repair also use the hold cell HB1xp67 as a small buffer.
-- The clock gates that synthesis infers are not behind the RTL's wrapper.
-- The worst IR cells are large clock buffers on the M2 rail.
-- The hand-off timing views are read back within a wide window.
-- The cause of the M6 short of the old router seed is unknown.
-- Layout runs are pinned to four threads.
+- Stream behaviour while `test_mode` is high in mission traffic is not specified.
+- No BIST status read can be captured inside the done crossing after an abort.
+- The hand-off timing views are read back within a wide window (up to 71 ps at SS).
+- The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
 
 ## Layout of the repository
 
@@ -115,11 +105,19 @@ Only a SIGNOFF PASS of the `signoff` command is a sign-off.
     make model       # protocol models (outside CI; needs Debian's rumur)
     make cases       # regenerate the bench vectors from the reference model
 
-`make ci` runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`, the
-flow at full size through detailed routing, a gate on the routed database (slack,
-constraint gaps, macros, supply pins, unrouted nets, router DRC), `signoff run --early`
-on the placed DEF, the floorplan and scan check, the equivalence proof of the routed
-netlist and three netlist simulations (scan shift, four-state, and the BIST SVF on a good
-part and two faulty ones). A clean clone at commit `774f55f` took 19 minutes with 11
-steps passed and none failed, and built the routed layout of r27 exactly.
+`GRADE=1250` on any of these builds the 1.25 GHz grade instead, into `build/g1250`
+(`make GRADE=1250 signoff`, then `make GRADE=1250 handoff` after the 1.175 GHz
+grade's `make handoff`, whose abstract the grade's read-back compares with).
+
+`make ci` runs, for the 1.175 GHz grade, the model tests, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow at full size through detailed routing, a
+gate on the routed database (slack, constraint gaps, macros, supply pins, unrouted nets,
+router DRC), `signoff run --early` on the placed DEF, the floorplan and scan check, the
+equivalence proof of the routed netlist and three netlist simulations (scan shift,
+four-state, and the BIST SVF on a good part and two faulty ones). Beside them it runs,
+for the 1.25 GHz grade, the check that its configuration is current, its synthesis,
+its placement with `signoff run --early` and the floorplan and scan check; the grade's
+routing and sign-off run only in `make GRADE=1250 signoff`. A clean clone at commit
+`c6565ad` took 19 minutes with 15 steps passed and none failed, and built the routed
+layout of r30 exactly.
 `build/` holds every result; make it a link to a scratch folder.
