@@ -51,7 +51,8 @@ PIN_FILE = flow/pins.tcl
 
 pin-placement: $(FLOW_RESULTS)/3_place.odb
 	test "$(GRADE)" = 1175
-	PIN_FILE=$(abspath $(BUILD)/pins.tcl) $(ORFS) run RUN_SCRIPT=$(abspath scripts/write_pins.tcl) \
+	rm -f $(BUILD)/pins.tcl
+	PIN_OUTPUT=$(abspath $(BUILD)/pins.tcl) $(ORFS) run RUN_SCRIPT=$(abspath scripts/write_pins.tcl) \
 	  RUN_LOG_NAME_STEM=write_pins > $(BUILD)/write_pins.log 2>&1 || (tail -5 $(BUILD)/write_pins.log; exit 1)
 	{ echo "# Pins of the 1.175 GHz grade, written by make pin-placement from its placed design."; \
 	  grep '^place_pin ' $(BUILD)/pins.tcl | grep -v -e '-pin_name VDD ' -e '-pin_name VSS '; } > $(PIN_FILE)

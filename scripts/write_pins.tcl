@@ -1,3 +1,3 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-write_pin_placement $::env(PIN_FILE)
+write_pin_placement $::env(PIN_OUTPUT)

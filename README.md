@@ -84,9 +84,10 @@ give every one in full.
 | `tests/cases/` | bench vectors written by `model/make_cases.py`, the BIST SVF written by `scripts/bist_svf.py` |
 | `murphi/` | protocol models of the probe pipeline and the page messages |
 | `constraints/` | SDC for the five modes |
-| `flow/` | layout settings and hooks: floorplan, power grid, scan, clock tree, routing |
+| `flow/` | layout settings and hooks: floorplan, power grid, scan, clock tree, routing; `pins.tcl`, the pins of both grades, written by `make pin-placement` |
 | `scripts/` | the project's own checks and tools: floorplan and scan, flow gate, SLVT share, clock report, power sources, macro power, IR drop per layer, hand-off read-back, pictures |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both grades (the 1.25 GHz one written by `scripts/grade_config.py`), locked limits, open items |
+| `designs/` | the 1.25 GHz grade's design description, written by `scripts/grade_config.py` from `design.json` |
 | `doc/` | specification, interface, design review, memory BIST and TAP (`test.rst`), integration notes, release notes |
 | `runs/` | runs table, records, pictures and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names a particular tool: versions, recipes, the synthesis script |
