@@ -431,7 +431,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
    * - r34 1.25 GHz with the pins of the 1.175 GHz grade
      - 756b115
      - 2
-     - final GDS; record run not finished
+     - final GDS; record run rec34 stopped unfinished (11 checks passed)
      - 108,980
      - +24.3 (routed extraction)
      - 0

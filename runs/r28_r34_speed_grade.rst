@@ -123,6 +123,11 @@ pins placed so where they are (``Number of I/O 0``). ``make
 pin-placement-check`` fails when the committed file no longer holds the
 1.175 GHz grade's pins. r30 itself does not change.
 
+The first CI run with the pin check (``9dc03a9``) failed that step: the
+check's ``PIN_FILE`` override reached the layout run through make, so the pin
+list was written elsewhere and the step found no file. The script now writes
+to its own variable and the old list is removed first (``79cf859``).
+
 r34's abstract matches r30's::
 
     PASS abstracts match: outline, 629 pins and the M8 and M9 straps of VDD, VSS
@@ -159,4 +164,6 @@ placed cells               106,869 106,400 110,152           108,258 110,274 108
 Sign-off figures are those of rec27 and full7 (r27), rec30 (r30), g29_slack (r29)
 and rec33 (r33). r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
 at 0.800 ns"). r30 and r34 are the layouts of release 1.2. r34 has 301 hold
-cells more than r33. Where they sit was not analysed.
+cells more than r33. Where they sit was not analysed. A record run of r34
+(rec34) was started and stopped unfinished, to leave the machine to CI, after
+eleven checks had passed; r34 has no sign-off figures yet.

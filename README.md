@@ -50,8 +50,8 @@ Release 1.1 is **signed off** (run full7). For release 1.2 both grades pass a wh
 sign-off run with `--record` on their layouts (rec30 and rec33: SIGNOFF PASS, 28
 passed), and the project's own checks passed on r33 (macro power, macro input hold,
 clock report, SLVT share, floorplan and scan, flow gate, scan, four-state and three SVF
-netlist simulations). `.ci/run` on a clean clone of `c6565ad` passed 15 of 15 steps in
-19 minutes and built r30's routed DEF. The drop-in comparison then found r33's pins
+netlist simulations). `.ci/run` on a clean clone of `79cf859` passed 16 of 16 steps in
+23 minutes and built r30's routed DEF. The drop-in comparison then found r33's pins
 moved against r30's (579 of 627); r34 takes r30's pins and its abstract matches r30's.
 **Still open** for release 1.2: the record run of r34, `make signoff` of both grades at
 one release commit in clean clones, and both hand-offs with their read-backs.
@@ -118,7 +118,9 @@ equivalence proof of the routed netlist and three netlist simulations (scan shif
 four-state, and the BIST SVF on a good part and two faulty ones). Beside them it runs,
 for the 1.25 GHz grade, the check that its configuration is current, its synthesis,
 its placement with `signoff run --early` and the floorplan and scan check; the grade's
-routing and sign-off run only in `make GRADE=1250 signoff`. A clean clone at commit
-`c6565ad` took 19 minutes with 15 steps passed and none failed, and built the routed
-layout of r30 exactly.
+routing and sign-off run only in `make GRADE=1250 signoff`. A check that the committed
+pin list (`flow/pins.tcl`) still holds the 1.175 GHz grade's pins runs after the layout.
+A clean clone at commit `79cf859` took 23 minutes with 16 steps passed and none failed
+(with a sign-off run beside it on the machine), and built the routed layout of r30
+exactly.
 `build/` holds every result; make it a link to a scratch folder.
