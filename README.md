@@ -33,7 +33,7 @@ the pins of the 1.175 GHz grade (commit `756b115`). Its record run has not finis
 | pins and supply straps | the same in both grades | | the drop-in reference | r33: 579 pins moved; r34: equal to r30's |
 | scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 956 lockups |
 | SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,038 uW) |
-| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 35.5 mW (159.9 mW in all)ION | 360.1 ps |
+| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 355.7 ps | 360.1 ps |
 | macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.3 ps |
 | static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.22%, VSS 1.33% |
 | overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit | as the limit |
