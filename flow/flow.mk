@@ -43,29 +43,32 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk $(FL
 	$(ORFS) do-floorplan
 
 # PIN PLACEMENT
-# The 1.25 GHz grade places its pins from flow/pins.tcl, which this target
+# The 1.25 GHz grade places its pins from flow/pins.tcl, which pin-placement
 # writes from the 1.175 GHz grade's placed design, so that both grades drop
-# into one slot.
+# into one slot. pin-placement-check fails when the committed file no longer
+# holds that grade's pins.
 PIN_FILE = flow/pins.tcl
-.PHONY: pin-placement
+PIN_COUNT = 627
 
-pin-placement: $(FLOW_RESULTS)/3_place.odb
+define PIN_LIST_RECIPE
 	test "$(GRADE)" = 1175
 	rm -f $(BUILD)/pins.tcl
 	PIN_OUTPUT=$(abspath $(BUILD)/pins.tcl) $(ORFS) run RUN_SCRIPT=$(abspath scripts/write_pins.tcl) \
 	  RUN_LOG_NAME_STEM=write_pins > $(BUILD)/write_pins.log 2>&1 || (tail -5 $(BUILD)/write_pins.log; exit 1)
 	{ echo "# Pins of the 1.175 GHz grade, written by make pin-placement from its placed design."; \
-	  grep '^place_pin ' $(BUILD)/pins.tcl | grep -v -e '-pin_name VDD ' -e '-pin_name VSS '; } > $(PIN_FILE)
-	test $$(grep -c '^place_pin ' $(PIN_FILE)) -eq 627
+	  grep '^place_pin ' $(BUILD)/pins.tcl | grep -v -e '-pin_name VDD ' -e '-pin_name VSS '; } > $(1)
+	test $$(grep -c '^place_pin ' $(1)) -eq $(PIN_COUNT)
+endef
 
-# A committed pin file that differs from the 1.175 GHz grade's placed design
-# fails here: the grades would no longer share their pins.
-.PHONY: pin-placement-check
+.PHONY: pin-placement pin-placement-check
+
+pin-placement: $(FLOW_RESULTS)/3_place.odb
+	$(call PIN_LIST_RECIPE,$(PIN_FILE))
+
 pin-placement-check: $(FLOW_RESULTS)/3_place.odb
-	cp $(PIN_FILE) $(BUILD)/pins.committed.tcl
-	$(MAKE) --no-print-directory pin-placement PIN_FILE=$(BUILD)/pins.current.tcl
-	diff $(BUILD)/pins.committed.tcl $(BUILD)/pins.current.tcl \
-	  && echo "pin placement: $(PIN_FILE) holds the pins of this layout"
+	$(call PIN_LIST_RECIPE,$(BUILD)/pins.current.tcl)
+	diff $(PIN_FILE) $(BUILD)/pins.current.tcl
+	@echo "pin placement: $(PIN_FILE) holds the pins of this layout"
 
 # PLACEMENT
 place: $(FLOW_RESULTS)/3_place.odb
