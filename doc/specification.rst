@@ -723,10 +723,11 @@ none through a macro (run record "Run r27 at 0.800 ns"). The frozen core holds
 scan flops, so the grade's netlist may grow by 5.5% at most. Synthesis at
 0.800 ns adds 21 um2, and the flow of the 1.175 GHz grade closes the grade:
 run r29 routes with +29.3 ps of setup at SS at sign-off. Release 1.2 changes
-the flow in two places. A constraint of the flow mode gives ``scan_en`` and
+the flow in three places. A constraint of the flow mode gives ``scan_en`` and
 ``test_mode`` five mission periods into the test enables of the TAP's clock
-gates as well, in both grades, and the grade's routed hold margin is 7 ps
-(below, run record "Runs r28 to r34"). Vt swaps, sizing and the clock tree
+gates as well, in both grades, the grade's routed hold margin is 7 ps, and
+the grade takes the pins of the 1.175 GHz grade (both below, run record "Runs
+r28 to r34"). Vt swaps, sizing and the clock tree
 are the flow's own. No SLVT target, useful skew or RTL change was
 needed, and the RTL stays frozen at ``bd9f099`` for both grades.
 

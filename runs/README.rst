@@ -462,4 +462,4 @@ Records
 * ``r27_grade_baseline.rst``: r27 timed at 0.800 ns before any change for the 1.25 GHz grade: failing paths by class, the worst paths split, the area budget.
 * ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
 
-Pictures of r06, r16, r17, r23, r24, r25, r27, r29 and r30 are in ``pictures/``; the README's picture is r30.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30 and r34 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.

@@ -101,8 +101,13 @@ r33 is r29 with ``ROUTED_HOLD_MARGIN = 7`` for the grade. It is the same
 layout up to the routed repair, which inserted 8 hold buffers instead of 7
 and left hold at 7.13 ps and setup at 20.98 ps on its extraction.
 
-r33 passed the whole sign-off run with ``--record`` (rec33 at ``b5ccd4d``:
-SIGNOFF PASS, 28 passed, setup +29.3 ps at SS, hold +6.4 ps at FF).
+r33 passed the whole sign-off run with ``--record`` (rec33 at ``b5ccd4d``),
+and so did r30 (rec30 at ``c6565ad``)::
+
+    SIGNOFF PASS stavanger_dict_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.02933 hold_slack_ns=0.006435 ...
+    SIGNOFF PASS stavanger_dict: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.049128 hold_slack_ns=0.005625 ...
 
 r34: the pins of the 1.175 GHz grade (``756b115``)
 --------------------------------------------------
@@ -127,6 +132,12 @@ The first CI run with the pin check (``9dc03a9``) failed that step: the
 check's ``PIN_FILE`` override reached the layout run through make, so the pin
 list was written elsewhere and the step found no file. The script now writes
 to its own variable and the old list is removed first (``79cf859``).
+
+The flow gate on r34's routed design (its extraction, flow mode)::
+
+    GATE setup_slack_ps 24.2 slow
+    GATE hold_slack_ps 3.4 fast
+    flow gate at 5_route: 0 failures
 
 r34's abstract matches r30's::
 
