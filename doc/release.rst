@@ -112,7 +112,9 @@ Verdicts
 * ``.ci/run`` on a clean clone at ``c6565ad``: 15 of 15 steps in 19 minutes,
   with the routed DEF of r30. At ``9dc03a9`` the new pin check failed on its
   own script (fixed in ``79cf859``), and at ``79cf859`` CI passed 16 of 16 steps
-  in 23 minutes, with the routed DEF of r30 again.
+  in 23 minutes, with the routed DEF of r30 again. After the pin check's recipe
+  was rewritten without a nested make (``6dc852b``), the synthesis, layout, pin
+  check and grade configuration and synthesis steps passed on a clean clone.
 * The drop-in comparison of the abstracts (outline, pins, M8 and M9 straps),
   each abstract written by the hand-off's own step: r33 against r30 failed on
   579 moved pins, r34 against r30 passed, and r30 against release 1.1's r27

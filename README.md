@@ -51,7 +51,8 @@ sign-off run with `--record` on their layouts (rec30 and rec33: SIGNOFF PASS, 28
 passed), and the project's own checks passed on r33 (macro power, macro input hold,
 clock report, SLVT share, floorplan and scan, flow gate, scan, four-state and three SVF
 netlist simulations). `.ci/run` on a clean clone of `79cf859` passed 16 of 16 steps in
-23 minutes and built r30's routed DEF. The drop-in comparison then found r33's pins
+23 minutes and built r30's routed DEF. The pin check's recipe was then rewritten
+(`6dc852b`), and its CI steps with synthesis and layout passed again on a clean clone. The drop-in comparison then found r33's pins
 moved against r30's (579 of 627); r34 takes r30's pins and its abstract matches r30's.
 **Still open** for release 1.2: the record run of r34, `make signoff` of both grades at
 one release commit in clean clones, and both hand-offs with their read-backs.
