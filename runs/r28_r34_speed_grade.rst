@@ -148,6 +148,88 @@ placement put them, and r34 came out with +14.9 ps after the clock tree,
 +2.6 ps after global routing and +24.3 ps of setup and +7.1 ps of hold on the
 routed extraction.
 
+Where r34's hold cells sit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r34 has 1,045 hold cells, 301 more than r33. ``scripts/hold_classes.tcl``
+(run record of r24, section "Hold buffers by class") classed both layouts'
+hold cells at FF and at SS in mode func, each corner in a session of its own,
+on the flow's routed database and the extraction of the layout's record run
+(rec33, rec34)::
+
+    CLK_PERIOD_PS=800 HOLD_RUN=build/g1250/signoff/rec34 HOLD_CORNER=SS \
+      HOLD_LAYOUT=build/g1250/flow/results/asap7/stavanger_dict/base/6_final.odb \
+      HOLD_TABLE=chains_SS.tsv $(PNR_SCRIPT) scripts/hold_classes.tcl
+
+The layout tool's shell (``PNR_SCRIPT``, ``tools/tools.mk``) did not read the
+sign-off run's own database, which has an older database schema, so
+``HOLD_LAYOUT`` names the flow's database of the same layout. The script now
+also gives, for each class, the worst setup slack at the chains' endpoints.
+
+=========================================== ===== ===== ================ ================ =========
+class                                       r33   r34   r34 at FF, mean  r34 at SS, mean  r34 worst
+                                                        / max (ps)       / max (ps)       setup at
+                                                                                          SS (ps)
+=========================================== ===== ===== ================ ================ =========
+stream input ports                          402   253   27.2 / 63.3      59.4 / 140.6     +82.8
+register to register: macro read data       112   368
+register to register: probe compare,        14    275
+arbiter and allocate
+register to register: other                 63    1
+register to register, all                   189   644   19.9 / 38.9      40.5 / 84.4      +162.2
+scan paths (SI)                             147   142   27.2 / 59.7      59.8 / 132.6     +508.6
+lockup latches                              2     1     18.3             40.5             +198.6
+test input ports                            4     5     39.9 / 45.0      83.9 / 98.2      +143.9
+total                                       744   1,045
+=========================================== ===== ===== ================ ================ =========
+
+The macro read data rows are registers that take a macro's read data straight
+from its pins: the probe banks' index macros (16 to 132 cells), key macros (48
+to 115), the heap macros (43 to 110) and the page index macros (5 to 11). The
+probe rows are one-stage register paths, ``cmp_key`` to ``merge_key`` (109),
+the arbiter's ``value_q`` into the compare stage (80), ``cmp_index`` (61) and
+``cmp_value`` (16). Stream inputs lost 149 hold cells, so the rise is in the
+probe and its macros, with the stream pins where the 1.175 GHz grade has
+them. ``scripts/clock_groups.tcl`` gave the clock arrival at FF of these
+groups (flow's database, record run's FF extraction, mode func):
+
+============================== ====== ================= =================
+group                          pins   r33 mean (ps)     r34 mean (ps)
+============================== ====== ================= =================
+probe index macros             8      126.4             129.2
+probe index read data regs     512    178.5             186.6
+probe key macros               8      130.7             140.9
+probe key read data regs       2,048  181.9             190.5
+heap macros                    4      109.2             116.3
+heap read data regs            512    173.7             187.5
+compare ``cmp_key`` regs       512    184.9             195.1
+allocate ``merge_key`` regs    512    181.8             194.5
+============================== ====== ================= =================
+
+The tree of r34 clocks the index and heap read data registers 5 to 7 ps
+later against their macros than r33's (mean 52.1 to 57.4 ps and 64.5 to
+71.2 ps), and the key macros spread wider (119.1 to 155.3 ps in r33, 130.6
+to 171.0 ps in r34). A read data register clocked later against its macro
+needs more of the macro's clock to output to cover its hold at FF, and the
+repair pads where that falls short (a reading of these figures; no run
+isolated it). The ``cmp_key`` to ``merge_key`` paths have no logic, so
+the few picoseconds by which the tree moved each pair decide whether they
+need a cell. Neither is a setting of the grade: both trees come from the same
+flow, and the placement differs because the pins do. The cells cost area
+(r34 has 117 um2 more standard-cell area than r33) and a little power; they
+sit on no path that is short of setup.
+
+Every hold cell on a stream input path counts against that path's 435 ps.
+The stream input endpoints behind hold cells keep at least +82.8 ps of setup
+at SS, and the worst stream input paths of r34 carry none
+(``scripts/setup_classes.tcl`` on rec34 in func at SS, run in OpenROAD as for
+the baseline, since the layout tool's shell reads neither the sign-off
+database nor its path divider command): ``s_axis_tvalid`` to
+``u_page.u_input.grp_lane_valid[1]`` meets with +46.4 ps, of which 358.1 ps
+is the port's budget and driver, 209.6 ps SLVT cells, 69.8 ps repair
+buffers, 16.2 ps wire and no hold cell. The same script's worst path in func
+is ``u_page.u_encoder.found_end[2]`` to ``u_runs.entry[2][16]`` at +32.4 ps.
+
 Figures
 -------
 
@@ -175,6 +257,6 @@ placed cells               106,869 106,400 110,152           108,258 110,274 108
 Sign-off figures are those of rec27 and full7 (r27), rec30 (r30), g29_slack (r29)
 and rec33 (r33). r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
 at 0.800 ns"). r30 and r34 are the layouts of release 1.2. r34 has 301 hold
-cells more than r33. Where they sit was not analysed. A record run of r34
+cells more than r33 (section "Where r34's hold cells sit"). A record run of r34
 (rec34) was started and stopped unfinished, to leave the machine to CI, after
 eleven checks had passed; r34 has no sign-off figures yet.

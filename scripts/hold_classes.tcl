@@ -15,7 +15,13 @@ if {$corner ni {SS FF}} {
 if {![info exists ::env(HOLD_TABLE)] || $::env(HOLD_TABLE) eq ""} {
   error "hold classes: HOLD_TABLE must name the chain table to write"
 }
+# The sign-off run's database may come from another database schema than the
+# layout tool reads; HOLD_LAYOUT then names the flow's routed database of the
+# same layout.
 set layout $run/layout/final.odb
+if {[info exists ::env(HOLD_LAYOUT)] && $::env(HOLD_LAYOUT) ne ""} {
+  set layout $::env(HOLD_LAYOUT)
+}
 set parasitics $run/parasitics/$corner.spef
 foreach file [list $layout $parasitics] {
   if {![file readable $file]} {
@@ -50,9 +56,16 @@ puts "hold classes: layout read at [clock seconds]"
 # first. They are read again afterwards, because the timer keeps each net's
 # reduced model from the first read and a later set_load would not reach it.
 proc read_parasitics {file} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  read_spef $file
-  sta::set_path_divider /
+  set divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  if {[llength [info commands sta::set_path_divider]]} {
+    sta::set_path_divider $divider
+    read_spef $file
+    sta::set_path_divider /
+  } elseif {$divider eq "/"} {
+    read_spef $file
+  } else {
+    error "hold classes: $file has the divider $divider and this timer reads only /"
+  }
 }
 read_parasitics $parasitics
 set ::env(SIGNOFF_MODE) func
@@ -315,8 +328,33 @@ proc chain_delay {members} {
   expr {max([dict get $total rise], [dict get $total fall])}
 }
 
+# Worst setup slack over a chain's endpoints, so that the delay a chain adds
+# to a stream input path is read against that path's budget. The slack is
+# the timer's at this corner; at FF it is only reported.
+proc setup_slack {ends} {
+  set worst ""
+  foreach end $ends {
+    if {[lindex $end 0] eq "port"} {
+      set pin [sta::find_pin [lindex $end 1]]
+    } else {
+      set pin [sta::find_pin "[string map {\\[ [ \\] ]} [lindex $end end-1]]/[lindex $end end]"]
+    }
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "hold classes: no timer pin for endpoint $end"
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || abs($slack) > 1e9} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set table [open $::env(HOLD_TABLE) w]
-puts $table [join {head buffers class delay_ps cut mixed startpoints endpoints} \t]
+puts $table [join {head buffers class delay_ps setup_ps cut mixed startpoints endpoints} \t]
 set buffer_total 0
 set untimed 0
 set stats [dict create]
@@ -338,6 +376,7 @@ foreach head $heads {
   set kinds [lsort -unique [lmap end $ends { lindex $end 0 }]]
   set mixed [expr {[llength $kinds] > 1}]
   set delay [chain_delay $members]
+  set setup [setup_slack $ends]
   if {$delay eq ""} {
     incr untimed
   }
@@ -345,12 +384,15 @@ foreach head $heads {
   incr buffer_total $count
   dict update stats $class entry {
     if {![info exists entry]} {
-      set entry {buffers 0 chains 0 timed 0 sum 0.0 max 0.0 mixed 0 cut 0}
+      set entry {buffers 0 chains 0 timed 0 sum 0.0 max 0.0 mixed 0 cut 0 setup ""}
     }
     dict incr entry buffers $count
     dict incr entry chains
     dict incr entry mixed $mixed
     dict incr entry cut $cut
+    if {$setup ne "" && ([dict get $entry setup] eq "" || $setup < [dict get $entry setup])} {
+      dict set entry setup $setup
+    }
     if {$delay ne ""} {
       dict incr entry timed
       dict set entry sum [expr {[dict get $entry sum] + $delay}]
@@ -360,20 +402,22 @@ foreach head $heads {
   set start_names [lsort -unique [lmap start $starts { regsub -all {\[[0-9]+\]} [lindex $start 1] {[]} }]]
   set end_names [lsort -unique [lmap end $ends { regsub -all {\[[0-9]+\]} "[lindex $end end-1]/[lindex $end end]" {[]} }]]
   puts $table [join [list [$head getName] $count $class [expr {$delay eq "" ? "untimed" : [format %.1f $delay]}] \
-    $cut $mixed [join [lrange $start_names 0 5] " "] [join [lrange $end_names 0 5] " "]] \t]
+    [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] $cut $mixed [join [lrange $start_names 0 5] " "] [join [lrange $end_names 0 5] " "]] \t]
 }
 close $table
 
 # SUMMARY
 puts [format "hold classes %s: %d hold buffers in %d chains" $corner $buffer_total [llength $heads]]
-puts [format "%-48s %7s %6s %7s %9s %9s %6s %4s" class buffers chains untimed mean_ps max_ps mixed cut]
+puts [format "%-48s %7s %6s %7s %9s %9s %6s %4s %9s" class buffers chains untimed mean_ps max_ps mixed cut setup_ps]
 foreach class [lsort [dict keys $stats]] {
   set entry [dict get $stats $class]
   set timed [dict get $entry timed]
   set mean [expr {$timed ? [format %.1f [expr {[dict get $entry sum] / $timed}]] : "-"}]
   set max [expr {$timed ? [format %.1f [dict get $entry max]] : "-"}]
-  puts [format "%-48s %7d %6d %7d %9s %9s %6d %4d" $class [dict get $entry buffers] [dict get $entry chains] \
-    [expr {[dict get $entry chains] - $timed}] $mean $max [dict get $entry mixed] [dict get $entry cut]]
+  set setup [dict get $entry setup]
+  puts [format "%-48s %7d %6d %7d %9s %9s %6d %4d %9s" $class [dict get $entry buffers] [dict get $entry chains] \
+    [expr {[dict get $entry chains] - $timed}] $mean $max [dict get $entry mixed] [dict get $entry cut] \
+    [expr {$setup eq "" ? "-" : [format %.1f $setup]}]]
 }
 if {$buffer_total != [llength $holds]} {
   error "hold classes: chains hold $buffer_total buffers, the layout [llength $holds]"
