@@ -428,17 +428,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (rec30), 28 passed; 675 hold cells; 178.9 mW BIST, 159.9 mW full insert (logic 35.5); IR 1.37% and 1.35%; insertion 355.7 ps SS; least macro lead 25.4 ps; CI 15 of 15 on its DEF
-   * - r34 1.25 GHz with the pins of the 1.175 GHz grade
-     - 756b115
+   * - r34 1.25 GHz with the pins of the 1.175 GHz grade; record run rec34
+     - 756b115 (rec34 at 5b4045f)
      - 2
-     - final GDS; record run rec34 stopped unfinished (11 checks passed)
+     - final GDS, whole sign-off with --record (a first record run was stopped after 11 checks)
      - 108,980
-     - +24.3 (routed extraction)
+     - +32.4 (SS, rec34)
      - 0
-     - +7.1 (routed extraction)
+     - +3.4 (FF, rec34)
      - 0
      - 0
-     - 1,045 hold cells; abstract equal to r30's (drop-in read-back)
+     - SIGNOFF PASS (rec34), 28 passed; 1,045 hold cells (class table in the run record); 190.4 mW BIST; IR 1.34% and 1.64%; abstract equal to r30's (drop-in read-back)
 
 Records
 -------

@@ -230,6 +230,21 @@ is the port's budget and driver, 209.6 ps SLVT cells, 69.8 ps repair
 buffers, 16.2 ps wire and no hold cell. The same script's worst path in func
 is ``u_page.u_encoder.found_end[2]`` to ``u_runs.entry[2][16]`` at +32.4 ps.
 
+Record run of r34
+~~~~~~~~~~~~~~~~~
+
+rec34 (``signoff run signoff/stavanger_dict_1250.toml -j 8 --record``, commit
+``5b4045f``, alone on the machine, 65 minutes) wrote the grade's rows of
+``runs/signoff.csv``::
+
+    figures: ... cell_area_um2=17536 ... power_mw=190.37 period_ns=0.8 setup_slack_ns=0.032394 hold_slack_ns=0.003386 ...
+    SIGNOFF PASS stavanger_dict_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +32.4 ps in func, capture, bist and tap
+(``u_page.u_encoder.found_end[2]`` to ``u_runs.entry[2][16]``), hold at FF
++3.4 ps (``m_axis_tready`` to ``u_page.u_output.skid_valid``), static IR drop
+1.34% on VDD and 1.64% on VSS, and 190.4 mW in parallel BIST.
+
 Figures
 -------
 
@@ -244,8 +259,8 @@ route (ps, flow)                                   (scan_en)
 worst setup, routed (ps)   +29.4   +43.6   +7.3    not       +21.0   +10.7   +21.0   +24.3
                                                    routed
 worst hold, routed (ps)    +6.6    +6.1    +6.1              +6.6    +6.3    +7.1    +7.1
-setup at SS, sign-off (ps) +30.3   +49.1                     +29.3           +29.3
-hold at FF, sign-off (ps)  +5.4    +5.6                      +6.0            +6.4
+setup at SS, sign-off (ps) +30.3   +49.1                     +29.3           +29.3   +32.4
+hold at FF, sign-off (ps)  +5.4    +5.6                      +6.0            +6.4    +3.4
 hold cells                 1,095   675     2,097             743     951     744     1,045
 other HB cells             1,478   1,422   167               1,682   118     1,682   1,409
 standard-cell area (um2)   17,371  17,290  17,508  17,534    17,419  17,533  17,419  17,536
@@ -254,9 +269,9 @@ standard-cell area (um2)   17,371  17,290  17,508  17,534    17,419  17,533  17,
 placed cells               106,869 106,400 110,152           108,258 110,274 108,259 108,980
 ========================== ======= ======= ======= ========= ======= ======= ======= =======
 
-Sign-off figures are those of rec27 and full7 (r27), rec30 (r30), g29_slack (r29)
-and rec33 (r33). r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
+Sign-off figures are those of rec27 and full7 (r27), rec30 (r30), g29_slack (r29),
+rec33 (r33) and rec34 (r34). r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
 at 0.800 ns"). r30 and r34 are the layouts of release 1.2. r34 has 301 hold
-cells more than r33 (section "Where r34's hold cells sit"). A record run of r34
-(rec34) was started and stopped unfinished, to leave the machine to CI, after
-eleven checks had passed; r34 has no sign-off figures yet.
+cells more than r33 (section "Where r34's hold cells sit"). A first record run of r34 was
+stopped unfinished, to leave the machine to CI, after eleven checks had
+passed; the second (rec34) passed.
