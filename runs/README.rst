@@ -429,7 +429,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - SIGNOFF PASS (rec30), 28 passed; 675 hold cells; 178.9 mW BIST, 159.9 mW full insert (logic 35.5); IR 1.37% and 1.35%; insertion 355.7 ps SS; least macro lead 25.4 ps; CI 15 of 15 on its DEF
    * - r34 1.25 GHz with the pins of the 1.175 GHz grade; record run rec34
-     - 756b115 (rec34 at 5b4045f)
+     - 756b115 (rec34 at 519d531)
      - 2
      - final GDS, whole sign-off with --record (a first record run was stopped after 11 checks)
      - 108,980

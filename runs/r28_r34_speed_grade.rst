@@ -234,7 +234,7 @@ Record run of r34
 ~~~~~~~~~~~~~~~~~
 
 rec34 (``signoff run signoff/stavanger_dict_1250.toml -j 8 --record``, commit
-``5b4045f``, alone on the machine, 65 minutes) wrote the grade's rows of
+``519d531``, alone on the machine, 65 minutes) wrote the grade's rows of
 ``runs/signoff.csv``::
 
     figures: ... cell_area_um2=17536 ... power_mw=190.37 period_ns=0.8 setup_slack_ns=0.032394 hold_slack_ns=0.003386 ...
