@@ -424,8 +424,12 @@ grade's locked limits and release 1.1's figures.
        lock's new file copied in. At the 1.2 commit the 1.175 GHz grade
        rebuilds r27's routed DEF, or is signed off again with every figure of
        release 1.1 kept.
-     - **open**: both grades' ``make signoff`` in clean clones at the 1.2
-       commit. The rebuild note is in the release notes' 1.2 section.
+     - ``make signoff`` of both grades in one clean clone at the release
+       commit ``a324fe6`` (runs full8 and full8g: SIGNOFF PASS). The 1.175 GHz
+       grade was signed off again on r30 and keeps every figure of release
+       1.1's table; its DEF rebuilt byte for byte. The rebuild note is in the
+       release notes' 1.2 section; a rebuild of 1.1 from ``774f55f`` with the
+       file copied in was not run.
    * - R20
      - The locked netlist benches fix ``clk`` at 1.175 GHz, so the scan,
        four-state and SVF simulations cannot run at 0.800 ns without changing a
@@ -436,14 +440,15 @@ grade's locked limits and release 1.1's figures.
        the grade's period is not simulated there. The SVF's fixed wait holds at
        0.800 ns (32,398 cycles are about 1,300 of its 1,600 TCK).
      - The three netlist simulations on r33's netlist (``make GRADE=1250
-       scan-sim xprop-sim svf-sim``, all passed), and again in ``make signoff
-       GRADE=1250``.
+       scan-sim xprop-sim svf-sim``, all passed), and on r34's in ``make
+       GRADE=1250 signoff`` (run full8g): all passed.
    * - R21
      - A shift view at 0.800 ns would have no sign-off run to be read back
        against, since the shift clock is 5 ns in both grades.
      - low
      - Func and capture views at 0.800 ns, shift at 5 ns, each at SS and FF.
-     - **open**: the grade's hand-off read-back (``make GRADE=1250 handoff``).
+     - The grade's hand-off read-back (``make GRADE=1250 handoff`` in the
+       release clone): every read-back passed, func and capture at 0.800 ns and shift at 5 ns, each at SS and FF, and the abstract matched the 1.175 GHz grade's.
    * - R22
      - ``cells = 160000`` with the size check's ratio of 1.5 lets synthesis
        reach 240,000 cells, above the 110,000 that fit this machine in one
@@ -451,7 +456,8 @@ grade's locked limits and release 1.1's figures.
      - low
      - Kept in both grades. The setting is twice the level's estimate, and the
        grade has the same RTL. The area budget of R18 binds long before it.
-     - The size check in both grades' record runs (rec30, rec33: passed).
+     - The size check in both grades' record runs (rec30, rec33, rec34) and
+       release runs (full8, full8g): passed.
 
 Found by mutation
 -----------------

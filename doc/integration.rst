@@ -557,22 +557,48 @@ r23 views:
 * the capture check at SS run on the capture view at FF. All four slacks lie 56
   to 197 ps off.
 
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades' hand-offs ran in the clean clone of the release commit ``a324fe6``,
+right after both grades' ``make signoff``: ``make handoff`` on r30 with run full8
+(17 minutes, with CI on the machine beside it), then ``make GRADE=1250 handoff``
+on r34 with run full8g (12 minutes). Every check passed in both:
+
+* abstract: 321.516 x 284.580 um as in the DEF, 629 pins, the M8 and M9 mesh and
+  the obstructions agree with the final DEF. r30's abstract has the checksum of
+  r27's (release 1.1), and the grade's read-back found r34's abstract equal to
+  r30's in outline, pins and straps: passed;
+* GDS: extent equal to the die, 629 of 629 pins labelled, in both grades;
+* scan chains: 23,047 flops on 16 chains, with 916 lockup latches in r30 and
+  955 in r34;
+* timing views: every slack inside the window. On r30 the largest differences
+  are 24.4 ps below sign-off at SS and 14.3 ps at FF, both on the hold of
+  ``m_axis_tvalid``, and 7.0 ps above, on the setup of ``s_axis_tvalid``. On r34:
+  26.7 ps below sign-off at SS and 17.3 ps at FF, both on the hold of
+  ``m_axis_tvalid``, and 4.0 ps above, on the hold of ``scan_in[0]`` in shift.
+
+The grade's timing views and SDC files carry ``clk`` at 0.800 ns in func and
+capture; shift is at 5 ns in both grades. The checksums of both hand-offs are in
+the release notes, section "Release 1.2".
+
 Open items
 ----------
 
-The design is signed off: run full7 on r27 passed with the release bars, and the
-project's own checks in ``make signoff`` passed. Nothing stands in the pending list. These were
-not judged or rest on estimates:
+The design is signed off in both grades: runs full8 on r30 (1.175 GHz) and full8g
+on r34 (1.25 GHz) passed with the release bars, and the project's own checks in
+``make signoff`` passed in both; run full7 on r27 signed off release 1.1. Nothing
+stands in the pending list. These were not judged or rest on estimates:
 
 ========================= ===================================================== ===============
 item                      figure                                                run
 ========================= ===================================================== ===============
-SRAM timing and power     typical only, so the slacks through a macro (setup    rec27
-                          +30.3 ps, hold +5.4 ps in all) and the macro power
-                          are estimates
-IR drop, full insert load power measured (160.6 mW), drop judged at the larger  rec27, pins27
-                          BIST load only
-antennas                  not checked, because the kit has no antenna rules     rec27
+SRAM timing and power     typical only, so the slacks through a macro (setup    full8, full8g
+                          +49.1 and +32.4 ps, hold +5.6 and +3.4 ps in all)
+                          and the macro power are estimates
+IR drop, full insert load power measured (159.9 and 169.7 mW), drop judged at   full8, full8g
+                          the larger BIST load only
+antennas                  not checked, because the kit has no antenna rules     full8, full8g
 ATPG                      no patterns                                           none
 ========================= ===================================================== ===============
 

@@ -10,10 +10,13 @@ beside the 1.175 GHz grade. Both grades have the RTL of release 1.1 (frozen at
 from one checkout: ``make signoff`` builds the 1.175 GHz grade, ``make
 GRADE=1250 signoff`` the 1.25 GHz grade. One flow change reaches both grades,
 so the 1.175 GHz grade has a new layout (r30) with a record run of its own. The
-grade's layout is r34, which is r33 with the pins of the 1.175 GHz grade. The
-release run of both grades is still to come (see "Verdicts"). The run
-records "Run r27 at 0.800 ns: the 1.25 GHz grade before any change" and "Runs
-r28 to r34: the 1.25 GHz grade" give the runs behind each item.
+grade's layout is r34, which is r33 with the pins of the 1.175 GHz grade. In one
+clean clone at commit ``a324fe6``, without a break, ``make signoff`` (run
+full8), ``make GRADE=1250 signoff`` (run full8g), ``make handoff`` and ``make
+GRADE=1250 handoff`` ran one after the other, and every figure of the targets
+below comes from those runs. The run records "Run r27 at 0.800 ns: the 1.25 GHz
+grade before any change" and "Runs r28 to r34: the 1.25 GHz grade" give the runs
+behind each item.
 
 What changed, and what shows it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,77 +54,174 @@ What changed, and what shows it
   read-back compares its abstract with the 1.175 GHz grade's
   (``scripts/handoff_compare_abstracts.py``). ``scripts/leakage_ss.tcl``
   gives leakage at SS by threshold voltage.
-* ``runs/signoff.csv`` holds the figures of r30 (record run rec30). The grade's
-  row follows from the record run of r34 (see "Verdicts").
+* Hold cells by class. ``scripts/hold_classes.tcl`` gives the worst setup
+  slack behind each class of hold cells, and ``scripts/clock_groups.tcl`` the
+  clock arrivals of the probe's macros and registers. r34's 301 hold cells
+  more than r33 sit on macro read data and the probe's one-stage register
+  paths; the stream inputs carry 149 fewer (run record "Runs r28 to r34",
+  section "Where r34's hold cells sit").
+* ``runs/signoff.csv`` holds the figures of r30 (record run rec30) and of r34
+  (record run rec34).
 
 Targets
 ~~~~~~~
 
 ================================= ======================== =========== =========== ===========
-target                            limit                    r27 (1.1)   r30 (1.2,   r33 (1.2,
+target                            limit                    r27 (1.1)   r30 (1.2,   r34 (1.2,
                                                                        1.175 GHz)  1.25 GHz)
 ================================= ======================== =========== =========== ===========
-setup slack at SS, every mode     at least +20 ps (1.175), +30.3 ps    +49.1 ps    +29.3 ps
+setup slack at SS, every mode     at least +20 ps (1.175), +30.3 ps    +49.1 ps    +32.4 ps
                                   +10 ps (1.25 GHz)
-hold slack at FF, every mode      at least 0               +5.4 ps     +5.6 ps     +6.4 ps
-hold repair cells                 at most 1,770 (1.1)      1,095       675         744
-logic power at full insert load   at most 40.6 mW (1.1)    36.1 mW     35.5 mW     37.8 mW
-power at full insert load                                  160.6 mW    159.9 mW    169.1 mW
-power in parallel BIST            at most 185.9 mW (1.1)   179.3 mW    178.9 mW    189.4 mW
-standard-cell area                under 17,956 um2 (1.1)   17,371 um2  17,290 um2  17,419 um2
-placed cells                      under 120,642 (1.1)      106,869     106,400     108,259
-clock insertion at SS, func, bist at most 380 ps           360.8 ps    355.7 ps    360.1 ps
-least macro lead at FF            no lag                   31.5 ps     25.4 ps     22.3 ps
-worst macro input hold at FF      at least 0               +19.2 ps    +16.4 ps    +21.7 ps
-static IR drop, VDD and VSS       at most 2.4%             1.18, 1.23% 1.37, 1.35% 1.22, 1.33%
+hold slack at FF, every mode      at least 0               +5.4 ps     +5.6 ps     +3.4 ps
+hold repair cells                 at most 1,770 (1.1)      1,095       675         1,045
+hold cells on stream inputs, and  within 435 ps (1.25 GHz)                         253,
+worst setup behind them                                                            +82.8 ps
+logic power at full insert load   at most 40.6 mW (1.1)    36.1 mW     35.5 mW     38.4 mW
+power at full insert load                                  160.6 mW    159.9 mW    169.7 mW
+power in parallel BIST            at most 185.9 mW (1.1)   179.3 mW    178.9 mW    190.4 mW
+standard-cell area                under 17,956 um2 (1.1)   17,371 um2  17,290 um2  17,536 um2
+placed cells                      under 120,642 (1.1)      106,869     106,400     108,980
+clock insertion at SS, func, bist at most 380 ps           360.8 ps    355.7 ps    375.6 ps
+least macro lead at FF            no lag                   31.5 ps     25.4 ps     22.1 ps
+worst macro input hold at FF      at least 0               +19.2 ps    +16.4 ps    +21.5 ps
+static IR drop, VDD and VSS       at most 2.4%             1.18, 1.23% 1.37, 1.35% 1.34, 1.64%
 SLVT share                        at most 35%              6.4%        6.4%        7.8%
-cell leakage at SS                                         987 uW      948 uW      1,038 uW
+cell leakage at SS                                         987 uW      948 uW      1,079 uW
 scan chains                       16, within 1%            1,440-1,441 1,440-1,441 1,440-1,441
-lockup latches                                             915         916         956
+lockup latches                                             915         916         955
 outline                           at most 91,500 um2       91,497 um2  91,497 um2  91,497 um2
 ================================= ======================== =========== =========== ===========
 
 Limits marked (1.1) are the targets of release 1.1, which the 1.175 GHz grade
-keeps. The grade's column is r33. r34, the grade's release layout, has the same
-netlist with the 1.175 GHz grade's pins, 1,045 hold cells, 17,536 um2 of
-standard cells and 108,980 placed cells, and +24.3 ps of setup and +7.1 ps of
-hold on the flow's routed extraction; its sign-off figures follow from its
-record run. Every power figure is an estimate, because the SRAM models are typical
-only, and the leakage at SS (``scripts/leakage_ss.tcl``) counts the standard
-cells only. The 1.25 GHz grade draws 9.2 mW more at full insert load and
-10.5 mW more in BIST, mostly in the macros, whose power scales with the clock.
+keeps; r30 keeps every figure of release 1.1's table. The grade's column is
+r34, its release layout: r33's netlist with the 1.175 GHz grade's pins. r33 (record
+run rec33) had +29.3 ps of setup, +6.4 ps of hold, 744 hold cells, 17,419 um2
+and 108,259 placed cells; the run record "Runs r28 to r34" gives where r34's
+other hold cells sit. Every power figure is an estimate, because the SRAM models
+are typical only, and the leakage at SS (``scripts/leakage_ss.tcl`` on the
+record runs) counts the standard cells only. The 1.25 GHz grade draws
+9.7 mW more at full insert load and 11.5 mW more in BIST, mostly in
+the macros, whose power scales with the clock.
 
 Verdicts
 ~~~~~~~~
 
-* Record run rec30 on r30 (``signoff run signoff/stavanger_dict.toml --record``,
-  commit ``c6565ad``): SIGNOFF PASS, 28 passed, frozen, antenna, rebuilt,
-  levels, faults and record not applicable.
-* Record run rec33 on r33 (``signoff run signoff/stavanger_dict_1250.toml
-  --record``, commit ``b5ccd4d``): SIGNOFF PASS, 28 passed, frozen, antenna,
-  rebuilt, levels, faults and record not applicable.
-* The project's checks on r33: macro power on both workloads, worst macro input
-  hold +21.7 ps, clock report (insertion 293.9 to 360.1 ps at SS, least macro
-  lead 22.3 ps, no hold cell in a macro input cone), SLVT share 7.8%, floorplan
-  and scan check, flow gate, scan-shift, four-state and the three BIST SVF
-  netlist simulations: all passed. On r30: macro power on both workloads, worst
-  macro input hold +16.4 ps, clock report (insertion 301.5 to 355.7 ps, least
-  lead 25.4 ps, one hold cell in a macro input cone), SLVT share 6.4%,
-  floorplan and scan check: all passed, and the flow gate, equivalence and
-  netlist simulations passed in CI.
-* ``.ci/run`` on a clean clone at ``c6565ad``: 15 of 15 steps in 19 minutes,
-  with the routed DEF of r30. At ``9dc03a9`` the new pin check failed on its
-  own script (fixed in ``79cf859``), and at ``79cf859`` CI passed 16 of 16 steps
-  in 23 minutes, with the routed DEF of r30 again. After the pin check's recipe
-  was rewritten without a nested make (``6dc852b``), the synthesis, layout, pin
-  check and grade configuration and synthesis steps passed on a clean clone.
+* ``signoff run --release`` of the 1.175 GHz grade (run full8, inside ``make
+  signoff`` in a clean clone at ``a324fe6``): SIGNOFF PASS, 29 passed, frozen,
+  antenna, rebuilt, levels and faults not applicable, and the record check
+  passed 20 of 20 items (the 18 figures of rec30 and two completeness items). The flow rebuilt r30's routed DEF byte
+  for byte. The project's checks in the same ``make signoff``: full insert power
+  159.9 mW, macro power on both workloads, worst macro input hold +16.4 ps,
+  clock report (insertion 301.5 to 355.7 ps at SS, least macro lead 25.4 ps at
+  FF, one hold cell in a macro input cone), SLVT share 6.4%, floorplan and scan
+  check, flow gate, scan-shift, four-state and the three BIST SVF netlist
+  simulations: all passed. ``make signoff`` took 98 minutes.
+* ``signoff run --release`` of the 1.25 GHz grade (run full8g, inside ``make
+  GRADE=1250 signoff`` right after, in the same clone): SIGNOFF PASS, 29 passed, the same not applicable, and the record
+  check passed 20 of 20 items against rec34. The flow rebuilt r34's routed DEF
+  byte for byte. The project's checks in the same ``make``: full insert power
+  169.7 mW, macro power on both workloads at the grade's figures, worst macro
+  input hold +21.5 ps, clock report (insertion 310.9 to 375.6 ps at SS, least
+  macro lead 22.1 ps at FF, no hold cell in a macro input cone), SLVT share
+  7.8%, floorplan and scan check (utilization 64.5%, 955 lockup latches), flow
+  gate, scan-shift, four-state and the three BIST SVF netlist simulations: all
+  passed. ``make GRADE=1250 signoff`` took 114 minutes.
+* ``make handoff`` and ``make GRADE=1250 handoff`` in the same clone, in that
+  order: every read-back passed in both (abstract, GDS, scan
+  chains, the six timing views against full8 and full8g), and the grade's
+  abstract matched the 1.175 GHz grade's (drop-in comparison). The LEF of r30
+  and of r34 has the checksum of release 1.1's. 17 and 12 minutes.
+* ``.ci/run`` on a clean clone at ``a324fe6``: 16 of 16 steps in 21 minutes, with the routed DEF of
+  r30, while the hand-offs ran.
+* Record runs: rec30 on r30 (commit ``c6565ad``), rec33 on r33 (``b5ccd4d``) and
+  rec34 on r34 (``519d531``), each ``signoff run ... --record``: SIGNOFF PASS,
+  28 passed, frozen, antenna, rebuilt, levels, faults and record not
+  applicable.
+* The project's checks on r33 passed as well (macro power, worst macro input
+  hold +21.7 ps, clock report, SLVT share 7.8%, floorplan and scan check, flow
+  gate and the netlist simulations).
+* Earlier CI: ``.ci/run`` at ``c6565ad`` passed 15 of 15 steps, at ``9dc03a9``
+  the new pin check failed on its own script (fixed in ``79cf859``), and at
+  ``79cf859`` 16 of 16 passed in 23 minutes.
 * The drop-in comparison of the abstracts (outline, pins, M8 and M9 straps),
   each abstract written by the hand-off's own step: r33 against r30 failed on
   579 moved pins, r34 against r30 passed, and r30 against release 1.1's r27
   passed.
-* Not yet run: the record run of r34, ``make signoff`` of both grades at one
-  release commit in clean clones, and ``make handoff`` of both grades with their
-  read-backs. Release 1.2 is not released until they pass.
+* Not run: a rebuild of release 1.1 or 1.0.1 from their commits with the
+  grade's limits file copied in (below).
+
+Views
+~~~~~
+
+``make handoff`` writes the 1.175 GHz grade's files into ``build/handoff`` and
+``make GRADE=1250 handoff`` the 1.25 GHz grade's into ``build/g1250/handoff``,
+with the same names. The checksums are those of the builds in the release clone
+at ``a324fe6``. The LEF has one checksum in both grades and in release 1.1. Files
+of the same content (the func, bist and tap constraints of one corner, and the two
+SPEF files of one grade) have the same checksum.
+
+=================================== ================================================================
+file                                sha256, 1.175 GHz (r30, full8) above, 1.25 GHz (r34, full8g) below
+=================================== ================================================================
+stavanger_dict_func_ss.sdc          96ff2758141796f7a1a78a93e7f141d90adac1a159de01bce6b31fa8843eac5d
+                                    2952d833bfd4badf6e17e7d6625b83fddf6a934c518119f04d6481753b4718e2
+stavanger_dict_func_ff.sdc          bdfaf06bab23f7577b13348cedcd7d4f2ace2eae9df07d2a8175c77a767165bd
+                                    600f88e813ba4444f4cf540982db08d1a03838bcbc7e059e67938d601ef7a35c
+stavanger_dict_shift_ss.sdc         9e51771dc7c0ab8464e94fbd13a59511e49f3ca4df2d9e92248da5ef3e9f7f81
+                                    f8badc3e7eae882cd066cea6626a3e09a9b506c8b1aae127975bb4e4eae3dca3
+stavanger_dict_shift_ff.sdc         2279f8cbe40d8d48797a4a3c03ec21a7a7adbade5bed0a2aacce5bd01f9a3931
+                                    5802d6e51c34c1f4a486800a25df885aca5e2aa87485088a2d48f44dea21f6f5
+stavanger_dict_capture_ss.sdc       3b95ccf72d0aee869dad710f398ce7a08b4eab41e98f3033c06f506aef6d498f
+                                    ac1cdd6260684ae6954bdf778531313b3903c73970bdb3b59a472e5529dbc6b8
+stavanger_dict_capture_ff.sdc       8b8b783173cd2ffd5d41eae62b8d21e20a7e8dad56343dfa91d67f3568c17b13
+                                    5dc7734f0355db6828d052e30f012e175cdb0f3445e458780de4cda2041cc242
+stavanger_dict_bist_ss.sdc          96ff2758141796f7a1a78a93e7f141d90adac1a159de01bce6b31fa8843eac5d
+                                    2952d833bfd4badf6e17e7d6625b83fddf6a934c518119f04d6481753b4718e2
+stavanger_dict_bist_ff.sdc          bdfaf06bab23f7577b13348cedcd7d4f2ace2eae9df07d2a8175c77a767165bd
+                                    600f88e813ba4444f4cf540982db08d1a03838bcbc7e059e67938d601ef7a35c
+stavanger_dict_tap_ss.sdc           96ff2758141796f7a1a78a93e7f141d90adac1a159de01bce6b31fa8843eac5d
+                                    2952d833bfd4badf6e17e7d6625b83fddf6a934c518119f04d6481753b4718e2
+stavanger_dict_tap_ff.sdc           bdfaf06bab23f7577b13348cedcd7d4f2ace2eae9df07d2a8175c77a767165bd
+                                    600f88e813ba4444f4cf540982db08d1a03838bcbc7e059e67938d601ef7a35c
+stavanger_dict.gds                  6dc462b0822b84e6eda74b2bcfc1693faaa8fb6d4a9101cbf2b19707c5fe831f
+                                    eee919db6dd7bbeadac12e26b934cfd5889e98ae75602dfdebb655e77922331f
+stavanger_dict.lef                  2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
+                                    2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
+stavanger_dict.v                    f671557b7d8ea9488b596d76d8cef9f4ffd365dc9f96b22e9b400998eae482b3
+                                    d05c0219e5701a455e41e5b8f71bb7718b1f7681a48d13022881535fa55bb506
+stavanger_dict.phys.v               be462808be70c6cddd4189dc5afd52bcec2136f310c5fc9c35864ceb03e5f7d9
+                                    bc369689ca578ced8507a9ebe06b2e3408f1e2c7a7445dbae8553e282c9086ea
+stavanger_dict_scan_chains.txt      306b79480b811966638c32d41a491ea8046b6dcb29975dba3f7ffe95901f3e2a
+                                    6c7954d94dfd44add1a930b9d8a05d2ddd5636021eefa56aa82f9eef0aa0e70b
+stavanger_dict_ss.spef              c8873fc975a0a09d8008f1168bb1f3d7997bc7390bda0098d6167ca4a16e5298
+                                    78fb8b4db48a1e6c9a4f049b901560190b86f13e7c2ff313ddaa5b1af9a45181
+stavanger_dict_ff.spef              c8873fc975a0a09d8008f1168bb1f3d7997bc7390bda0098d6167ca4a16e5298
+                                    78fb8b4db48a1e6c9a4f049b901560190b86f13e7c2ff313ddaa5b1af9a45181
+stavanger_dict_func_ss.lib          4034da18d0f178ff2b28a35845fd1283c829a7eba73ef1653875cb89d916371b
+                                    4c701485dc65993042cf800419b409115e403433c7f3e20e61a71b8de518449c
+stavanger_dict_func_ff.lib          e54768470bdd63599328edc4fc9db6bba1c280d4e13109fe13b8c975c41bc8e1
+                                    c32e9ba97c7ea0f1fb84f43f26db84f9e7a78d7fc93845de366c8f6f99e2d93a
+stavanger_dict_shift_ss.lib         ac68a5f4d9df16f04dc6c8f633c2bd8f2c46c921e652ba4329634a7862d7460b
+                                    724c96bc8753281e11896a6965c7b64a953dcbf11c43dd80dc67c7f7249fcd88
+stavanger_dict_shift_ff.lib         4d5adc8fd0e4bd300bec08d8d0d2aa08e553592b10e4658dc23083707db55332
+                                    6dfef6795ff7e607ad85854f85658d468c892cc71e8bd2a568213a44807f4d37
+stavanger_dict_capture_ss.lib       b79aaf782ded43ca2459436a82c3d5c85a9d39cf59f458711a95ca01c08bd14b
+                                    a977221b93c7f124fb9a05254bf79549edd9a93e6a62e3b78970d368e26affdb
+stavanger_dict_capture_ff.lib       e04c4287cd94a1d56af0900b7b5fcec786d720df47ddab8a09b6561e6f5b6f90
+                                    3ca09ea262427b187b68b5ad311b503b911d35eaef9db9c4ac7c3340d66afca3
+stavanger_dict_func_ss.insertion    5077d82167ff2b3921878a6b3d016d0018579e3c8698c98d0918d1284adc1bc1
+                                    f093a6ba61657aad94babdb1bc8383d00227fcd88a9f21a249a868783e95eced
+stavanger_dict_func_ff.insertion    3baaa141b6a5d867a86dc027e3f32716c336de574516b6cb16d693fda9499e26
+                                    1a15e0b9a15d452ed8a549a132136e97d01e186752e784b01a9f4ba3b1cb124f
+stavanger_dict_shift_ss.insertion   ab0b9d546f169c1aadee1214b62434be9512467cc9e7d492263a4b1ae5dadd43
+                                    5b31275395b337bb7d197fa6439be0046f857ae8d9c1aac43a6d05ea21e6b9f7
+stavanger_dict_shift_ff.insertion   cb5f5cc36bcdaddefd6319bf4d9becde90addc5a2ff6e4308b7171710e1aa1d9
+                                    bdbe78404f4f8065fff793b82e9ce5d02d8882468b5c83ffe1227b2772713b4a
+stavanger_dict_capture_ss.insertion 984c9bb169150992eee1fc6c44992cd42732a18565457d2f3169450df9c9db15
+                                    1f27569a3c036422894e69092f0c13b6bc9abf74220767a08b9a8e98474a2f04
+stavanger_dict_capture_ff.insertion c253bf53be6f787094571e22b8466942eb5126b9b9f4da2372a9ace0fc4a6676
+                                    d43eef3d0e12f963a127ab5152fd6fdc1bb3dff0ff6eb5cfb0bbbdc6f3f768e1
+=================================== ================================================================
 
 Rebuilding releases 1.1 and 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,6 +252,20 @@ runs measured. New with release 1.2:
 * Key bank 4's clock leads its input registers by 22.3 ps at FF in the 1.25 GHz
   grade and 25.4 ps in r30, against 31.5 ps in r27; none lags.
 * r30 has one hold cell in a macro input cone, which r27 had not.
+* The grade's hold at FF is +3.4 ps, at ``m_axis_tready`` into
+  ``u_page.u_output.skid_valid``, below the 7 ps that its routed repair aims at on
+  its own extraction (r33 had +6.4 ps). That extraction reads stream input ends
+  up to 6.6 ps high, which is why the margin is 7 ps; the end itself was not
+  studied further.
+* The grade's clock insertion at SS reaches 375.6 ps, 4.4 ps under the 380 ps
+  cap (r33: 360.1 ps). A grade layout that moves the tree again may need its
+  clock settings looked at first.
+* r34 has 1,045 hold cells against r33's 744, with the same netlist and flow;
+  the pins moved the placement, and the tree then clocked the index and heap
+  read data registers 5 to 7 ps later against their macros, and moved the
+  one-stage probe register pairs. r34 has 117 um2 more standard-cell area than
+  r33, and the cells sit on no path short of setup. No run tried to win them
+  back.
 
 Release 1.1
 -----------

@@ -439,6 +439,28 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (rec34), 28 passed; 1,045 hold cells (class table in the run record); 190.4 mW BIST; IR 1.34% and 1.64%; abstract equal to r30's (drop-in read-back)
+   * - r30 release 1.2, 1.175 GHz, make signoff in a clean clone (full8)
+     - a324fe6
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 106,400
+     - +49.1 (full8)
+     - 0
+     - +5.6 (FF, full8)
+     - 0
+     - 0
+     - SIGNOFF PASS (full8), 29 passed, record check 20 of 20 against rec30; same routed DEF as r30; every project check passed; 98 minutes
+   * - r34 release 1.2, 1.25 GHz, make GRADE=1250 signoff in the same clone (full8g)
+     - a324fe6
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 108,980
+     - +32.4 (full8g)
+     - 0
+     - +3.4 (FF, full8g)
+     - 0
+     - 0
+     - SIGNOFF PASS (full8g), 29 passed, record check 20 of 20 against rec34; same routed DEF as r34; every project check passed (169.7 mW full insert, logic 38.4; insertion 375.6 ps SS; least macro lead 22.1 ps); 114 minutes
 
 Records
 -------

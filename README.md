@@ -7,35 +7,35 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-This is release 1.2, a candidate: it adds a 1.25 GHz grade (`clk` at 0.800 ns) of the
-same block beside the 1.175 GHz grade, and both build from this checkout
-(`make GRADE=1250 ...` for the faster grade). Release 1.1's figures come from layout
-r27 and sign-off run full7 at commit `774f55f`. Release 1.2's come from layout r30
-(1.175 GHz, record run rec30 at `c6565ad`) and, for the 1.25 GHz grade, from r33
-(record run rec33 at `b5ccd4d`). The grade's release layout is r34, which is r33 with
-the pins of the 1.175 GHz grade (commit `756b115`). Its record run has not finished.
+This is release 1.2: it adds a 1.25 GHz grade (`clk` at 0.800 ns) of the same block
+beside the 1.175 GHz grade, and both build from this checkout (`make GRADE=1250 ...`
+for the faster grade). Release 1.2's figures come from `make signoff` of both grades,
+then both hand-offs, in one clean clone at commit `a324fe6`: layout r30 and sign-off
+run full8 (1.175 GHz), layout r34 and sign-off run full8g (1.25 GHz). Release 1.1's
+come from layout r27 and sign-off run full7 at commit `774f55f`.
 
 ![routed layout r30: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, rec30 | 1.2, 1.25 GHz: r33, rec33 |
+| target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g |
 |---|---|---|---|---|
-| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +30.3 ps | +49.1 ps | +29.3 ps |
-| hold at FF, every mode | >= 0 | +5.4 ps | +5.6 ps | +6.4 ps |
-| hold repair cells | 1.175 GHz: <= 1,770 | 1,095 | 675 | 744 |
-| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.1 mW (160.6 mW in all) | 35.5 mW (159.9 mW in all) | 37.8 mW (169.1 mW in all) |
-| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 179.3 mW | 178.9 mW | 189.4 mW |
-| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,371 um2 | 17,290 um2 | 17,419 um2 |
-| placed cells | 1.175 GHz: under 120,642 | 106,869 | 106,400 | 108,259 |
+| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +30.3 ps | +49.1 ps | +32.4 ps |
+| hold at FF, every mode | >= 0 | +5.4 ps | +5.6 ps | +3.4 ps |
+| hold repair cells | 1.175 GHz: <= 1,770 | 1,095 | 675 | 1,045 |
+| hold cells on stream input paths, worst setup behind them | 1.25 GHz: within the 435 ps budget | | | 253, +82.8 ps |
+| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.1 mW (160.6 mW in all) | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) |
+| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 179.3 mW | 178.9 mW | 190.4 mW |
+| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,371 um2 | 17,290 um2 | 17,536 um2 |
+| placed cells | 1.175 GHz: under 120,642 | 106,869 | 106,400 | 108,980 |
 | cells synthesized at LANES = 2 | about 93,000 | 84,524 | 84,524 | 84,842 |
 | sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
 | BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 | 32,363 |
-| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.6%, 1.13 | 91,497 um2, 64.5%, 1.13 | 91,497 um2, 64.6%, 1.13 |
-| pins and supply straps | the same in both grades | | the drop-in reference | r33: 579 pins moved; r34: equal to r30's |
-| scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 956 lockups |
-| SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,038 uW) |
-| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 355.7 ps | 360.1 ps |
-| macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.3 ps |
-| static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.22%, VSS 1.33% |
+| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.6%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 |
+| pins and supply straps | the same in both grades | | the drop-in reference | equal to r30's (read-back) |
+| scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups |
+| SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,079 uW) |
+| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 355.7 ps | 375.6 ps |
+| macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.1 ps |
+| static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% |
 | overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit | as the limit |
 | mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% |
 
@@ -46,22 +46,18 @@ four-state, SVF) run both grades' netlists at 1.175 GHz in zero delay, so the
 
 ## Status
 
-Release 1.1 is **signed off** (run full7). For release 1.2 both grades pass a whole
-sign-off run with `--record` on their layouts (rec30 and rec33: SIGNOFF PASS, 28
-passed), and the project's own checks passed on r33 (macro power, macro input hold,
-clock report, SLVT share, floorplan and scan, flow gate, scan, four-state and three SVF
-netlist simulations). `.ci/run` on a clean clone of `79cf859` passed 16 of 16 steps in
-23 minutes and built r30's routed DEF. The pin check's recipe was then rewritten
-(`6dc852b`), and its CI steps with synthesis and layout passed again on a clean clone. The drop-in comparison then found r33's pins
-moved against r30's (579 of 627); r34 takes r30's pins and its abstract matches r30's.
-**Still open** for release 1.2: the record run of r34, `make signoff` of both grades at
-one release commit in clean clones, and both hand-offs with their read-backs.
-`signoff/pending` is empty.
+Release 1.2 is **signed off** in both grades. In one clean clone at `a324fe6`, without a
+break: `make signoff` (run full8, SIGNOFF PASS, 29 passed, record check 20 of 20 items
+against rec30, then every project check passed; 98 minutes), `make GRADE=1250 signoff` (run
+full8g, SIGNOFF PASS, 29 passed, record check 20 of 20 items against rec34, then every project check passed; 114 minutes), `make handoff` and `make GRADE=1250 handoff` (every read-back passed, the grade's drop-in comparison with the 1.175 GHz abstract too; 17 and 12 minutes). Both
+rebuilt their record runs' routed DEFs byte for byte (r30 and r34). `.ci/run` on a clean
+clone of `a324fe6`: 16 of 16 steps passed in 21 minutes, with r30's routed DEF. Release 1.1 (run full7) stays signed off. `signoff/pending`
+is empty. Utilization is the floorplan check's figure.
 
 The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
 records "Run r27 at 0.800 ns: the 1.25 GHz grade before any change" and "Runs r28 to
-r34: the 1.25 GHz grade" are the last ones.
+r34: the 1.25 GHz grade" are the last ones, and the release notes give release 1.2.
 
 ## Known weaknesses
 
@@ -74,6 +70,7 @@ give every one in full.
 - No BIST status read can be captured inside the done crossing after an abort.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
+- The 1.25 GHz grade keeps +3.4 ps of hold at FF, at `m_axis_tready`, against +5.6 ps at 1.175 GHz.
 
 ## Layout of the repository
 
@@ -121,7 +118,5 @@ for the 1.25 GHz grade, the check that its configuration is current, its synthes
 its placement with `signoff run --early` and the floorplan and scan check; the grade's
 routing and sign-off run only in `make GRADE=1250 signoff`. A check that the committed
 pin list (`flow/pins.tcl`) still holds the 1.175 GHz grade's pins runs after the layout.
-A clean clone at commit `79cf859` took 23 minutes with 16 steps passed and none failed
-(with a sign-off run beside it on the machine), and built the routed layout of r30
-exactly.
+A clean clone at the release commit `a324fe6` took 21 minutes with 16 steps passed and none failed (while the hand-offs ran on the machine), and built the routed layout of r30 exactly.
 `build/` holds every result; make it a link to a scratch folder.
