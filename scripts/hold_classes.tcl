@@ -133,8 +133,11 @@ proc master_kind {inst} {
 }
 
 # The timer's name of a database instance, without the escapes of the DEF.
+proc unescaped {name} {
+  string map {\\[ [ \\] ]} $name
+}
 proc timer_name {inst} {
-  string map {\\[ [ \\] ]} [$inst getName]
+  unescaped [$inst getName]
 }
 
 proc timer_pin {term} {
@@ -337,7 +340,7 @@ proc setup_slack {ends} {
     if {[lindex $end 0] eq "port"} {
       set pin [sta::find_pin [lindex $end 1]]
     } else {
-      set pin [sta::find_pin "[string map {\\[ [ \\] ]} [lindex $end end-1]]/[lindex $end end]"]
+      set pin [sta::find_pin "[unescaped [lindex $end end-1]]/[lindex $end end]"]
     }
     if {$pin eq "" || $pin eq "NULL"} {
       error "hold classes: no timer pin for endpoint $end"
