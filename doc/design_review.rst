@@ -448,7 +448,9 @@ grade's locked limits and release 1.1's figures.
      - low
      - Func and capture views at 0.800 ns, shift at 5 ns, each at SS and FF.
      - The grade's hand-off read-back (``make GRADE=1250 handoff`` in the
-       release clone): every read-back passed, func and capture at 0.800 ns and shift at 5 ns, each at SS and FF, and the abstract matched the 1.175 GHz grade's.
+       release clone): every read-back passed, func and capture at 0.800 ns
+       and shift at 5 ns, each at SS and FF, and the abstract matched the
+       1.175 GHz grade's.
    * - R22
      - ``cells = 160000`` with the size check's ratio of 1.5 lets synthesis
        reach 240,000 cells, above the 110,000 that fit this machine in one

@@ -109,16 +109,17 @@ Verdicts
 * ``signoff run --release`` of the 1.175 GHz grade (run full8, inside ``make
   signoff`` in a clean clone at ``a324fe6``): SIGNOFF PASS, 29 passed, frozen,
   antenna, rebuilt, levels and faults not applicable, and the record check
-  passed 20 of 20 items (the 18 figures of rec30 and two completeness items). The flow rebuilt r30's routed DEF byte
-  for byte. The project's checks in the same ``make signoff``: full insert power
+  passed 20 of 20 items (the 18 figures of rec30 and two completeness
+  items). The flow rebuilt r30's routed DEF byte for byte. The project's checks in the same ``make signoff``: full insert power
   159.9 mW, macro power on both workloads, worst macro input hold +16.4 ps,
   clock report (insertion 301.5 to 355.7 ps at SS, least macro lead 25.4 ps at
   FF, one hold cell in a macro input cone), SLVT share 6.4%, floorplan and scan
   check, flow gate, scan-shift, four-state and the three BIST SVF netlist
   simulations: all passed. ``make signoff`` took 98 minutes.
 * ``signoff run --release`` of the 1.25 GHz grade (run full8g, inside ``make
-  GRADE=1250 signoff`` right after, in the same clone): SIGNOFF PASS, 29 passed, the same not applicable, and the record
-  check passed 20 of 20 items against rec34. The flow rebuilt r34's routed DEF
+  GRADE=1250 signoff`` right after, in the same clone): SIGNOFF PASS, 29
+  passed, the same not applicable, and the record check passed 20 of 20 items
+  against rec34. The flow rebuilt r34's routed DEF
   byte for byte. The project's checks in the same ``make``: full insert power
   169.7 mW, macro power on both workloads at the grade's figures, worst macro
   input hold +21.5 ps, clock report (insertion 310.9 to 375.6 ps at SS, least
@@ -131,8 +132,8 @@ Verdicts
   chains, the six timing views against full8 and full8g), and the grade's
   abstract matched the 1.175 GHz grade's (drop-in comparison). The LEF of r30
   and of r34 has the checksum of release 1.1's. 17 and 12 minutes.
-* ``.ci/run`` on a clean clone at ``a324fe6``: 16 of 16 steps in 21 minutes, with the routed DEF of
-  r30, while the hand-offs ran.
+* ``.ci/run`` on a clean clone at ``a324fe6``: 16 of 16 steps in 21 minutes,
+  with the routed DEF of r30, while the hand-offs ran.
 * Record runs: rec30 on r30 (commit ``c6565ad``), rec33 on r33 (``b5ccd4d``) and
   rec34 on r34 (``519d531``), each ``signoff run ... --record``: SIGNOFF PASS,
   28 passed, frozen, antenna, rebuilt, levels, faults and record not
@@ -249,8 +250,8 @@ runs measured. New with release 1.2:
 * The grade's routed extraction reads hold at FF up to 6.6 ps above sign-off on
   long stream input nets, so its routed margin is 7 ps and the 1.175 GHz grade's
   stays 6 ps from r24. The margins before routing were not measured on r30.
-* Key bank 4's clock leads its input registers by 22.3 ps at FF in the 1.25 GHz
-  grade and 25.4 ps in r30, against 31.5 ps in r27; none lags.
+* Key bank 4's clock leads its input registers by 22.1 ps at FF in the 1.25 GHz
+  grade (r34) and 25.4 ps in r30, against 31.5 ps in r27; none lags.
 * r30 has one hold cell in a macro input cone, which r27 had not.
 * The grade's hold at FF is +3.4 ps, at ``m_axis_tready`` into
   ``u_page.u_output.skid_valid``, below the 7 ps that its routed repair aims at on

@@ -245,6 +245,27 @@ Setup at SS is +32.4 ps in func, capture, bist and tap
 +3.4 ps (``m_axis_tready`` to ``u_page.u_output.skid_valid``), static IR drop
 1.34% on VDD and 1.64% on VSS, and 190.4 mW in parallel BIST.
 
+Release runs full8 and full8g
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In one clean clone at ``a324fe6``, one after the other: ``make signoff``,
+``make GRADE=1250 signoff``, ``make handoff``, ``make GRADE=1250 handoff``.
+Both flows rebuilt their layouts' routed DEFs byte for byte (r30, r34). From
+the logs::
+
+    SIGNOFF PASS stavanger_dict: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stavanger_dict_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    func SS: 24002 registers from 310.9 to 375.6 ps (skew 64.7 ps), macro clock pins up to 283.600372 ps
+    func FF: least macro lead 22.1 ps, 0 macros lag, 0 hold buffers and 3877 other buffers in the macro input cones
+    cells 108357: SLVT 8412, LVT 7484, RVT 92461; SLVT share 7.8% (limit 35%)
+    flow gate at 5_route: 0 failures
+    PASS abstracts match: outline, 629 pins and the M8 and M9 straps of VDD, VSS
+
+The last four lines are the grade's. Full insert load gave 159.9 mW (r30) and
+169.7 mW (r34). The release notes, section "Release 1.2", give every figure.
+
 Figures
 -------
 
@@ -270,7 +291,8 @@ placed cells               106,869 106,400 110,152           108,258 110,274 108
 ========================== ======= ======= ======= ========= ======= ======= ======= =======
 
 Sign-off figures are those of rec27 and full7 (r27), rec30 (r30), g29_slack (r29),
-rec33 (r33) and rec34 (r34). r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
+rec33 (r33) and rec34 (r34); the release runs full8 (r30) and full8g (r34)
+gave the same figures. r27 at 800 ps missed by 20.7 ps at sign-off (run record "Run r27
 at 0.800 ns"). r30 and r34 are the layouts of release 1.2. r34 has 301 hold
 cells more than r33 (section "Where r34's hold cells sit"). A first record run of r34 was
 stopped unfinished, to leave the machine to CI, after eleven checks had

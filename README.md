@@ -29,7 +29,7 @@ come from layout r27 and sign-off run full7 at commit `774f55f`.
 | cells synthesized at LANES = 2 | about 93,000 | 84,524 | 84,524 | 84,842 |
 | sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
 | BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 | 32,363 |
-| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.6%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 |
+| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 |
 | pins and supply straps | the same in both grades | | the drop-in reference | equal to r30's (read-back) |
 | scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups |
 | SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,079 uW) |
@@ -47,12 +47,20 @@ four-state, SVF) run both grades' netlists at 1.175 GHz in zero delay, so the
 ## Status
 
 Release 1.2 is **signed off** in both grades. In one clean clone at `a324fe6`, without a
-break: `make signoff` (run full8, SIGNOFF PASS, 29 passed, record check 20 of 20 items
-against rec30, then every project check passed; 98 minutes), `make GRADE=1250 signoff` (run
-full8g, SIGNOFF PASS, 29 passed, record check 20 of 20 items against rec34, then every project check passed; 114 minutes), `make handoff` and `make GRADE=1250 handoff` (every read-back passed, the grade's drop-in comparison with the 1.175 GHz abstract too; 17 and 12 minutes). Both
-rebuilt their record runs' routed DEFs byte for byte (r30 and r34). `.ci/run` on a clean
-clone of `a324fe6`: 16 of 16 steps passed in 21 minutes, with r30's routed DEF. Release 1.1 (run full7) stays signed off. `signoff/pending`
-is empty. Utilization is the floorplan check's figure.
+break:
+
+- `make signoff`: run full8 on r30, SIGNOFF PASS, 29 passed, record check 20 of 20 items
+  against rec30, every project check passed; 98 minutes.
+- `make GRADE=1250 signoff`: run full8g on r34, SIGNOFF PASS, 29 passed, record check 20
+  of 20 items against rec34, every project check passed; 114 minutes.
+- `make handoff` and `make GRADE=1250 handoff`: every read-back passed, and the grade's
+  abstract matched the 1.175 GHz one; 17 and 12 minutes.
+
+Both rebuilt their record runs' routed DEFs byte for byte. `.ci/run` on a clean clone of
+`a324fe6` passed 16 of 16 steps in 21 minutes. Release 1.1 (run full7) stays signed off.
+**Open:** nothing; `signoff/pending` is empty. Utilization is the floorplan check's
+figure (r27's from release 1.1's `make signoff` log; release 1.1's README gave 64.6%,
+whose source was not recorded).
 
 The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
@@ -118,5 +126,7 @@ for the 1.25 GHz grade, the check that its configuration is current, its synthes
 its placement with `signoff run --early` and the floorplan and scan check; the grade's
 routing and sign-off run only in `make GRADE=1250 signoff`. A check that the committed
 pin list (`flow/pins.tcl`) still holds the 1.175 GHz grade's pins runs after the layout.
-A clean clone at the release commit `a324fe6` took 21 minutes with 16 steps passed and none failed (while the hand-offs ran on the machine), and built the routed layout of r30 exactly.
+A clean clone at the release commit `a324fe6` took 21 minutes with 16 steps passed and
+none failed (while the hand-offs ran on the machine), and built the routed layout of
+r30 exactly.
 `build/` holds every result; make it a link to a scratch folder.
