@@ -9,8 +9,29 @@ TOP = stavanger_dict
 # period and build folder. The SDC and the layout settings read the period
 # and the grade from the environment.
 GRADE ?= 1175
+
+# DERIVATIVE
+# OUTLINE=narrow: the 1.175 GHz grade's netlist, constraints and targets in a
+# die at most 270 um wide, for a slot at a 300 um pitch. It has its own
+# sign-off configuration and build folder, and takes the netlist from the
+# 1.175 GHz grade's build. With OUTLINE unset, every step is the released one.
+OUTLINE ?=
+ifeq ($(OUTLINE),narrow)
+ifneq ($(GRADE),1175)
+$(error OUTLINE=narrow is a derivative of the 1.175 GHz grade, not of GRADE=$(GRADE))
+endif
+CONFIG = signoff/$(TOP)_narrow.toml
+BUILD ?= build/narrow
+SYNTH_BUILD = build
+export OUTLINE
+else ifneq ($(OUTLINE),)
+$(error OUTLINE is narrow or unset, not $(OUTLINE))
+endif
+
 ifeq ($(GRADE),1175)
+ifeq ($(OUTLINE),)
 CONFIG = signoff/$(TOP).toml
+endif
 BUILD ?= build
 export CLK_PERIOD_PS = 851
 else ifeq ($(GRADE),1250)
@@ -92,14 +113,18 @@ early: $(FLOW_RESULTS)/3_place.def
 checks: $(FLOW_RESULTS)/3_place.def
 	status=0; \
 	CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR_SCRIPT) scripts/check_floorplan.tcl || status=1; \
-	$(PYTHON) scripts/bump_sources.py $(FLOW_RESULTS)/3_place.def || status=1; \
+	$(PYTHON) scripts/bump_sources.py --config $(SOURCES_CONFIG) $(FLOW_RESULTS)/3_place.def || status=1; \
 	exit $$status
 
 # POWER SOURCES
 # The sign-off configuration's feed points, written from the bump rule of
 # flow/config.mk and checked against the supply pins of the placed design.
+# Each outline has its own: the base's configuration holds those of both
+# grades (the 1.25 GHz one is written from it), the derivative's its own.
+SOURCES_CONFIG = $(if $(OUTLINE),$(CONFIG),signoff/$(TOP).toml)
+
 sources: $(FLOW_RESULTS)/3_place.def
-	$(PYTHON) scripts/bump_sources.py --write $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) scripts/bump_sources.py --write --config $(SOURCES_CONFIG) $(FLOW_RESULTS)/3_place.def
 
 # EVERY LANDING
 ci:

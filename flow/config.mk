@@ -32,6 +32,16 @@ export MACRO_STACK_GAP = 1.08
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# The derivative for a narrow slot (OUTLINE=narrow) takes its die width from
+# the slot and its core height, at the same utilization, from the netlist of
+# the 1.175 GHz grade, frozen at the first floorplan of the derivative (run
+# n01: 1,248 rows, die 265.95 x 339.12 um). Seven
+# of its 256x128 and 256x64 columns stand in the band (flow/floorplan.tcl).
+ifeq ($(OUTLINE),narrow)
+export OUTLINE_DIE_WIDTH = 266
+export FROZEN_CORE_HEIGHT = 336.96
+export MACRO_ARRANGEMENT ?= east_channel
+endif
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 ifeq ($(GRADE),1250)
@@ -69,6 +79,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# In the narrow outline the cells stand about 15% denser and a clock gate's
+# registers spread over the tier's channels, where a BUFx4 leaf driving them
+# set the latest insertion (run n08). Its tree starts its leaves at BUFx8.
+ifeq ($(OUTLINE),narrow)
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+endif
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60
 # Hold is repaired to 0 ps on the estimates before routing, and to the margin
 # of the specification on the routed design. Just under 0 keeps the repair

@@ -1,7 +1,8 @@
 BUILD ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
 SDC = constraints/stavanger_dict.sdc
-SYNTH_NETLIST = $(BUILD)/synth/stavanger_dict.v
+SYNTH_BUILD ?= $(BUILD)
+SYNTH_NETLIST = $(SYNTH_BUILD)/synth/stavanger_dict.v
 FLOW_WORK = $(abspath $(BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/stavanger_dict/base
 FLOORPLAN_HOOKS = $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl supply_pins.tcl layer_rc.tcl)
@@ -138,8 +139,8 @@ clock-report: $(FLOW_RESULTS)/6_final.def
 	done; done; exit $$status
 
 # PICTURES
-# The routed layout for the run record and, for the 1.175 GHz grade, the
-# README, and the congestion of the first global route over the placement it
+# The routed layout for the run record and, for the 1.175 GHz grade in the
+# base outline, the README, and the congestion of the first global route over the placement it
 # was routed on, drawn from the DEF with KLayout's Python module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_RUN ?= latest
@@ -150,6 +151,6 @@ pictures: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def
 	mkdir -p runs/pictures
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(FLOW_RESULTS)/6_final.def \
 	  runs/pictures/$(PICTURE_RUN)_final_layout.png 600
-	if [ "$(GRADE)" = 1175 ]; then cp runs/pictures/$(PICTURE_RUN)_final_layout.png doc/layout.png; fi
+	if [ "$(GRADE)" = 1175 ] && [ -z "$(OUTLINE)" ]; then cp runs/pictures/$(PICTURE_RUN)_final_layout.png doc/layout.png; fi
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(FLOW_RESULTS)/3_place.def \
 	  runs/pictures/$(PICTURE_RUN)_placement_congestion.png 600 $(CONGESTION_REPORT)

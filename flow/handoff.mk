@@ -120,12 +120,21 @@ $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval 
 # hand-off abstract, which make handoff writes first.
 DROP_IN_REFERENCE ?= build/handoff/stavanger_dict.lef
 
+# The chip sets slices side by side at a multiple of the 50 um bump pitch: the
+# base outline at 350 um, the narrow derivative at 300 um. The abstract placed
+# in eight slots must find every supply pin segment under a pad of its rail.
+SLOT_PITCH = $(if $(OUTLINE),300,350)
+SLOT_COUNT = 8
+
 handoff-check:
 	mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
 	CHECK_PLATFORM_LEFS="$(HANDOFF_LEFS)" CHECK_LEF=$(HANDOFF)/stavanger_dict.lef CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
 	  $(PNR_SCRIPT) scripts/handoff_check_abstract.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1 || status=1; \
 	grep -E '^(abstract|pins|  |obstruction|PASS|FAIL|Error)' $(HANDOFF_CHECKS)/abstract.log || { echo "FAIL abstract: no result"; status=1; }; \
+	$(PYTHON) scripts/handoff_check_slots.py $(HANDOFF)/stavanger_dict.lef $(FLOW_RESULTS)/6_final.def \
+	  --slot-pitch $(SLOT_PITCH) --count $(SLOT_COUNT) > $(HANDOFF_CHECKS)/slots.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(HANDOFF_CHECKS)/slots.log || { echo "FAIL slots: no result"; status=1; }; \
 	$(KLAYOUT_PYTHON) scripts/handoff_check_gds.py $(HANDOFF)/stavanger_dict.gds $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(HANDOFF_CHECKS)/gds.log 2>&1 || status=1; \
 	cat $(HANDOFF_CHECKS)/gds.log; \

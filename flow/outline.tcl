@@ -48,6 +48,12 @@ set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil(($row_width + 2 * $halo) / $site_width) * $site_width}]
+
+# A derivative for a narrower slot (OUTLINE=narrow) takes its die width from the
+# slot, and the macros that its rows cannot hold stand in the band.
+if {[info exists ::env(OUTLINE_DIE_WIDTH)] && $::env(OUTLINE_DIE_WIDTH) ne ""} {
+  set core_width [expr {floor(($::env(OUTLINE_DIE_WIDTH) - 2 * 1.08) / $site_width + 1e-6) * $site_width}]
+}
 set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set core_height [expr {max($core_height, $core_width / $::env(CORE_MAX_ASPECT))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -59,6 +65,10 @@ if {[info exists ::env(FROZEN_CORE_HEIGHT)] && $::env(FROZEN_CORE_HEIGHT) ne ""}
     error [format "the cells need a core %.3f um high, over the frozen %.3f um" $core_height $::env(FROZEN_CORE_HEIGHT)]
   }
   set core_height $::env(FROZEN_CORE_HEIGHT)
+}
+
+if {$core_height > $core_width * $::env(CORE_MAX_ASPECT) + 0.001} {
+  error [format "a core %.3f um high at %.3f um wide is over the aspect limit" $core_height $core_width]
 }
 
 # The die starts at the block origin, which is a VSS bump site.

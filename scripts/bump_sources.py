@@ -129,7 +129,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--write", action="store_true", help="rewrite the sources in the sign-off configuration")
+    parser.add_argument("--config", default=SIGNOFF,
+                        help="the sign-off configuration of this layout's outline (default: %(default)s)")
     args = parser.parse_args()
+    signoff = args.config
 
     rule = settings()
     die, straps, pins = read_def(args.def_file)
@@ -145,22 +148,22 @@ def main():
         points[rail] = sources(found)
         print(f"{rail}: {len(found)} strap segments, {len(points[rail])} source points")
 
-    with open(SIGNOFF) as stream:
+    with open(signoff) as stream:
         text = stream.read()
     current = [line for line in text.splitlines() if re.match(r"^sources\.(VDD|VSS) = ", line)]
     wanted = toml_lines(points)
     if len(current) != 2:
-        fail(f"{SIGNOFF} has {len(current)} source lines, not 2")
+        fail(f"{signoff} has {len(current)} source lines, not 2")
     if args.write:
         for old, new in zip(current, wanted):
             text = text.replace(old, new)
-        with open(SIGNOFF, "w") as stream:
+        with open(signoff, "w") as stream:
             stream.write(text)
-        print(f"wrote the sources of {SIGNOFF}")
+        print(f"wrote the sources of {signoff}")
     elif current != wanted:
-        fail(f"the sources of {SIGNOFF} differ from the bump rule on this layout: run make sources")
+        fail(f"the sources of {signoff} differ from the bump rule on this layout: run make sources")
     else:
-        print(f"the sources of {SIGNOFF} follow the bump rule")
+        print(f"the sources of {signoff} follow the bump rule")
 
 
 if __name__ == "__main__":

@@ -56,6 +56,30 @@ if {$aspect > 1.3} {
 if {[$die xMin] != 0 || [$die yMin] != 0} {
   miss "die origin is not the block origin (a VSS bump site)"
 }
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+if {$die_area > 91500} {
+  miss [format "die area %.0f um2 over 91,500 um2" $die_area]
+} else {
+  pass [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height $die_area]
+}
+
+# The derivative for a narrow slot (OUTLINE=narrow) stands at a 300 um pitch
+# with at least 30 um between slices, and is taller than wide.
+set narrow [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "narrow"}]
+if {$narrow} {
+  if {$die_width > 270} {
+    miss [format "die width %.2f um over 270 um" $die_width]
+  } elseif {$die_height <= $die_width} {
+    miss [format "die %.2f um high at %.2f um wide is not taller than wide" $die_height $die_width]
+  } elseif {$die_height / $die_width > 1.3} {
+    miss [format "die aspect %.3f over 1.3" [expr {$die_height / $die_width}]]
+  } else {
+    pass [format "narrow slot: die width %.2f um, aspect %.3f, taller than wide" $die_width \
+      [expr {$die_height / $die_width}]]
+  }
+}
 
 # UTILIZATION
 # Buffers and resized cells added by placement count, so a placed design may
@@ -82,20 +106,25 @@ if {abs($utilization - $target) > 5} {
 
 # MACROS
 # Orientation by row: north rows keep read data low (R0, MY), south rows high
-# (MX, R180), and macros in the band turn their pins west (R0, MX).
+# (MX, R180), and macros in the band turn their pins west (R0, MX). In the
+# narrow outline band macros stand in facing pairs, and those in the band's
+# upper half keep read data low (R0, MY), those in its lower half high (MX,
+# R180).
 set halo [lindex [dict get $settings MACRO_PLACE_HALO] 0]
-set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 if {[llength $macros] != 26} {
   miss "[llength $macros] macros, expected 26"
 }
+set macro_failures $failures
 set north_row_bottom [$die yMax]
 set south_row_top [$die yMin]
+# The rows are the tall macros that stand at the core's top and bottom edge.
+set row_margin [expr {round(2.0 * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
   if {[um [$box getDY]] >= 80} {
-    if {[$box yMin] > $die_middle} {
+    if {[$core yMax] - [$box yMax] < $row_margin} {
       set north_row_bottom [expr {min($north_row_bottom, [$box yMin])}]
-    } else {
+    } elseif {[$box yMin] - [$core yMin] < $row_margin} {
       set south_row_top [expr {max($south_row_top, [$box yMax])}]
     }
   }
@@ -113,6 +142,8 @@ foreach inst $macros {
     set allowed {R0 MY}
   } elseif {[$box yMax] <= $south_row_top} {
     set allowed {MX R180}
+  } elseif {$narrow} {
+    set allowed [expr {[$box yMin] + [$box yMax] > $north_row_bottom + $south_row_top ? {R0 MY} : {MX R180}}]
   } else {
     set allowed {R0 MX}
   }
@@ -160,7 +191,7 @@ foreach inst [$block getInsts] {
 }
 if {$keep_out_cells > 0} {
   miss "$keep_out_cells cells inside macro halos"
-} else {
+} elseif {$failures == $macro_failures} {
   pass "[llength $macros] macros, orientations, pin edges and halos"
 }
 

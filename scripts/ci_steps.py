@@ -6,8 +6,10 @@ import time
 
 # Each step is a make target. A step that fails or cannot run counts as failed,
 # and the later steps still run so that one landing shows every miss. The
-# 1.25 GHz grade's steps (GRADE=1250) run beside those of the 1.175 GHz grade,
-# each in a chain of its own, so that CI keeps within its time.
+# 1.25 GHz grade's steps (GRADE=1250) and the narrow derivative's
+# (OUTLINE=narrow) run beside those of the 1.175 GHz grade, each in a chain of
+# its own, so that CI keeps within its time. The derivative takes the 1.175 GHz
+# grade's netlist, so its chain waits for that synthesis step.
 CHAINS = [
     [
         ("model", "model-test"),
@@ -29,6 +31,10 @@ CHAINS = [
         ("grade_early", "early GRADE=1250"),
         ("grade_floorplan", "checks GRADE=1250"),
     ],
+    [
+        ("narrow_early", "early OUTLINE=narrow"),
+        ("narrow_floorplan", "checks OUTLINE=narrow"),
+    ],
 ]
 
 DEPENDS = {
@@ -43,6 +49,8 @@ DEPENDS = {
     "bist_svf": "layout",
     "grade_early": "grade_synthesis",
     "grade_floorplan": "grade_synthesis",
+    "narrow_early": "synthesis",
+    "narrow_floorplan": "narrow_early",
 }
 
 LOG_DIR = "build/ci"
@@ -56,7 +64,7 @@ def report(text):
 
 def run_step(name, target):
     # A step's output is held in its own log and printed whole when the step
-    # ends, so that the two chains do not mix their lines.
+    # ends, so that the chains do not mix their lines.
     log_path = os.path.join(LOG_DIR, f"{name}.log")
     start = time.time()
     with open(log_path, "w") as log:
@@ -70,27 +78,34 @@ def run_step(name, target):
     return code == 0
 
 
-def run_chain(chain, only, results):
+def run_chain(chain, only, results, finished):
     for name, target in chain:
         if only and name not in only:
+            finished[name].set()
             continue
         needed = DEPENDS.get(name)
+        if needed in finished and (not only or needed in only):
+            finished[needed].wait()
         if needed in results and not results[needed]:
             report(f"STEP {name}: FAIL (not run, {needed} failed)")
             results[name] = False
+            finished[name].set()
             continue
         try:
             results[name] = run_step(name, target)
         except OSError as error:
             report(f"STEP {name}: FAIL (could not run: {error})")
             results[name] = False
+        finally:
+            finished[name].set()
 
 
 def main():
     only = set(sys.argv[1:])
     os.makedirs(LOG_DIR, exist_ok=True)
     results = {}
-    threads = [threading.Thread(target=run_chain, args=(chain, only, results)) for chain in CHAINS]
+    finished = {name: threading.Event() for chain in CHAINS for name, _ in chain}
+    threads = [threading.Thread(target=run_chain, args=(chain, only, results, finished)) for chain in CHAINS]
     for thread in threads:
         thread.start()
     for thread in threads:

@@ -10,6 +10,8 @@ GRADE_DESIGN = "designs/stavanger_dict_1250.json"
 GRADE_LIMITS = "signoff/stavanger_dict_1250.limits.toml"
 GRADE_BUILD = "build/g1250/"
 PERIOD_PS = 800
+NARROW_CONFIG = "signoff/stavanger_dict_narrow.toml"
+NARROW_BUILD = "build/narrow/"
 
 # The grade shares RTL, bench, macros, scan, crossings and power sources with
 # the 1.175 GHz grade, and differs in its locked limits, clock period and build
@@ -50,6 +52,31 @@ def grade_config(text):
     return HEADER + text
 
 
+# The derivative for a narrow slot shares everything with the 1.175 GHz grade,
+# its netlist and locked limits included, but for its layout files and its
+# power sources, which make OUTLINE=narrow sources writes from its own outline
+# into its configuration. Those two lines are kept from the file as it stands.
+NARROW_HEADER = (
+    "# STAVANGER-DICT derivative for a narrow slot (OUTLINE=narrow). Written by\n"
+    f"# scripts/grade_config.py from {BASE_CONFIG}: edit that file and run make\n"
+    "# grade-config. Its power sources come from make OUTLINE=narrow sources.\n"
+)
+SOURCE_LINE = re.compile(r"^sources\.(VDD|VSS) = .*$", re.M)
+
+
+def narrow_config(text, current):
+    files = re.findall(r'^(def|gds) = "build/', text, re.M)
+    if sorted(files) != ["def", "gds"]:
+        fail(f"{BASE_CONFIG}: [files] holds {files}, not def and gds under build/")
+    text = re.sub(r'^((?:def|gds) = ")build/', r"\g<1>" + NARROW_BUILD, text, flags=re.M)
+    if current is not None:
+        kept = {match.group(1): match.group(0) for match in SOURCE_LINE.finditer(current)}
+        if sorted(kept) != ["VDD", "VSS"]:
+            fail(f"{NARROW_CONFIG}: {len(kept)} source lines, not one for each of VDD and VSS")
+        text = SOURCE_LINE.sub(lambda match: kept[match.group(1)], text)
+    return NARROW_HEADER + text
+
+
 def grade_design(text):
     design = json.loads(text)
     clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
@@ -61,12 +88,17 @@ def grade_design(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes the 1.25 GHz grade's configuration and design description.")
+    parser = argparse.ArgumentParser(description="Writes the configurations of the 1.25 GHz grade and of the narrow derivative, and the grade's design description.")
     parser.add_argument("--check", action="store_true", help="fail if a written file differs")
     arguments = parser.parse_args()
+    try:
+        current_narrow = open(NARROW_CONFIG).read()
+    except FileNotFoundError:
+        current_narrow = None
     wanted = {
         GRADE_CONFIG: grade_config(open(BASE_CONFIG).read()),
         GRADE_DESIGN: grade_design(open(BASE_DESIGN).read()),
+        NARROW_CONFIG: narrow_config(open(BASE_CONFIG).read(), current_narrow),
     }
     status = 0
     for path, text in wanted.items():
