@@ -37,10 +37,13 @@ export MACRO_ROWS_HALO_Y = 2
 # the 1.175 GHz grade, frozen at the first floorplan of the derivative (run
 # n01: 1,248 rows, die 265.95 x 339.12 um). Seven
 # of its 256x128 and 256x64 columns stand in the band (flow/floorplan.tcl).
+# The tier stands a 5.4 um corridor below the north row, where the wires of
+# the row channels that it closes turn (run n12).
 ifeq ($(OUTLINE),narrow)
 export OUTLINE_DIE_WIDTH = 266
 export FROZEN_CORE_HEIGHT = 336.96
 export MACRO_ARRANGEMENT ?= east_channel
+export TIER_CORRIDOR ?= 5.4
 endif
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -82,8 +85,12 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
 # In the narrow outline the cells stand about 15% denser and a clock gate's
 # registers spread over the tier's channels, where a BUFx4 leaf driving them
 # set the latest insertion (run n08). Its tree starts its leaves at BUFx8.
+# Its root buffer stands at the clock pin on the die's edge, so the macro taps
+# stand on the trunk at the first VSS bump row inside the die (flow/cts.tcl,
+# run n11).
 ifeq ($(OUTLINE),narrow)
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export MACRO_TAPS = spread
 endif
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60
 # Hold is repaired to 0 ps on the estimates before routing, and to the margin
@@ -91,6 +98,11 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60
 # from padding ends that already meet.
 export HOLD_SLACK_MARGIN = -0.5
 export SETUP_SLACK_MARGIN = 0
+# In the narrow outline the repair aims at the target of +20 ps: at 0 it left
+# five stream input ends between +14.7 and +30.4 ps at sign-off (run n09).
+ifeq ($(OUTLINE),narrow)
+export SETUP_SLACK_MARGIN = 20
+endif
 
 # ROUTING
 # Clock wires on M5 to M7, signals on M2 to M7. M8 and M9 carry power only.

@@ -99,6 +99,57 @@ if {$tap eq ""} {
 set tap_box [[[driver_of $tap] getInst] getBBox]
 set tap_x [$tap_box xMin]
 set tap_y [$tap_box yMin]
+
+# Where the root buffer stands at the die's edge (MACRO_TAPS = bump_row, the
+# narrow outline's clock pin over the index channel), the 26 tap buffers and
+# the root together drew more current than the grid at the edge feeds (run
+# n09: 3.1% and 3.3% of drop at the taps, 39 um from the nearest VSS bump row).
+# There the taps stand on the root net where its trunk, from the root toward
+# the tree buffer that it drives farthest away, crosses the first VSS bump row
+# inside the die (y a multiple of BUMP_PITCH). At the trunk's lower end (run
+# n10) the taps' branches crowded the index channel's mouth.
+if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "bump_row"} {
+  set farthest -1
+  foreach term [$tap getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set box [[$term getInst] getBBox]
+    set distance [expr {abs([$box xMin] - [$tap_box xMin]) + abs([$box yMin] - [$tap_box yMin])}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set end_x [$box xMin]
+      set end_y [$box yMin]
+    }
+  }
+  if {$farthest < 0} {
+    error "the root net [$tap getName] drives no tree buffer to put the macro taps beside"
+  }
+  set pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
+  set row_y [expr {($tap_y / $pitch) * $pitch}]
+  if {$row_y == $tap_y || $end_y > $row_y || $end_y == $tap_y} {
+    error "the trunk from [$tap getName] does not cross a VSS bump row below its root"
+  }
+  set tap_x [expr {round($tap_x + double($end_x - $tap_x) * ($row_y - $tap_y) / ($end_y - $tap_y))}]
+  set tap_y $row_y
+  puts [format "Macro taps on the trunk at the VSS bump row (%.1f, %.1f)" \
+    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+} elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "spread"} {
+  # MACRO_TAPS = spread: the taps stay beside the root, so that the trunk's
+  # wire carries no tap load (at the bump row, run n11, the trunk took 36 ps
+  # more), but stand one above the other, four rows apart, down the trunk.
+  puts [format "Macro taps beside the root at (%.1f, %.1f), four rows apart toward the band" \
+    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+} elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) ne "" && $::env(MACRO_TAPS) ne "root"} {
+  error "MACRO_TAPS is root, bump_row or spread, not $::env(MACRO_TAPS)"
+}
+set tap_step 0
+if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "spread"} {
+  set tap_step [expr {round(4 * 0.27 * $dbu)}]
+  if {2 * $tap_y > [[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]} {
+    set tap_step [expr {-$tap_step}]
+  }
+}
 puts [format "Macro branches start at %s, %.1f ps at FF" [$tap getName] $tap_arrival]
 
 proc place_buffer {name master x y input output} {
@@ -145,7 +196,7 @@ foreach entry $::macro_clock_pins {
   set segments [expr {max(1, int(ceil($length / $repeater_spacing)))}]
   set net [odb::dbNet_create $block clknet_macro_${index}_0]
   $net setSigType CLOCK
-  place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x $tap_y $tap $net
+  place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x [expr {$tap_y + $index * $tap_step}] $tap $net
   for {set step 1} {$step < $segments} {incr step} {
     set next [odb::dbNet_create $block clknet_macro_${index}_$step]
     $next setSigType CLOCK

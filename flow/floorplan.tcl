@@ -270,10 +270,15 @@ if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
   }
 
   # The tier's top stands two halos below the lowest macro of the north row,
-  # an index stack with its gap, and a south tier's bottom as far above the
-  # south row.
+  # an index stack with its gap, and a corridor (TIER_CORRIDOR, um) lower
+  # still, where the wires of the row channels that the tier closes can turn;
+  # a south tier's bottom stands two halos above the south row.
+  set corridor 0.0
+  if {[info exists ::env(TIER_CORRIDOR)] && $::env(TIER_CORRIDOR) ne ""} {
+    set corridor $::env(TIER_CORRIDOR)
+  }
   set north_y [expr {$core_y1 - $key_height}]
-  set tier_y [expr {$north_y - $::env(MACRO_STACK_GAP) - 2 * $halo - $key_height}]
+  set tier_y [expr {$north_y - $::env(MACRO_STACK_GAP) - 2 * $halo - $corridor - $key_height}]
   set south_tier_y [expr {$core_y0 + $key_height + $::env(MACRO_STACK_GAP) + 2 * $halo}]
   set placed 0
   foreach placement $placements {

@@ -9,6 +9,7 @@ import time
 import numpy as np
 
 REGION = 25.0
+CORNER_CELLS = 200
 PAD_HALF = 8.0
 NODE_TOLERANCE = 0.05
 
@@ -800,6 +801,32 @@ def analyse(arguments):
     print_map(f"Worst cell drop per {REGION:.0f} um region (mV, sign-off voltages, lower left corner of region)",
               peak.reshape(rows, columns), columns, rows)
     print_map(f"Mean cell drop per {REGION:.0f} um region (mV)", mean.reshape(rows, columns), columns, rows)
+
+    # EDGES AND CORNERS
+    # The worst cell drop within one region's width of each die edge, and
+    # among the cells nearest each corner (macros fill the corners), as a
+    # share of the nominal supply.
+    x, y = cell_points[:, 0], cell_points[:, 1]
+    west, east = x < die_x0 + REGION, x >= die_x1 - REGION
+    south, north = y < die_y0 + REGION, y >= die_y1 - REGION
+    print(f"Edges and corners: worst cell drop (mV, % of {volts:.3f} V)")
+    for label, inside in (("west edge", west), ("east edge", east), ("south edge", south), ("north edge", north)):
+        if not inside.any():
+            fail(f"no cell lies within {REGION:.0f} um of the {label}")
+        at = int(np.flatnonzero(inside)[np.argmax(signoff_drop[inside])])
+        worst = float(signoff_drop[at]) * 1000
+        print(f"  {label:<18} {worst:7.2f} mV {100 * worst / (volts * 1000):6.2f}%  within {REGION:.0f} um, "
+              f"{int(inside.sum())} cells, worst at ({x[at]:.1f}, {y[at]:.1f})")
+    nearest = min(CORNER_CELLS, len(cell_points))
+    for label, corner in (("south-west corner", (die_x0, die_y0)), ("south-east corner", (die_x1, die_y0)),
+                          ("north-west corner", (die_x0, die_y1)), ("north-east corner", (die_x1, die_y1))):
+        distance = np.hypot(x - corner[0], y - corner[1])
+        chosen = np.argsort(distance)[:nearest]
+        at = int(chosen[np.argmax(signoff_drop[chosen])])
+        worst = float(signoff_drop[at]) * 1000
+        print(f"  {label:<18} {worst:7.2f} mV {100 * worst / (volts * 1000):6.2f}%  among the {nearest} cells "
+              f"nearest, up to {distance[chosen].max():.1f} um away, worst at ({x[at]:.1f}, {y[at]:.1f})")
+    print()
 
     # SOURCE CURRENT
     member_of = np.full(len(layer_of), -1)
