@@ -460,6 +460,69 @@ grade's locked limits and release 1.1's figures.
        grade has the same RTL. The area budget of R18 binds long before it.
      - The size check in both grades' record runs (rec30, rec33, rec34) and
        release runs (full8, full8g): passed.
+   * - R23
+     - Slices at a 266 um pitch put seven of eight origins off the 50 um bump
+       grid, so a 16 um pad covers straps of both rails and the supply pins
+       lie under no pad. No width between the aspect limit (about 264 um)
+       and 270 um is a multiple of 50 um.
+     - high
+     - The slot pitch is 300 um, a multiple of the bump pitch, with at least
+       30 um between slices; the integration notes give it.
+     - The hand-off's slot read-back (``scripts/handoff_check_slots.py``,
+       in ``make OUTLINE=narrow handoff``), which places the abstract at k
+       times the pitch for k = 0 to 7 and finds every supply pin segment
+       under a pad of its own rail. Run so far on release 1.2's abstract of
+       r30: passed at 350 and 300 um, failed at 266 and 321.5 um. Not yet run
+       on the derivative's abstract, which has no hand-off yet. The
+       derivative's IR run in recn09 failed at the clock root, not at the
+       bumps (run record "Runs n01 to n09").
+   * - R24
+     - The band is 168.96 um tall and two stacked 84 um macros need
+       169.08 um, so the moved macros form a third tier about 165 um wide,
+       and the free core is smaller than the base's, not larger.
+     - high
+     - The specification budgets the third tier and the cell room, allows
+       one narrow column in each row's spare and facing pairs in the band,
+       and the floorplan check follows the chosen arrangement.
+     - Runs n01 to n05: placement and first global route of five
+       arrangements with their density maps and overflow, the choice of n01;
+       the floorplan check on the derivative's placement in CI
+       (``narrow_floorplan``) and in its release run.
+   * - R25
+     - Band macros clocked from the band's tree would sit behind clock gates
+       or at the root anyway, and a gated macro clock voids the macro power
+       figures.
+     - medium
+     - Every macro keeps an ungated branch of its own from the root net,
+       trimmed to lead its input registers at FF.
+     - The clock report on the study's trees (runs n01 to n05, least lead
+       13.3 to 30.5 ps estimated, no macro lagging) and on n09 and n13 routed
+       (least lead 25.8 and 52.5 ps at FF, none lagging); the macro power
+       check on n09's parallel BIST run (recn09): all 26 macros at or over
+       their figures. The derivative's release layout has neither yet.
+   * - R26
+     - Letting both grades move would change release 1.2's abstract and cost
+       hours of serial sign-off runs.
+     - medium
+     - With ``OUTLINE`` unset every script takes the released path; r30's
+       and r34's routed DEFs rebuild byte for byte at the release commit.
+     - Both grades' flows to routing with the derivative's scripts (at
+       ``54dabe2`` and at ``0202fa5``): ``5_route.def`` equal to r30's and
+       r34's (SHA-256 ``f3787ded...`` and ``21a85db6...``), rebuilt at
+       ``a324fe6`` on this machine for the comparison. Still to run: the
+       same at the release commit in clean clones, with both grades'
+       abstracts against release 1.2's.
+   * - R27
+     - The feed-point script read and wrote the 1.175 GHz configuration
+       only, so the derivative's floorplan check would fail on a feed-point
+       mismatch (35 VDD pads against 42), and writing them would rewrite the
+       released configuration.
+     - low
+     - The feed points are written per configuration from that build's
+       outline (``make OUTLINE=narrow sources`` writes the derivative's).
+     - The checks on the derivative's placement in CI (``narrow_floorplan``),
+       seen failing on an M9 strap moved by 0.54 um; the grade configuration
+       check after the derivative's feed points were written: passed.
 
 Found by mutation
 -----------------

@@ -744,6 +744,126 @@ with 19 ps or more at sign-off), so by the same rule the grade's routed
 repair aims at 7 ps. Its setup was pessimistic at every end under 60 ps, and
 the setup margin stays 0 (run record "Runs r28 to r34").
 
+Derivative: narrow outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative lays out the 1.175 GHz grade's netlist, constraints and
+targets again for a narrower slot along the clock spine (``make
+OUTLINE=narrow``, build folder ``build/narrow``, sign-off configuration
+``signoff/stavanger_dict_narrow.toml``, which includes the locked limits
+unchanged). The RTL, the netlist and the bench stay; only the outline, the
+macro and pin placement, the grid's extent, the tree and the chains follow
+from the new shape. With ``OUTLINE`` unset every script takes the released
+path, and both grades rebuild their routed DEFs byte for byte.
+
+Slices stand at a multiple of the 50 um bump pitch, so that each origin sits
+on a VSS bump site: the base (321.5 um) at 350 um, the derivative at 300 um,
+with at least 30 um between slices for the top's routing.
+
+============================ ===============================================================
+item                         derivation
+============================ ===============================================================
+die width                    at most 270 um for the 300 um pitch; 266 um taken, a core of
+                             whole sites 263.79 um wide
+cells with scan              15,373 um2 (the 1.175 GHz netlist, run n01)
+core at 63%                  (15,373 + 40,602) / 0.63 / 263.79 = 336.8 um, 1,248 rows of
+                             0.27 um: 336.96 um, frozen
+die                          265.95 x 339.12 um, 90,189 um2, aspect 1.275, taller than wide
+macro row                    4 keys and two 23 um key channels 179 um, a pair of index
+                             stacks with its 12 um channel 45.4 um, so 224.4 um; the spare
+                             holds one 16.72 um column 18.6 um in front of it
+band                         336.96 - 2 x 84 = 168.96 um; two stacked 84 um macros need
+                             169.1 um, so the seven columns left over form one tier
+third tier                   three facing pairs and one column, 153.0 um, against the north
+                             row; about 75 um of band beneath it
+cell room                    the core less the macros and their halos: 38,545 um2 against
+                             39,850 um2 in the base, 44.2% against 42.4% filled by placed
+                             cells (n09 and r30); less the row channels and spares too,
+                             about 42,500 against 48,600 um2 of band (estimate), about 15%
+                             denser
+============================ ===============================================================
+
+A die 270 um wide would leave exactly 30 um to the next slice for the same
+core area within 40 um2, so the narrower die keeps 4 um of the gap.
+
+The arrangement (``MACRO_ARRANGEMENT``, default ``east_channel``) came from a
+study of five at placement and global route (run record "Runs n01 to n09").
+Keys and probe index keep the rows of the base, read data toward the band,
+with the index buffer in the north row's spare and heap 3 in the south
+row's. The tier stands at the band's east end against the north row, one
+12 um macro channel inside the east edge so that the output pins reach the
+output registers down that channel: west to east the two replay slots, heap
+0 and 1 as facing pairs, and heap 2 facing the east channel. The tier closes
+the mouths of the north row's index and K2/K3 channels on M1 to M4, and their
+wires cross it on M5 to M7: the K2 pin edge is the tightest part of the
+layout at global route. The arrangement that opened every key channel (n05)
+routed with more of the die over capacity and longer wires.
+
+The floorplan check follows the arrangement: a band macro above the band's
+middle keeps read data low (R0, MY) and one below it high (MX, R180), macros
+in the band may face each other in pairs, and every pin edge faces at least
+10 um of open space. For the derivative it also holds the die to 270 um wide,
+taller than wide and at most 1.3 in aspect.
+
+Clock. The pin stays on the north edge over the channel nearest the middle,
+now the index channel at x = 115.3 um. Every macro keeps an ungated branch of
+its own from the root net, a BUFx12f every 70 um and BUFx4 pads beside the
+pin until it leads its input registers by at most 60 ps at FF (rule of
+section "Clock tree"); the longest branch, to bank 7's index macro, is about
+340 um with four repeaters. The tree's settings follow from the taller and
+denser die:
+
+================================ ===============================================================
+setting                          derivation
+================================ ===============================================================
+longest pin-to-sink distance     about 490 um to the south-east corner, 23 um more than the
+                                 base's 467 um: about 12 ps at 0.5 ps/um
+gated branches                   a gate's registers spread over the tier's channels, and a
+                                 BUFx4 drove leaves up to 67 um apart: without BUFx4 the
+                                 routed insertion fell from 389.4 to 371.1 ps at SS (run n08)
+buffer list                      BUFx24, BUFx16f, BUFx12f and BUFx8; the base keeps BUFx4
+skew bound                       30 ps as in the base: 60 ps and a non-default rule on every
+                                 level each left global route over capacity (runs n06, n08)
+insertion limit                  380 ps in func and bist at SS; no macro lagging at FF
+================================ ===============================================================
+
+The root buffer stands at the clock pin on the die's edge, 39 um above the
+first VSS bump row, and with the 26 macro tap buffers beside it the drop
+there reached 3.1% (VDD) and 3.3% (VSS) on layout n09, against at most 1.4%
+everywhere else. The taps therefore leave the edge (``MACRO_TAPS`` in
+``flow/cts.tcl``): on the trunk at the first VSS bump row (``bump_row``), or
+beside the root one above the other, four rows apart (``spread``, the
+derivative's setting). Both keep each macro's branch on the root net. Both
+moved the tree's latest sink to 395.8 to 399.2 ps (runs n12, n13), so the
+insertion limit is open for the derivative (run record "Runs n01 to n09").
+
+Corridor and setup repair. The tier closes the mouths of the north row's
+index and K2/K3 channels, where the routing stage's global route left one or
+two gcell edges over capacity after small changes to the tree (runs n06 to
+n11). The tier therefore stands 5.4 um lower (``TIER_CORRIDOR``, one M5 and
+M6 strap pitch), a corridor where those channels' wires turn. Setup repair
+aims at +20 ps, the target, in the derivative (``SETUP_SLACK_MARGIN``): at
+0 ps it left five stream input ends from ``s_axis_tvalid`` between +14.7 and
++30.4 ps at sign-off (n09), whose registers the placer puts in the K2/K3
+channel, 173 um from the pin.
+
+Pins. The sides and layers are the base's: stream inputs west and outputs
+east within the band's height, on M4 and M6, the 38 test pins south and the
+clock, reset and TCK north. The derivative's pins are its own, because its
+slot differs, and its abstract is read back against its own layout.
+
+Grid. The bump grid and the mesh rule are the base's. The die origin is a
+VSS site, and 35 VDD pads overlap the die against 42 in the base, the last
+VDD column 41 um from the east edge. The supply pins are the own-rail M9
+strap segments under each pad (105 for VDD and 112 for VSS, against 114 and
+114), and ``make OUTLINE=narrow sources`` writes the feed points into the
+derivative's configuration alone, from its own placed design. The drop is
+read by rail along the edges and at the corners (``scripts/ir_layers.py``).
+
+Scan. Sixteen chains from the derivative's own placement, 1,440 to 1,441
+flops, with 955 lockup latches where a chain passes between clock-tree
+branches (run n09).
+
 IR drop
 ~~~~~~~
 

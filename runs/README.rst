@@ -461,6 +461,116 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF PASS (full8g), 29 passed, record check 20 of 20 against rec34; same routed DEF as r34; every project check passed (169.7 mW full insert, logic 38.4; insertion 375.6 ps SS; least macro lead 22.1 ps); 114 minutes
+   * - n01 narrow outline, arrangement east_channel (the plan's first)
+     - 54dabe2
+     - 2
+     - routed (study)
+     - not counted
+     - -70.1 after the tree; +23.4 routed (flow)
+     - n/a
+     - n/a
+     - 1,222 at first global route; 0 routed
+     - 0
+     - first-GR tightest 111%; insertion 389.4 ps routed; chosen arrangement
+   * - n02 narrow, east_flush
+     - 54dabe2
+     - 2
+     - routed (study)
+     - not counted
+     - +30.2 after the tree; +32.8 routed (flow)
+     - n/a
+     - n/a
+     - 2,358 first GR; 0 routed
+     - 0
+     - insertion 395.6 ps routed
+   * - n03 narrow, open_mouths
+     - 54dabe2
+     - 2
+     - clock tree (study)
+     - not counted
+     - +1.7 after the tree
+     - n/a
+     - n/a
+     - 6,043 first GR
+     - not routed
+     - replay column in front of the index channel
+   * - n04 narrow, open_channels
+     - 54dabe2
+     - 2
+     - clock tree (study)
+     - not counted
+     - +16.1 after the tree
+     - n/a
+     - n/a
+     - 5,626 first GR
+     - not routed
+     - cells trapped between tier columns; M6 over the tier
+   * - n05 narrow, key_mouths
+     - 54dabe2
+     - 2
+     - routed (study)
+     - not counted
+     - +15.6 after the tree; +21.6 routed (flow)
+     - n/a
+     - n/a
+     - 1,769 first GR; 0 routed
+     - 0
+     - route stage 13.9% of the die over 100%; insertion 393.0 ps
+   * - n06 to n08 narrow, tree settings on n02, n05, n01
+     - 54dabe2
+     - 2
+     - global route or routed (study)
+     - not counted
+     - +12.0 routed (flow), n08 without BUFx4
+     - n/a
+     - n/a
+     - 1 to 4 edges left at the routing stage's global route in six of eight
+     - 0 where routed
+     - n08 without BUFx4: insertion 371.1 ps; table in the run record
+   * - n09 narrow, n01 with n08's tree; record run recn09
+     - 54dabe2
+     - 2
+     - final GDS, whole sign-off with --record
+     - 106,516
+     - +14.7 (SS, recn09)
+     - 0
+     - +5.4 (FF, recn09)
+     - 0
+     - 0
+     - SIGNOFF FAIL (recn09): IR drop 3.10% and 3.30% at the macro taps beside the root on the north edge; 186.12 mW BIST; figures not kept
+   * - n10 and n11 narrow, macro taps down the trunk
+     - n10 not committed (replaced); n11 0202fa5 with MACRO_TAPS=bump_row, no corridor, setup margin 0
+     - 2
+     - global route (study)
+     - not counted
+     - n/a
+     - n/a
+     - n/a
+     - 1 and 2 edges left at the routing stage
+     - not routed
+     - taps at the trunk's end, and at the first VSS bump row
+   * - n12 narrow, 5.4 and 10.8 um corridor under the north row, setup repaired to +20 ps
+     - 0202fa5 with MACRO_TAPS=bump_row
+     - 2
+     - routed (study)
+     - not counted
+     - +42.7 and +21.4 routed (flow)
+     - n/a
+     - +6.7 and +7.7 (flow)
+     - 0
+     - 0
+     - insertion 399.2 and 390.4 ps
+   * - n13 narrow, 5.4 um corridor, +20 ps setup repair, taps spread beside the root
+     - 0202fa5 (the derivative's settings)
+     - 2
+     - routed (study)
+     - not counted
+     - +37.5 routed (flow)
+     - n/a
+     - +6.5 (flow)
+     - 0
+     - 0
+     - insertion 395.8 ps; least macro lead 52.5 ps
 
 Records
 -------
@@ -483,5 +593,6 @@ Records
 * ``r27_release.rst``: the record run of r25, the frozen outline and port buffers of r26 and r27, and release 1.1.
 * ``r27_grade_baseline.rst``: r27 timed at 0.800 ns before any change for the 1.25 GHz grade: failing paths by class, the worst paths split, the area budget.
 * ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
+* ``n01_n09_narrow_outline.rst``: the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record run recn09 and the runs after it.
 
-Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30 and r34 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, n01 to n05 (placement congestion) and n09 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.

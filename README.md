@@ -14,6 +14,11 @@ then both hand-offs, in one clean clone at commit `a324fe6`: layout r30 and sign
 run full8 (1.175 GHz), layout r34 and sign-off run full8g (1.25 GHz). Release 1.1's
 come from layout r27 and sign-off run full7 at commit `774f55f`.
 
+Release 1.3, a derivative of the 1.175 GHz grade for a narrower slot (a die at most
+270 um wide, at a 300 um slot pitch; `make OUTLINE=narrow ...`, build folder
+`build/narrow`), is in progress and **not signed off**: its best layouts miss IR drop,
+insertion, setup or BIST power, one each (see Status).
+
 ![routed layout r30: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
 | target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g |
@@ -62,6 +67,18 @@ Both rebuilt their record runs' routed DEFs byte for byte. `.ci/run` on a clean 
 figure (r27's from release 1.1's `make signoff` log; release 1.1's README gave 64.6%,
 whose source was not recorded).
 
+**Release 1.3 (narrow derivative), in progress.** Its outline (265.95 x 339.12 um,
+90,189 um2, aspect 1.275) came from the 1.175 GHz netlist at 63%, and a study of five
+macro arrangements chose the third tier of heap and replay buffer at the band's east
+end (runs n01 to n05). Its record run recn09 on layout n09 at `54dabe2` ended SIGNOFF
+FAIL on IR drop (3.10% and 3.30%, at the macro tap buffers beside the clock root on the
+north edge), with +14.7 ps of setup against +20 ps and 186.12 mW in parallel BIST
+against 185.9 mW; its insertion, 371.1 ps, met 380 ps. The layouts after it (n12,
+n13) move the taps off the edge and repair setup to +20 ps, and their insertion rose
+to 395.8 to 399.2 ps. Both grades still rebuild r30's and r34's routed DEFs byte for
+byte with the derivative's scripts (checked at this commit). The run record "Runs
+n01 to n09" gives every figure and what stays open.
+
 The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
 records "Run r27 at 0.800 ns: the 1.25 GHz grade before any change" and "Runs r28 to
@@ -79,6 +96,7 @@ give every one in full.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
 - The 1.25 GHz grade keeps +3.4 ps of hold at FF, at `m_axis_tready`, against +5.6 ps at 1.175 GHz.
+- The narrow derivative is not signed off: no layout yet meets IR drop, insertion, setup and BIST power together.
 
 ## Layout of the repository
 
@@ -112,6 +130,10 @@ Only a SIGNOFF PASS of the `signoff` command is a sign-off.
     make model       # protocol models (outside CI; needs Debian's rumur)
     make cases       # regenerate the bench vectors from the reference model
 
+`OUTLINE=narrow` on any of these builds the narrow derivative into `build/narrow`, with
+its own sign-off configuration `signoff/stavanger_dict_narrow.toml` and the 1.175 GHz
+grade's netlist (release 1.3, in progress).
+
 `GRADE=1250` on any of these builds the 1.25 GHz grade instead, into `build/g1250`
 (`make GRADE=1250 signoff`, then `make GRADE=1250 handoff` after the 1.175 GHz
 grade's `make handoff`, whose abstract the grade's read-back compares with).
@@ -126,6 +148,10 @@ for the 1.25 GHz grade, the check that its configuration is current, its synthes
 its placement with `signoff run --early` and the floorplan and scan check; the grade's
 routing and sign-off run only in `make GRADE=1250 signoff`. A check that the committed
 pin list (`flow/pins.tcl`) still holds the 1.175 GHz grade's pins runs after the layout.
+For the narrow derivative it runs, once the 1.175 GHz synthesis has passed, its
+placement with `signoff run --early` and the floorplan and scan check, whose outline
+rules include the slot's (die at most 270 um wide, taller than wide); its routing and
+sign-off run only in `make OUTLINE=narrow signoff`.
 A clean clone at the release commit `a324fe6` took 21 minutes with 16 steps passed and
 none failed (while the hand-offs ran on the machine), and built the routed layout of
 r30 exactly.
