@@ -472,10 +472,11 @@ grade's locked limits and release 1.1's figures.
        in ``make OUTLINE=narrow handoff``), which places the abstract at k
        times the pitch for k = 0 to 7 and finds every supply pin segment
        under a pad of its own rail. Run so far on release 1.2's abstract of
-       r30: passed at 350 and 300 um, failed at 266 and 321.5 um. Not yet run
-       on the derivative's abstract, which has no hand-off yet. The
+       r30 (passed at 350 and 300 um, failed at 266 and 321.5 um) and on the
+       abstract of the derivative's study layout n13 (passed at 300 um,
+       failed at 266 um); the derivative's release hand-off has not run. The
        derivative's IR run in recn09 failed at the clock root, not at the
-       bumps (run record "Runs n01 to n09").
+       bumps, and passed on n13 (run record "Runs n01 to n09").
    * - R24
      - The band is 168.96 um tall and two stacked 84 um macros need
        169.08 um, so the moved macros form a third tier about 165 um wide,

@@ -822,6 +822,8 @@ gated branches                   a gate's registers spread over the tier's chann
                                  BUFx4 drove leaves up to 67 um apart: without BUFx4 the
                                  routed insertion fell from 389.4 to 371.1 ps at SS (run n08)
 buffer list                      BUFx24, BUFx16f, BUFx12f and BUFx8; the base keeps BUFx4
+root buffer                      BUFx24: it drives the 89 um trunk and the 26 macro taps,
+                                 5 ps less insertion than a BUFx12f (run n16)
 skew bound                       30 ps as in the base: 60 ps and a non-default rule on every
                                  level each left global route over capacity (runs n06, n08)
 insertion limit                  380 ps in func and bist at SS; no macro lagging at FF
@@ -861,8 +863,8 @@ derivative's configuration alone, from its own placed design. The drop is
 read by rail along the edges and at the corners (``scripts/ir_layers.py``).
 
 Scan. Sixteen chains from the derivative's own placement, 1,440 to 1,441
-flops, with 955 lockup latches where a chain passes between clock-tree
-branches (run n09).
+flops, with lockup latches where a chain passes between clock-tree branches:
+955 on n09, 977 on n16.
 
 IR drop
 ~~~~~~~

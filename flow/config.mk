@@ -93,6 +93,11 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
 export MACRO_TAPS = spread
 endif
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60
+# The derivative's root drives its trunk, 89 um down the index channel, and
+# the 26 macro taps spread down it: a BUFx24 root takes 5 ps off (run n16).
+ifeq ($(OUTLINE),narrow)
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx24_ASAP7_75t_SL -max_skew 30 -max_slew 60
+endif
 # Hold is repaired to 0 ps on the estimates before routing, and to the margin
 # of the specification on the routed design. Just under 0 keeps the repair
 # from padding ends that already meet.

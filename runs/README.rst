@@ -561,7 +561,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - insertion 399.2 and 390.4 ps
    * - n13 narrow, 5.4 um corridor, +20 ps setup repair, taps spread beside the root
-     - 0202fa5 (the derivative's settings)
+     - 0202fa5
      - 2
      - routed (study)
      - not counted
@@ -571,6 +571,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - insertion 395.8 ps; least macro lead 52.5 ps
+   * - n14 to n16 narrow, n13 with one change each (no corridor and no setup margin; no corridor; BUFx24 root)
+     - 0202fa5 with the setting on the command line
+     - 2
+     - global route or routed (study)
+     - not counted
+     - +18.2 (n15) and +44.2 (n16) routed (flow)
+     - n/a
+     - +6.1 and +6.0 (flow)
+     - n14: 2 edges left; n15, n16: 0
+     - 0 where routed
+     - insertion 392.3 and 390.5 ps; n16's settings became the derivative's
 
 Records
 -------

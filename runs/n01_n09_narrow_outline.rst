@@ -282,6 +282,28 @@ the root to the tree's first buffer takes 60 ps (40 ps on n09), and the latest
 sink is a lockup latch at (167, 155) behind the BIST engine's clock gate at
 (47, 139), whose subtree spans 120 um in four levels (249.6 to 394.4 ps).
 
+n14 to n16: what each of n13's changes does
+-------------------------------------------
+
+Each run is n13 with one setting changed, at ``0202fa5`` with the setting on
+the command line:
+
+======================================= ================================== ==========
+run                                     result                             insertion
+======================================= ================================== ==========
+n14: no corridor, setup repair to 0     2 gcell edges over at the routing  not routed
+                                        stage's global route
+n15: no corridor                        routed, +18.2 ps setup (flow)      392.3 ps
+n16: ``-root_buf BUFx24``               routed, +44.2 ps setup (flow)      390.5 ps
+======================================= ================================== ==========
+
+The corridor keeps the routing stage's global route clean, and the spread
+taps, not the corridor or the setup repair, cost the 20 ps of insertion over
+n09: with the taps beside the root in one place (n09) the root's output was
+slower (49.6 against 42.3 ps) but the trunk faster (40 against 60 ps). A
+BUFx24 root takes 5 ps back. n16's settings are the derivative's in
+``flow/config.mk`` from the next commit on.
+
 Where the derivative stands
 ---------------------------
 
@@ -290,16 +312,22 @@ No layout yet meets every target of the derivative together:
 ======================================= =============== =============== ===============
 target                                  n09 (recn09)    n12, 5.4 um     n13
 ======================================= =============== =============== ===============
-SIGNOFF PASS                            no: IR drop     see below       see below
+SIGNOFF PASS                            no: IR drop     not run         not run
 setup at SS, at least +20 ps            +14.7 ps        +42.7 ps (flow) +37.5 ps (flow)
 insertion at SS, at most 380 ps         371.1 ps        399.2 ps        395.8 ps
-IR drop, at most 2.4% a rail            3.10%, 3.30%    see below       see below
-power in parallel BIST, at most 185.9   186.12 mW       not run         not run
+IR drop, at most 2.4% a rail            3.10%, 3.30%    2.52%, 2.78%    passed, 1.62%
+power in parallel BIST, at most 185.9   186.12 mW       189.45 mW       189.83 mW
 mW
 ======================================= =============== =============== ===============
 
 The figures marked "flow" are the flow's own routed extraction, which read
-n08's worst end 2.7 ps below sign-off.
+n08's worst end 2.7 ps below sign-off. IR drop and power on n12 and n13 come
+from ``signoff run --only power,ir`` on each (its own configuration copy with
+the study's DEF and GDS, 23 minutes each). On n12 the drop stays at the taps,
+now at the VSS bump row (17.7 mV on VDD and 19.4 mV on VSS at
+(117.1, 300.5)); spread four rows apart beside the root (n13), the taps pass.
+The clock network draws 19.4 mW on n12 and n13 against 16.1 mW on n09, with
+about 620 clock cells more (4,115 and 4,139 against 3,492).
 
 The runs n10 to n13 used the code of commit ``0202fa5``, n10 with a first form
 of ``MACRO_TAPS`` that this commit replaced, n11 and n12 with ``MACRO_TAPS =
@@ -323,6 +351,17 @@ The project's new checks, each seen failing once
 * Slot read-back (``scripts/handoff_check_slots.py``) on release 1.2's
   abstract of r30 and its routed DEF: passed at 350 and 300 um; at 266 um
   ``FAIL slots: 1140 supply segments off their pads``, at 321.5 um 912.
+* Slot read-back on the derivative's abstract of n13 (the hand-off's layout
+  step, ``make OUTLINE=narrow BUILD=build/study/n13
+  build/study/n13/handoff/stavanger_dict.lef``): ``PASS slots: every VDD and
+  VSS segment (105 and 112) lies under a pad of its own rail in 8 slots at a
+  300 um pitch``; at 266 um ``FAIL slots: 1085 supply segments off their
+  pads``.
+* Abstract read-back (``scripts/handoff_check_abstract.tcl``) of n13's
+  abstract against its own final DEF: ``PASS abstract: size, 629 pins, the M8
+  and M9 mesh and obstructions agree with the final DEF``; with the pin
+  ``s_axis_tdata[0]`` moved up 1 um in a copy: ``FAIL pin s_axis_tdata[0]``,
+  exit 1.
 * CI's narrow chain (``python3 scripts/ci_steps.py model synthesis
   narrow_early narrow_floorplan`` in a clean clone of ``54dabe2``): the
   chain waited for the synthesis step, then passed; ``narrow_early`` took
