@@ -72,6 +72,35 @@ The locked netlist benches fix ``clk`` at 1.175 GHz. The scan, four-state and
 SVF simulations of the 1.25 GHz grade run its netlist with that clock. They
 are zero-delay, so the grade's period is not simulated there.
 
+Narrow derivative (release 1.3, in progress)
+--------------------------------------------
+
+A derivative of the 1.175 GHz grade for a narrower slot along the clock spine
+builds from the same checkout (``make OUTLINE=narrow signoff`` and ``make
+OUTLINE=narrow handoff``, views in ``build/narrow/handoff``). It is not
+signed off yet, and the figures below are those of its layouts so far (run
+record "Runs n01 to n09").
+
+* Slot. The die is 265.95 x 339.12 um (90,189 um2), taller than wide. Slices
+  stand at a 300 um pitch, a multiple of the 50 um bump pitch, so that every
+  origin sits on a VSS bump site: eight slices in 2,370 um with 34 um between
+  them, against 2,771.5 um at the base's 350 um pitch. At any pitch that is
+  no multiple of 50 um the supply pins miss their pads: at 266 um, 1,085 of
+  the 1,736 placements of its 217 segments in eight slots (slot read-back on
+  the abstract of layout n13).
+* Bumps and supply pins. The bump grid is the base's. 35 VDD pads overlap the
+  die (42 on the base), and the supply pins are 105 VDD and 112 VSS strap
+  segments under the pads (114 and 114 on the base). The abstract's supply
+  pins are, as on the base, the whole M8 and M9 mesh.
+* Pins. The sides and layers are the base's (stream inputs west, outputs
+  east, both within the band's height on M4 and M6, test pins south, ``clk``
+  on M7 and ``rst_n`` and ``tck`` on the north edge), but their positions are
+  the derivative's own: ``clk`` stands at x = 115.28 um over the index
+  channel. The derivative's abstract is read back against its own layout,
+  never against the base's.
+* Views. The same files as the base's, from the derivative's own layout and
+  sign-off run.
+
 Using the views
 ---------------
 

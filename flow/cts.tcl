@@ -140,11 +140,16 @@ if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "bump_row"} {
   # more), but stand one above the other, four rows apart, down the trunk.
   puts [format "Macro taps beside the root at (%.1f, %.1f), four rows apart toward the band" \
     [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+} elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "driver"} {
+  # MACRO_TAPS = driver: as spread, but one BUFx24 beside the root drives the
+  # taps, so that the root net carries the trunk and that buffer alone.
+  puts [format "Macro taps behind a driver beside the root at (%.1f, %.1f), four rows apart toward the band" \
+    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 } elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) ne "" && $::env(MACRO_TAPS) ne "root"} {
-  error "MACRO_TAPS is root, bump_row or spread, not $::env(MACRO_TAPS)"
+  error "MACRO_TAPS is root, bump_row, spread or driver, not $::env(MACRO_TAPS)"
 }
 set tap_step 0
-if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "spread"} {
+if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) in {spread driver}} {
   set tap_step [expr {round(4 * 0.27 * $dbu)}]
   if {2 * $tap_y > [[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]} {
     set tap_step [expr {-$tap_step}]
@@ -162,6 +167,12 @@ proc place_buffer {name master x y input output} {
   return $buffer
 }
 
+if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "driver"} {
+  set driven [odb::dbNet_create $block clknet_macro_driver]
+  $driven setSigType CLOCK
+  place_buffer clkbuf_macro_driver [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] $tap_x $tap_y $tap $driven
+  set tap $driven
+}
 set branches {}
 set index 0
 foreach entry $::macro_clock_pins {

@@ -582,6 +582,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - n14: 2 edges left; n15, n16: 0
      - 0 where routed
      - insertion 392.3 and 390.5 ps; n16's settings became the derivative's
+   * - n17 narrow, n16 with the macro taps behind one BUFx24 driver beside the root
+     - next commit with MACRO_TAPS=driver
+     - 2
+     - routed (study)
+     - not counted
+     - +58.3 routed (flow)
+     - n/a
+     - +6.2 (flow)
+     - 0
+     - 0
+     - insertion 364.8 ps; heap 3's clock lags its input registers by 0.1 ps at FF
 
 Records
 -------

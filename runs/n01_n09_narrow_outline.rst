@@ -304,6 +304,23 @@ slower (49.6 against 42.3 ps) but the trunk faster (40 against 60 ps). A
 BUFx24 root takes 5 ps back. n16's settings are the derivative's in
 ``flow/config.mk`` from the next commit on.
 
+n17, with the uncommitted form of ``MACRO_TAPS = driver`` that the next
+commit holds (the taps spread as in n13 behind one BUFx24 beside the root, so
+that the root net carries the trunk and that buffer alone), routed with
++58.3 ps of setup on the flow's extraction and 364.8 ps of insertion at SS,
+but one macro lags its input registers by 0.1 ps at FF (heap 3 in the south-east corner; 46 hold cells in the
+macro input cones): the driver delays every macro branch by its own stage.
+It is kept as a setting, not as the derivative's.
+
+n16 was rebuilt in ``build/narrow`` at ``9f0cb75`` (the same routed DEF,
+SHA-256 ``fd46cf05...``), and the project's checks of ``make signoff`` that
+need no sign-off run passed on it: floorplan and scan (utilization 64.9%,
+16 chains of 1,440 to 1,441 flops, 977 lockup latches), feed points, SLVT
+share 6.8% (7,421 of 109,160 cells), flow gate at 5_route (0 failures), and
+the scan shift, four-state and three BIST SVF netlist simulations. Its clock
+report fails on the insertion (390.5 ps at SS in func and bist; least macro
+lead 42.6 ps at FF, none lagging).
+
 Where the derivative stands
 ---------------------------
 
