@@ -822,8 +822,10 @@ gated branches                   a gate's registers spread over the tier's chann
                                  BUFx4 drove leaves up to 67 um apart: without BUFx4 the
                                  routed insertion fell from 389.4 to 371.1 ps at SS (run n08)
 buffer list                      BUFx24, BUFx16f, BUFx12f and BUFx8; the base keeps BUFx4
-root buffer                      BUFx24: it drives the 89 um trunk and the 26 macro taps,
+root buffer                      BUFx24: it drives the 89 um trunk and the macro taps,
                                  5 ps less insertion than a BUFx12f (run n16)
+macro taps                       within 250 um of the root behind one BUFx24, the farther
+                                 nine on the root net (run n18)
 skew bound                       30 ps as in the base: 60 ps and a non-default rule on every
                                  level each left global route over capacity (runs n06, n08)
 insertion limit                  380 ps in func and bist at SS; no macro lagging at FF
@@ -834,10 +836,17 @@ first VSS bump row, and with the 26 macro tap buffers beside it the drop
 there reached 3.1% (VDD) and 3.3% (VSS) on layout n09, against at most 1.4%
 everywhere else. The taps therefore leave the edge (``MACRO_TAPS`` in
 ``flow/cts.tcl``): on the trunk at the first VSS bump row (``bump_row``), or
-beside the root one above the other, four rows apart (``spread``, the
-derivative's setting). Both keep each macro's branch on the root net. Both
-moved the tree's latest sink to 395.8 to 399.2 ps (runs n12, n13), so the
-insertion limit is open for the derivative (run record "Runs n01 to n09").
+beside the root one above the other, four rows apart (``spread``). Both
+keep each macro's branch on the root net, and both moved the tree's latest
+sink to 395.8 to 399.2 ps (runs n12, n13), because the taps' inputs loaded
+the trunk. The derivative's setting (``driver``, with ``MACRO_TAP_DIRECT_UM``
+of 250 um) puts the taps of the 17 macros within 250 um of the root behind
+one BUFx24 beside it, spread four rows apart, and keeps the taps of the nine
+farther macros of the south row on the root net, so that none lags: run n18
+gave 373.6 ps of insertion and a least lead of 36.0 ps at FF. That branch
+starts one stage below the root net for the nearer macros, an ungated stage
+of its own beside the register tree, not a tap in it. Its IR drop and power
+have not been run yet (run record "Runs n01 to n09").
 
 Corridor and setup repair. The tier closes the mouths of the north row's
 index and K2/K3 channels, where the routing stage's global route left one or

@@ -85,12 +85,15 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
 # In the narrow outline the cells stand about 15% denser and a clock gate's
 # registers spread over the tier's channels, where a BUFx4 leaf driving them
 # set the latest insertion (run n08). Its tree starts its leaves at BUFx8.
-# Its root buffer stands at the clock pin on the die's edge, so the macro taps
-# stand on the trunk at the first VSS bump row inside the die (flow/cts.tcl,
-# run n11).
+# Its root buffer stands at the clock pin on the die's edge, where the root
+# and 26 macro taps together dropped 3.3% (run n09), and taps spread down the
+# trunk slowed it (n13). The taps of macros within 250 um of the root stand
+# behind one BUFx24 beside it, spread four rows apart; the farther ones, the
+# south row's, tap the root net itself so as not to lag (flow/cts.tcl, n18).
 ifeq ($(OUTLINE),narrow)
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-export MACRO_TAPS = spread
+export MACRO_TAPS = driver
+export MACRO_TAP_DIRECT_UM = 250
 endif
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60
 # The derivative's root drives its trunk, 89 um down the index channel, and

@@ -167,6 +167,7 @@ proc place_buffer {name master x y input output} {
   return $buffer
 }
 
+set root_net $tap
 if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "driver"} {
   set driven [odb::dbNet_create $block clknet_macro_driver]
   $driven setSigType CLOCK
@@ -207,7 +208,15 @@ foreach entry $::macro_clock_pins {
   set segments [expr {max(1, int(ceil($length / $repeater_spacing)))}]
   set net [odb::dbNet_create $block clknet_macro_${index}_0]
   $net setSigType CLOCK
-  place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x [expr {$tap_y + $index * $tap_step}] $tap $net
+  # With a driver, a macro farther from the root than MACRO_TAP_DIRECT_UM
+  # keeps its tap on the root net itself, so that its branch is not one stage
+  # later than the registers' tree.
+  set source $tap
+  if {$root_net ne $tap && [info exists ::env(MACRO_TAP_DIRECT_UM)] && $::env(MACRO_TAP_DIRECT_UM) ne "" &&
+      $length > $::env(MACRO_TAP_DIRECT_UM)} {
+    set source $root_net
+  }
+  place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x [expr {$tap_y + $index * $tap_step}] $source $net
   for {set step 1} {$step < $segments} {incr step} {
     set next [odb::dbNet_create $block clknet_macro_${index}_$step]
     $next setSigType CLOCK

@@ -581,9 +581,9 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - +6.1 and +6.0 (flow)
      - n14: 2 edges left; n15, n16: 0
      - 0 where routed
-     - insertion 392.3 and 390.5 ps; n16's settings became the derivative's
+     - insertion 392.3 and 390.5 ps; n16 rebuilt in build/narrow at 9f0cb75, record run recn16: SIGNOFF PASS, 28 passed, setup +46.1 ps, hold +2.7 ps, IR 1.42%, 187.38 mW BIST (over 185.9 mW); figures not kept
    * - n17 narrow, n16 with the macro taps behind one BUFx24 driver beside the root
-     - next commit with MACRO_TAPS=driver
+     - 45a097d with MACRO_TAPS=driver
      - 2
      - routed (study)
      - not counted
@@ -593,6 +593,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - insertion 364.8 ps; heap 3's clock lags its input registers by 0.1 ps at FF
+   * - n18 narrow, n17 with the south row's nine macros tapping the root net (MACRO_TAP_DIRECT_UM = 250)
+     - the commit after 45a097d (the derivative's settings)
+     - 2
+     - routed (study)
+     - not counted
+     - +50.2 routed (flow)
+     - n/a
+     - +6.0 (flow)
+     - 0
+     - 0
+     - insertion 373.6 ps; least macro lead 36.0 ps, none lagging; IR and power not run
 
 Records
 -------

@@ -312,6 +312,17 @@ but one macro lags its input registers by 0.1 ps at FF (heap 3 in the south-east
 macro input cones): the driver delays every macro branch by its own stage.
 It is kept as a setting, not as the derivative's.
 
+n18 is n17 with the macros farther than 250 um from the root tapping the
+root net itself (``MACRO_TAP_DIRECT_UM``: the nine of the south row, whose
+leads on n17 were the least, from -0.1 to 11.4 ps), so that ten buffers stand
+beside the root against 27 on n09. It routed with no overflow and no router
+DRC violation, +50.2 ps of setup and +6.0 ps of hold on the flow's
+extraction, 373.6 ps of insertion at SS in func and bist, and a least macro
+lead of 36.0 ps at FF with none lagging: the clock report passes. Its IR drop
+and power have not been run. n18's settings are the derivative's in
+``flow/config.mk`` from the commit after ``45a097d`` on; its record run is the
+next step.
+
 n16 was rebuilt in ``build/narrow`` at ``9f0cb75`` (the same routed DEF,
 SHA-256 ``fd46cf05...``), and the project's checks of ``make signoff`` that
 need no sign-off run passed on it: floorplan and scan (utilization 64.9%,
@@ -321,21 +332,34 @@ the scan shift, four-state and three BIST SVF netlist simulations. Its clock
 report fails on the insertion (390.5 ps at SS in func and bist; least macro
 lead 42.6 ps at FF, none lagging).
 
+Record run recn16 on n16 (``9f0cb75``, 51 minutes)::
+
+    figures: ... cell_area_um2=17751 wire_length_um=2.0762e+06 power_mw=187.38 period_ns=0.851 setup_slack_ns=0.046074 hold_slack_ns=0.002722 ...
+    PASS  ir           2 of 2 items passed, 2255 s
+    SIGNOFF PASS stavanger_dict_narrow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst drop is 1.42% (9.96 mV). Its figures were not kept in
+``runs/signoff.csv``, because the derivative's settings moved on to n18. Of
+the derivative's targets, n16 misses the insertion (390.5 ps) and the power
+in parallel BIST (187.38 mW against at most 185.9 mW; the clock network
+draws 17.9 mW against 16.1 mW on n09).
+
 Where the derivative stands
 ---------------------------
 
 No layout yet meets every target of the derivative together:
 
-======================================= =============== =============== ===============
-target                                  n09 (recn09)    n12, 5.4 um     n13
-======================================= =============== =============== ===============
-SIGNOFF PASS                            no: IR drop     not run         not run
-setup at SS, at least +20 ps            +14.7 ps        +42.7 ps (flow) +37.5 ps (flow)
-insertion at SS, at most 380 ps         371.1 ps        399.2 ps        395.8 ps
-IR drop, at most 2.4% a rail            3.10%, 3.30%    2.52%, 2.78%    passed, 1.62%
-power in parallel BIST, at most 185.9   186.12 mW       189.45 mW       189.83 mW
-mW
-======================================= =============== =============== ===============
+=============================== ============ ============ ============ ============ ============
+target                          n09 (recn09) n12, 5.4 um  n13          n16 (recn16) n18
+=============================== ============ ============ ============ ============ ============
+SIGNOFF PASS                    no: IR drop  not run      not run      yes          not run
+setup at SS, at least +20 ps    +14.7 ps     +42.7 (flow) +37.5 (flow) +46.1 ps     +50.2 (flow)
+hold at FF, at least 0          +5.4 ps      +6.7 (flow)  +6.5 (flow)  +2.7 ps      +6.0 (flow)
+insertion at SS, at most 380 ps 371.1 ps     399.2 ps     395.8 ps     390.5 ps     373.6 ps
+IR drop, at most 2.4% a rail    3.10, 3.30%  2.52, 2.78%  1.62%        1.42%        not run
+power in parallel BIST, at most 186.12 mW    189.45 mW    189.83 mW    187.38 mW    not run
+185.9 mW
+=============================== ============ ============ ============ ============ ============
 
 The figures marked "flow" are the flow's own routed extraction, which read
 n08's worst end 2.7 ps below sign-off. IR drop and power on n12 and n13 come

@@ -16,8 +16,8 @@ come from layout r27 and sign-off run full7 at commit `774f55f`.
 
 Release 1.3, a derivative of the 1.175 GHz grade for a narrower slot (a die at most
 270 um wide, at a 300 um slot pitch; `make OUTLINE=narrow ...`, build folder
-`build/narrow`), is in progress and **not signed off**: its best layouts miss IR drop,
-insertion, setup or BIST power, one each (see Status).
+`build/narrow`), is in progress and **not released**: its one signed-off layout so far
+misses the insertion and BIST power targets (see Status).
 
 ![routed layout r30: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
@@ -70,14 +70,15 @@ whose source was not recorded).
 **Release 1.3 (narrow derivative), in progress.** Its outline (265.95 x 339.12 um,
 90,189 um2, aspect 1.275) came from the 1.175 GHz netlist at 63%, and a study of five
 macro arrangements chose the third tier of heap and replay buffer at the band's east
-end (runs n01 to n05). Its record run recn09 on layout n09 at `54dabe2` ended SIGNOFF
-FAIL on IR drop (3.10% and 3.30%, at the macro tap buffers beside the clock root on the
-north edge), with +14.7 ps of setup against +20 ps and 186.12 mW in parallel BIST
-against 185.9 mW; its insertion, 371.1 ps, met 380 ps. The layouts after it (n12,
-n13) move the taps off the edge and repair setup to +20 ps, and their insertion rose
-to 395.8 to 399.2 ps. Both grades still rebuild r30's and r34's routed DEFs byte for
-byte with the derivative's scripts (checked at this commit). The run record "Runs
-n01 to n09" gives every figure and what stays open.
+end (runs n01 to n05). Its best record run so far, recn16 on layout n16 at `9f0cb75`,
+is SIGNOFF PASS with +46.1 ps of setup, +2.7 ps of hold and 1.42% of IR drop, but
+misses two targets: clock insertion 390.5 ps (limit 380 ps) and 187.38 mW in parallel
+BIST (limit 185.9 mW). The derivative's settings have since moved to those of run n18
+(insertion 373.6 ps, no macro lagging), whose IR drop, power and sign-off have not run:
+its record run, the release run in a clean clone, its hand-off and the grades' rebuilds
+there are the next steps. Both grades still rebuild r30's and r34's routed DEFs byte
+for byte with the derivative's scripts (checked at the last code commit). The run
+record "Runs n01 to n09" gives every figure and what stays open.
 
 The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
@@ -96,7 +97,7 @@ give every one in full.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
 - The 1.25 GHz grade keeps +3.4 ps of hold at FF, at `m_axis_tready`, against +5.6 ps at 1.175 GHz.
-- The narrow derivative is not signed off: no layout yet meets IR drop, insertion, setup and BIST power together.
+- The narrow derivative is not released: no layout yet meets insertion and BIST power with a SIGNOFF PASS.
 
 ## Layout of the repository
 
