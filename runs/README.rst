@@ -594,7 +594,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - insertion 364.8 ps; heap 3's clock lags its input registers by 0.1 ps at FF
    * - n18 narrow, n17 with the south row's nine macros tapping the root net (MACRO_TAP_DIRECT_UM = 250)
-     - the commit after 45a097d (the derivative's settings)
+     - 8744aa8 (the derivative's settings)
      - 2
      - routed (study)
      - not counted

@@ -320,7 +320,7 @@ DRC violation, +50.2 ps of setup and +6.0 ps of hold on the flow's
 extraction, 373.6 ps of insertion at SS in func and bist, and a least macro
 lead of 36.0 ps at FF with none lagging: the clock report passes. Its IR drop
 and power have not been run. n18's settings are the derivative's in
-``flow/config.mk`` from the commit after ``45a097d`` on; its record run is the
+``flow/config.mk`` from ``8744aa8`` on; its record run is the
 next step.
 
 n16 was rebuilt in ``build/narrow`` at ``9f0cb75`` (the same routed DEF,
