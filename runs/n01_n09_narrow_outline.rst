@@ -342,7 +342,8 @@ The worst drop is 1.42% (9.96 mV). Its figures were not kept in
 ``runs/signoff.csv``, because the derivative's settings moved on to n18. Of
 the derivative's targets, n16 misses the insertion (390.5 ps) and the power
 in parallel BIST (187.38 mW against at most 185.9 mW; the clock network
-draws 17.9 mW against 16.1 mW on n09).
+draws 17.9 mW against 16.1 mW on n09), and its 1,769 hold repair cells
+(``hold<N>`` in its final DEF) lie one under the limit of 1,770.
 
 Where the derivative stands
 ---------------------------

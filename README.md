@@ -21,28 +21,28 @@ misses the insertion and BIST power targets (see Status).
 
 ![routed layout r30: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g |
-|---|---|---|---|---|
-| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +30.3 ps | +49.1 ps | +32.4 ps |
-| hold at FF, every mode | >= 0 | +5.4 ps | +5.6 ps | +3.4 ps |
-| hold repair cells | 1.175 GHz: <= 1,770 | 1,095 | 675 | 1,045 |
-| hold cells on stream input paths, worst setup behind them | 1.25 GHz: within the 435 ps budget | | | 253, +82.8 ps |
-| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.1 mW (160.6 mW in all) | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) |
-| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 179.3 mW | 178.9 mW | 190.4 mW |
-| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,371 um2 | 17,290 um2 | 17,536 um2 |
-| placed cells | 1.175 GHz: under 120,642 | 106,869 | 106,400 | 108,980 |
-| cells synthesized at LANES = 2 | about 93,000 | 84,524 | 84,524 | 84,842 |
-| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
-| BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 | 32,363 |
-| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 |
-| pins and supply straps | the same in both grades | | the drop-in reference | equal to r30's (read-back) |
-| scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups |
-| SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,079 uW) |
-| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 355.7 ps | 375.6 ps |
-| macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.1 ps |
-| static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% |
-| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit | as the limit |
-| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% |
+| target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, in progress: n16, recn16 at `9f0cb75` |
+|---|---|---|---|---| ---|
+| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +30.3 ps | +49.1 ps | +32.4 ps | +46.1 ps |
+| hold at FF, every mode | >= 0 | +5.4 ps | +5.6 ps | +3.4 ps | +2.7 ps |
+| hold repair cells | 1.175 GHz: <= 1,770 | 1,095 | 675 | 1,045 | 1,769 |
+| hold cells on stream input paths, worst setup behind them | 1.25 GHz: within the 435 ps budget | | | 253, +82.8 ps |  |
+| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.1 mW (160.6 mW in all) | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) | not run |
+| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 179.3 mW | 178.9 mW | 190.4 mW | **187.4 mW (miss)** |
+| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,371 um2 | 17,290 um2 | 17,536 um2 | 17,751 um2 |
+| placed cells | 1.175 GHz: under 120,642 | 106,869 | 106,400 | 108,980 | 109,160 |
+| cells synthesized at LANES = 2 | about 93,000 | 84,524 | 84,524 | 84,842 | 84,524 (the 1.175 GHz netlist) |
+| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
+| BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 | 32,363 | 32,398 |
+| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 | 90,189 um2, 64.9%, 1.275 (265.95 um wide) |
+| pins and supply straps | the same in both grades | | the drop-in reference | equal to r30's (read-back) | its own (300 um slot) |
+| scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups | 1,440 to 1,441, 977 lockups |
+| SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,079 uW) | 6.8% (leakage not run) |
+| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 355.7 ps | 375.6 ps | **390.5 ps (miss)** |
+| macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.1 ps | least lead 42.6 ps |
+| static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% | 1.42% (worst rail) |
+| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit | as the limit | as the limit |
+| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | passed (counts not read) |
 
 Power figures are estimates, because the SRAM models are typical only. The signoff
 bench runs each grade's RTL at that grade's clock. The locked netlist benches (scan,
@@ -102,7 +102,7 @@ give every one in full.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---| ---|
 | `rtl/` | SystemVerilog, one module per file; top `stavanger_dict` |
 | `tb/` | self-checking bench, netlist benches, behavioural SRAM models with fault injection and their package `sram_test_pkg` (faults planted during a run, test-mode watch, the expected BIST status) |
 | `model/` | Python reference model, stream decoder and the vector generator |
