@@ -476,7 +476,7 @@ grade's locked limits and release 1.1's figures.
        abstract of the derivative's study layout n13 (passed at 300 um,
        failed at 266 um); the derivative's release hand-off has not run. The
        derivative's IR run in recn09 failed at the clock root, not at the
-       bumps, and passed on n13 (run record "Runs n01 to n09").
+       bumps, and passed on n13 (run record "Runs n01 to n18").
    * - R24
      - The band is 168.96 um tall and two stacked 84 um macros need
        169.08 um, so the moved macros form a third tier about 165 um wide,

@@ -79,7 +79,7 @@ A derivative of the 1.175 GHz grade for a narrower slot along the clock spine
 builds from the same checkout (``make OUTLINE=narrow signoff`` and ``make
 OUTLINE=narrow handoff``, views in ``build/narrow/handoff``). It is not
 signed off yet, and the figures below are those of its layouts so far (run
-record "Runs n01 to n09").
+record "Runs n01 to n18").
 
 * Slot. The die is 265.95 x 339.12 um (90,189 um2), taller than wide. Slices
   stand at a 300 um pitch, a multiple of the 50 um bump pitch, so that every

@@ -787,7 +787,7 @@ A die 270 um wide would leave exactly 30 um to the next slice for the same
 core area within 40 um2, so the narrower die keeps 4 um of the gap.
 
 The arrangement (``MACRO_ARRANGEMENT``, default ``east_channel``) came from a
-study of five at placement and global route (run record "Runs n01 to n09").
+study of five at placement and global route (run record "Runs n01 to n18").
 Keys and probe index keep the rows of the base, read data toward the band,
 with the index buffer in the north row's spare and heap 3 in the south
 row's. The tier stands at the band's east end against the north row, one
@@ -846,7 +846,7 @@ farther macros of the south row on the root net, so that none lags: run n18
 gave 373.6 ps of insertion and a least lead of 36.0 ps at FF. That branch
 starts one stage below the root net for the nearer macros, an ungated stage
 of its own beside the register tree, not a tap in it. Its IR drop and power
-have not been run yet (run record "Runs n01 to n09").
+have not been run yet (run record "Runs n01 to n18").
 
 Corridor and setup repair. The tier closes the mouths of the north row's
 index and K2/K3 channels, where the routing stage's global route left one or

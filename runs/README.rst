@@ -626,6 +626,6 @@ Records
 * ``r27_release.rst``: the record run of r25, the frozen outline and port buffers of r26 and r27, and release 1.1.
 * ``r27_grade_baseline.rst``: r27 timed at 0.800 ns before any change for the 1.25 GHz grade: failing paths by class, the worst paths split, the area budget.
 * ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
-* ``n01_n09_narrow_outline.rst``: the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record run recn09 and the runs after it.
+* ``n01_n09_narrow_outline.rst``: "Runs n01 to n18", the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record runs recn09 and recn16 and the runs between and after them.
 
 Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, n01 to n05 (placement congestion) and n09 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.

@@ -1,5 +1,5 @@
-Runs n01 to n09: the derivative for a narrow slot
-================================================
+Runs n01 to n18: the derivative for a narrow slot
+=================================================
 
 The derivative (``make OUTLINE=narrow``, build folder ``build/narrow``) lays
 out the 1.175 GHz grade's netlist again in a die at most 270 um wide, for a

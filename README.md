@@ -78,7 +78,7 @@ BIST (limit 185.9 mW). The derivative's settings have since moved to those of ru
 its record run, the release run in a clean clone, its hand-off and the grades' rebuilds
 there are the next steps. Both grades still rebuild r30's and r34's routed DEFs byte
 for byte with the derivative's scripts (checked at the last code commit). The run
-record "Runs n01 to n09" gives every figure and what stays open.
+record "Runs n01 to n18" gives every figure and what stays open.
 
 The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
