@@ -508,7 +508,7 @@ grade's locked limits and release 1.1's figures.
      - With ``OUTLINE`` unset every script takes the released path; r30's
        and r34's routed DEFs rebuild byte for byte at the release commit.
      - Both grades' flows to routing with the derivative's scripts (at
-       ``54dabe2`` and at ``0202fa5``): ``5_route.def`` equal to r30's and
+       ``54dabe2``, ``0202fa5`` and ``8744aa8``): ``5_route.def`` equal to r30's and
        r34's (SHA-256 ``f3787ded...`` and ``21a85db6...``), rebuilt at
        ``a324fe6`` on this machine for the comparison. Still to run: the
        same at the release commit in clean clones, with both grades'
