@@ -318,8 +318,11 @@ leads on n17 were the least, from -0.1 to 11.4 ps), so that ten buffers stand
 beside the root against 27 on n09. It routed with no overflow and no router
 DRC violation, +50.2 ps of setup and +6.0 ps of hold on the flow's
 extraction, 373.6 ps of insertion at SS in func and bist, and a least macro
-lead of 36.0 ps at FF with none lagging: the clock report passes. Its IR drop
-and power have not been run. n18's settings are the derivative's in
+lead of 36.0 ps at FF with none lagging: the clock report passes. Its power
+in parallel BIST (``signoff run --only power,ir`` on it, as for n12 and n13)
+is 187.52 mW, over 185.9 mW as n16's is, with 1,138 hold repair buffers and
+17.9 mW in the clock network; its IR result had not come out when this
+record was written. n18's settings are the derivative's in
 ``flow/config.mk`` from ``8744aa8`` on; its record run is the
 next step.
 
@@ -357,8 +360,8 @@ SIGNOFF PASS                    no: IR drop  not run      not run      yes      
 setup at SS, at least +20 ps    +14.7 ps     +42.7 (flow) +37.5 (flow) +46.1 ps     +50.2 (flow)
 hold at FF, at least 0          +5.4 ps      +6.7 (flow)  +6.5 (flow)  +2.7 ps      +6.0 (flow)
 insertion at SS, at most 380 ps 371.1 ps     399.2 ps     395.8 ps     390.5 ps     373.6 ps
-IR drop, at most 2.4% a rail    3.10, 3.30%  2.52, 2.78%  1.62%        1.42%        not run
-power in parallel BIST, at most 186.12 mW    189.45 mW    189.83 mW    187.38 mW    not run
+IR drop, at most 2.4% a rail    3.10, 3.30%  2.52, 2.78%  1.62%        1.42%        not read
+power in parallel BIST, at most 186.12 mW    189.45 mW    189.83 mW    187.38 mW    187.52 mW
 185.9 mW
 =============================== ============ ============ ============ ============ ============
 

@@ -74,7 +74,8 @@ end (runs n01 to n05). Its best record run so far, recn16 on layout n16 at `9f0c
 is SIGNOFF PASS with +46.1 ps of setup, +2.7 ps of hold and 1.42% of IR drop, but
 misses two targets: clock insertion 390.5 ps (limit 380 ps) and 187.38 mW in parallel
 BIST (limit 185.9 mW). The derivative's settings have since moved to those of run n18
-(insertion 373.6 ps, no macro lagging), whose IR drop, power and sign-off have not run:
+(insertion 373.6 ps, no macro lagging; 187.52 mW in parallel BIST, still over the limit),
+whose IR drop and whole sign-off are still to read or run:
 its record run, the release run in a clean clone, its hand-off and the grades' rebuilds
 there are the next steps. Both grades still rebuild r30's and r34's routed DEFs byte
 for byte with the derivative's scripts (checked at the last code commit). The run
