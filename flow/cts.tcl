@@ -100,60 +100,40 @@ set tap_box [[[driver_of $tap] getInst] getBBox]
 set tap_x [$tap_box xMin]
 set tap_y [$tap_box yMin]
 
-# Where the root buffer stands at the die's edge (MACRO_TAPS = bump_row, the
-# narrow outline's clock pin over the index channel), the 26 tap buffers and
-# the root together drew more current than the grid at the edge feeds (run
-# n09: 3.1% and 3.3% of drop at the taps, 39 um from the nearest VSS bump row).
-# There the taps stand on the root net where its trunk, from the root toward
-# the tree buffer that it drives farthest away, crosses the first VSS bump row
-# inside the die (y a multiple of BUMP_PITCH). At the trunk's lower end (run
-# n10) the taps' branches crowded the index channel's mouth.
-if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "bump_row"} {
-  set farthest -1
-  foreach term [$tap getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set box [[$term getInst] getBBox]
-    set distance [expr {abs([$box xMin] - [$tap_box xMin]) + abs([$box yMin] - [$tap_box yMin])}]
-    if {$distance > $farthest} {
-      set farthest $distance
-      set end_x [$box xMin]
-      set end_y [$box yMin]
-    }
+# MACRO TAPS
+# MACRO_TAPS unset or root: every tap buffer stands beside the root buffer, as
+# released. Where the root stands at the die's edge (the narrow outline's
+# clock pin over the index channel), the root and the 26 taps together drew
+# more current than the grid at the edge feeds (run n09: 3.1% and 3.3% of
+# drop, 39 um from the nearest VSS bump row). There the taps stand beside the
+# root one above the other, four rows apart, toward the band: spread. With
+# driver, one BUFx24 beside the root drives them, so that their inputs do not
+# load the trunk (spread, run n13, slowed it by 20 ps), and a macro farther
+# from the root than MACRO_TAP_DIRECT_UM keeps its tap on the root net itself,
+# so that its branch is not one stage later than the register tree (run n18).
+set macro_taps root
+if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) ne ""} {
+  set macro_taps $::env(MACRO_TAPS)
+}
+if {$macro_taps ni {root spread driver}} {
+  error "MACRO_TAPS is root, spread or driver, not $macro_taps"
+}
+set direct_um ""
+if {[info exists ::env(MACRO_TAP_DIRECT_UM)] && $::env(MACRO_TAP_DIRECT_UM) ne ""} {
+  if {$macro_taps ne "driver"} {
+    error "MACRO_TAP_DIRECT_UM needs MACRO_TAPS = driver"
   }
-  if {$farthest < 0} {
-    error "the root net [$tap getName] drives no tree buffer to put the macro taps beside"
-  }
-  set pitch [expr {round($::env(BUMP_PITCH) * $dbu)}]
-  set row_y [expr {($tap_y / $pitch) * $pitch}]
-  if {$row_y == $tap_y || $end_y > $row_y || $end_y == $tap_y} {
-    error "the trunk from [$tap getName] does not cross a VSS bump row below its root"
-  }
-  set tap_x [expr {round($tap_x + double($end_x - $tap_x) * ($row_y - $tap_y) / ($end_y - $tap_y))}]
-  set tap_y $row_y
-  puts [format "Macro taps on the trunk at the VSS bump row (%.1f, %.1f)" \
-    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-} elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "spread"} {
-  # MACRO_TAPS = spread: the taps stay beside the root, so that the trunk's
-  # wire carries no tap load (at the bump row, run n11, the trunk took 36 ps
-  # more), but stand one above the other, four rows apart, down the trunk.
-  puts [format "Macro taps beside the root at (%.1f, %.1f), four rows apart toward the band" \
-    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-} elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "driver"} {
-  # MACRO_TAPS = driver: as spread, but one BUFx24 beside the root drives the
-  # taps, so that the root net carries the trunk and that buffer alone.
-  puts [format "Macro taps behind a driver beside the root at (%.1f, %.1f), four rows apart toward the band" \
-    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-} elseif {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) ne "" && $::env(MACRO_TAPS) ne "root"} {
-  error "MACRO_TAPS is root, bump_row, spread or driver, not $::env(MACRO_TAPS)"
+  set direct_um $::env(MACRO_TAP_DIRECT_UM)
 }
 set tap_step 0
-if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) in {spread driver}} {
+if {$macro_taps ne "root"} {
   set tap_step [expr {round(4 * 0.27 * $dbu)}]
   if {2 * $tap_y > [[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]} {
     set tap_step [expr {-$tap_step}]
   }
+  puts [format "Macro taps %s beside the root at (%.1f, %.1f), four rows apart toward the band" \
+    [expr {$macro_taps eq "driver" ? "behind a driver" : "spread"}] \
+    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 }
 puts [format "Macro branches start at %s, %.1f ps at FF" [$tap getName] $tap_arrival]
 
@@ -168,7 +148,7 @@ proc place_buffer {name master x y input output} {
 }
 
 set root_net $tap
-if {[info exists ::env(MACRO_TAPS)] && $::env(MACRO_TAPS) eq "driver"} {
+if {$macro_taps eq "driver"} {
   set driven [odb::dbNet_create $block clknet_macro_driver]
   $driven setSigType CLOCK
   place_buffer clkbuf_macro_driver [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] $tap_x $tap_y $tap $driven
@@ -208,12 +188,8 @@ foreach entry $::macro_clock_pins {
   set segments [expr {max(1, int(ceil($length / $repeater_spacing)))}]
   set net [odb::dbNet_create $block clknet_macro_${index}_0]
   $net setSigType CLOCK
-  # With a driver, a macro farther from the root than MACRO_TAP_DIRECT_UM
-  # keeps its tap on the root net itself, so that its branch is not one stage
-  # later than the registers' tree.
   set source $tap
-  if {$root_net ne $tap && [info exists ::env(MACRO_TAP_DIRECT_UM)] && $::env(MACRO_TAP_DIRECT_UM) ne "" &&
-      $length > $::env(MACRO_TAP_DIRECT_UM)} {
+  if {$direct_um ne "" && $length > $direct_um} {
     set source $root_net
   }
   place_buffer clkbuf_macro_${index}_tap $feeder_buffer $tap_x [expr {$tap_y + $index * $tap_step}] $source $net

@@ -101,15 +101,6 @@ if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
   set key_width [width_of [lindex $keys 0]]
   set key_height [height_of [lindex $keys 0]]
   set column_width [width_of [lindex $heap 0]]
-  set rows [dict create]
-  dict set rows north [list \
-    [list [lrange $keys 0 0] [lrange $keys 1 1] $key_channel] \
-    [list [lrange $index 0 1] [lrange $index 2 3] $macro_channel] \
-    [list [lrange $keys 2 2] [lrange $keys 3 3] $key_channel]]
-  dict set rows south [list \
-    [list [lrange $keys 4 4] [lrange $keys 5 5] $key_channel] \
-    [list [lrange $index 4 5] [lrange $index 6 7] $macro_channel] \
-    [list [lrange $keys 6 6] [lrange $keys 7 7] $key_channel]]
 
   # Each placement is {stack x level facing}, with x the stack's west edge.
   set placements {}
@@ -166,106 +157,116 @@ if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
     }
     lappend placements [list $index_buffer [expr {$core_x1 - $halo - $column_width}] south_tier west]
   } else {
-  foreach side {north south} {
-    set x [expr {$core_x0 + $halo}]
-    foreach pair [dict get $rows $side] {
-      lassign $pair left right channel
-      lappend placements [list $left $x $side east]
-      dict set row_x [lindex $left 0] $x
-      set x [expr {$x + [width_of [lindex $left 0]]}]
-      lappend channel_centers [expr {$x + $channel / 2.0}]
-      set x [expr {$x + $channel}]
-      lappend placements [list $right $x $side west]
-      dict set row_x [lindex $right 0] $x
-      set x [expr {$x + [width_of [lindex $right 0]]}]
-    }
-    set row_end $x
-  }
-  set spare_x [expr {$core_x1 - $halo - $column_width}]
-  if {$spare_x - $row_end < 10.0} {
-    error [format "floorplan: the row spare leaves %.2f um in front of its column" [expr {$spare_x - $row_end}]]
-  }
-
-  # The tier's groups, west to east: {pair left right} or {single stack facing}.
-  set pair_width [expr {2 * $column_width + $macro_channel}]
-  switch -- $arrangement {
-    east_channel {
-      set spares [list $index_buffer [lrange $heap 3 3]]
-      set groups [list [list pair [lrange $replay 0 0] [lrange $replay 1 1]] \
-        [list pair [lrange $replay 2 2] [lrange $replay 3 3]] \
-        [list pair [lrange $heap 0 0] [lrange $heap 1 1]] \
-        [list single [lrange $heap 2 2] east]]
-      set tier_x [expr {$core_x1 - $halo - $macro_channel - 3 * $pair_width - $column_width}]
-    }
-    east_flush {
-      set spares [list $index_buffer [lrange $heap 3 3]]
-      set groups [list [list single [lrange $heap 2 2] west] \
-        [list pair [lrange $replay 0 0] [lrange $replay 1 1]] \
-        [list pair [lrange $replay 2 2] [lrange $replay 3 3]] \
-        [list pair [lrange $heap 0 0] [lrange $heap 1 1]]]
-      set tier_x [expr {$core_x1 - $halo - 3 * $pair_width - $column_width}]
-    }
-    open_mouths {
-      set spares [list $index_buffer [lrange $replay 3 3]]
-      set groups {}
-    }
-    open_channels {
-      set spares [list $index_buffer [lrange $heap 3 3]]
-      set groups {}
-    }
-    default {
-      error "floorplan: unknown macro arrangement $arrangement"
-    }
-  }
-  lappend placements [list [lindex $spares 0] $spare_x north west]
-  lappend placements [list [lindex $spares 1] $spare_x south west]
-  if {$arrangement eq "open_mouths"} {
-    # Beside the key channels K0/K1 and K2/K3, the index channel and the
-    # north spare, each column under the row macro whose channel it faces.
-    set k0 [dict get $row_x [lindex $keys 0]]
-    set k1 [dict get $row_x [lindex $keys 1]]
-    set k2 [dict get $row_x [lindex $keys 2]]
-    set k3 [dict get $row_x [lindex $keys 3]]
-    set i2 [dict get $row_x [lindex $index 2]]
-    lappend placements \
-      [list [lrange $replay 0 0] [expr {$k0 + $key_width - $column_width}] tier east] \
-      [list [lrange $replay 1 1] $k1 tier west] \
-      [list [lrange $replay 2 2] $i2 tier west] \
-      [list [lrange $heap 0 0] [expr {$k2 + $key_width - $column_width}] tier east] \
-      [list [lrange $heap 1 1] $k3 tier west] \
-      [list [lrange $heap 2 2] [expr {$k3 + $column_width}] tier east] \
-      [list [lrange $heap 3 3] $spare_x tier west]
-  } elseif {$arrangement eq "open_channels"} {
-    # The pairs stand centred between the channels: under K1 and the first
-    # index stack, and under the second index stack and K2.
-    set k1 [dict get $row_x [lindex $keys 1]]
-    set i0 [dict get $row_x [lindex $index 0]]
-    set i2 [dict get $row_x [lindex $index 2]]
-    set k2 [dict get $row_x [lindex $keys 2]]
-    set k3 [dict get $row_x [lindex $keys 3]]
-    set first [expr {$k1 + ($i0 + $column_width - $k1 - $pair_width) / 2}]
-    set second [expr {$i2 + ($k2 + $key_width - $i2 - $pair_width) / 2}]
-    lappend placements \
-      [list [lrange $replay 0 0] $first tier east] \
-      [list [lrange $replay 1 1] [expr {$first + $column_width + $macro_channel}] tier west] \
-      [list [lrange $replay 2 2] $second tier east] \
-      [list [lrange $replay 3 3] [expr {$second + $column_width + $macro_channel}] tier west] \
-      [list [lrange $heap 2 2] $k3 tier west] \
-      [list [lrange $heap 0 0] [expr {$k3 + $column_width}] tier east] \
-      [list [lrange $heap 1 1] $spare_x tier west]
-  } else {
-    set x $tier_x
-    foreach group $groups {
-      if {[lindex $group 0] eq "pair"} {
-        lappend placements [list [lindex $group 1] $x tier east]
-        set x [expr {$x + $column_width + $macro_channel}]
-        lappend placements [list [lindex $group 2] $x tier west]
-      } else {
-        lappend placements [list [lindex $group 1] $x tier [lindex $group 2]]
+    # Rows from the west edge in the base's order, the spare column at the
+    # east end.
+    set rows [dict create]
+    dict set rows north [list \
+      [list [lrange $keys 0 0] [lrange $keys 1 1] $key_channel] \
+      [list [lrange $index 0 1] [lrange $index 2 3] $macro_channel] \
+      [list [lrange $keys 2 2] [lrange $keys 3 3] $key_channel]]
+    dict set rows south [list \
+      [list [lrange $keys 4 4] [lrange $keys 5 5] $key_channel] \
+      [list [lrange $index 4 5] [lrange $index 6 7] $macro_channel] \
+      [list [lrange $keys 6 6] [lrange $keys 7 7] $key_channel]]
+    foreach side {north south} {
+      set x [expr {$core_x0 + $halo}]
+      foreach pair [dict get $rows $side] {
+        lassign $pair left right channel
+        lappend placements [list $left $x $side east]
+        dict set row_x [lindex $left 0] $x
+        set x [expr {$x + [width_of [lindex $left 0]]}]
+        lappend channel_centers [expr {$x + $channel / 2.0}]
+        set x [expr {$x + $channel}]
+        lappend placements [list $right $x $side west]
+        dict set row_x [lindex $right 0] $x
+        set x [expr {$x + [width_of [lindex $right 0]]}]
       }
-      set x [expr {$x + $column_width}]
+      set row_end $x
     }
-  }
+    set spare_x [expr {$core_x1 - $halo - $column_width}]
+    if {$spare_x - $row_end < 10.0} {
+      error [format "floorplan: the row spare leaves %.2f um in front of its column" [expr {$spare_x - $row_end}]]
+    }
+
+    # The tier's groups, west to east: {pair left right} or {single stack facing}.
+    switch -- $arrangement {
+      east_channel {
+        set spares [list $index_buffer [lrange $heap 3 3]]
+        set groups [list [list pair [lrange $replay 0 0] [lrange $replay 1 1]] \
+          [list pair [lrange $replay 2 2] [lrange $replay 3 3]] \
+          [list pair [lrange $heap 0 0] [lrange $heap 1 1]] \
+          [list single [lrange $heap 2 2] east]]
+        set tier_x [expr {$core_x1 - $halo - $macro_channel - 3 * $pair_width - $column_width}]
+      }
+      east_flush {
+        set spares [list $index_buffer [lrange $heap 3 3]]
+        set groups [list [list single [lrange $heap 2 2] west] \
+          [list pair [lrange $replay 0 0] [lrange $replay 1 1]] \
+          [list pair [lrange $replay 2 2] [lrange $replay 3 3]] \
+          [list pair [lrange $heap 0 0] [lrange $heap 1 1]]]
+        set tier_x [expr {$core_x1 - $halo - 3 * $pair_width - $column_width}]
+      }
+      open_mouths {
+        set spares [list $index_buffer [lrange $replay 3 3]]
+        set groups {}
+      }
+      open_channels {
+        set spares [list $index_buffer [lrange $heap 3 3]]
+        set groups {}
+      }
+      default {
+        error "floorplan: unknown macro arrangement $arrangement"
+      }
+    }
+    lappend placements [list [lindex $spares 0] $spare_x north west]
+    lappend placements [list [lindex $spares 1] $spare_x south west]
+    if {$arrangement eq "open_mouths"} {
+      # Beside the key channels K0/K1 and K2/K3, the index channel and the
+      # north spare, each column under the row macro whose channel it faces.
+      set k0 [dict get $row_x [lindex $keys 0]]
+      set k1 [dict get $row_x [lindex $keys 1]]
+      set k2 [dict get $row_x [lindex $keys 2]]
+      set k3 [dict get $row_x [lindex $keys 3]]
+      set i2 [dict get $row_x [lindex $index 2]]
+      lappend placements \
+        [list [lrange $replay 0 0] [expr {$k0 + $key_width - $column_width}] tier east] \
+        [list [lrange $replay 1 1] $k1 tier west] \
+        [list [lrange $replay 2 2] $i2 tier west] \
+        [list [lrange $heap 0 0] [expr {$k2 + $key_width - $column_width}] tier east] \
+        [list [lrange $heap 1 1] $k3 tier west] \
+        [list [lrange $heap 2 2] [expr {$k3 + $column_width}] tier east] \
+        [list [lrange $heap 3 3] $spare_x tier west]
+    } elseif {$arrangement eq "open_channels"} {
+      # The pairs stand centred between the channels: under K1 and the first
+      # index stack, and under the second index stack and K2.
+      set k1 [dict get $row_x [lindex $keys 1]]
+      set i0 [dict get $row_x [lindex $index 0]]
+      set i2 [dict get $row_x [lindex $index 2]]
+      set k2 [dict get $row_x [lindex $keys 2]]
+      set k3 [dict get $row_x [lindex $keys 3]]
+      set first [expr {$k1 + ($i0 + $column_width - $k1 - $pair_width) / 2}]
+      set second [expr {$i2 + ($k2 + $key_width - $i2 - $pair_width) / 2}]
+      lappend placements \
+        [list [lrange $replay 0 0] $first tier east] \
+        [list [lrange $replay 1 1] [expr {$first + $column_width + $macro_channel}] tier west] \
+        [list [lrange $replay 2 2] $second tier east] \
+        [list [lrange $replay 3 3] [expr {$second + $column_width + $macro_channel}] tier west] \
+        [list [lrange $heap 2 2] $k3 tier west] \
+        [list [lrange $heap 0 0] [expr {$k3 + $column_width}] tier east] \
+        [list [lrange $heap 1 1] $spare_x tier west]
+    } else {
+      set x $tier_x
+      foreach group $groups {
+        if {[lindex $group 0] eq "pair"} {
+          lappend placements [list [lindex $group 1] $x tier east]
+          set x [expr {$x + $column_width + $macro_channel}]
+          lappend placements [list [lindex $group 2] $x tier west]
+        } else {
+          lappend placements [list [lindex $group 1] $x tier [lindex $group 2]]
+        }
+        set x [expr {$x + $column_width}]
+      }
+    }
 
   }
 

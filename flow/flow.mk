@@ -140,8 +140,9 @@ clock-report: $(FLOW_RESULTS)/6_final.def
 
 # PICTURES
 # The routed layout for the run record and, for the 1.175 GHz grade in the
-# base outline, the README, and the congestion of the first global route over the placement it
-# was routed on, drawn from the DEF with KLayout's Python module.
+# base outline, the README, and the congestion of the first global route over
+# the placement it was routed on, drawn from the DEF with KLayout's Python
+# module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_RUN ?= latest
 CONGESTION_REPORT = $(FLOW_WORK)/reports/asap7/stavanger_dict/base/3_groute_congestion.rpt

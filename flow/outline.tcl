@@ -48,11 +48,13 @@ set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil(($row_width + 2 * $halo) / $site_width) * $site_width}]
+# The die stands this margin around the core.
+set margin 1.08
 
 # A derivative for a narrower slot (OUTLINE=narrow) takes its die width from the
 # slot, and the macros that its rows cannot hold stand in the band.
 if {[info exists ::env(OUTLINE_DIE_WIDTH)] && $::env(OUTLINE_DIE_WIDTH) ne ""} {
-  set core_width [expr {floor(($::env(OUTLINE_DIE_WIDTH) - 2 * 1.08) / $site_width + 1e-6) * $site_width}]
+  set core_width [expr {floor(($::env(OUTLINE_DIE_WIDTH) - 2 * $margin) / $site_width + 1e-6) * $site_width}]
 }
 set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set core_height [expr {max($core_height, $core_width / $::env(CORE_MAX_ASPECT))}]
@@ -72,7 +74,6 @@ if {$core_height > $core_width * $::env(CORE_MAX_ASPECT) + 0.001} {
 }
 
 # The die starts at the block origin, which is a VSS bump site.
-set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

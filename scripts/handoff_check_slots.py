@@ -51,14 +51,13 @@ def read_supply_pins(path):
 
 
 def under_pad(rect, origin_x, offset, pitch, pad):
+    # against the rail's pad nearest the segment's middle
     x0, y0, x1, y1 = rect
     centre = origin_x + (x0 + x1) / 2
-    low, high = y0, y1
     half = pad / 2
-    # the nearest pad of the rail across the strap and along it
     column = offset + pitch * round((centre - offset) / pitch)
-    row = offset + pitch * round(((low + high) / 2 - offset) / pitch)
-    return (column - half <= centre <= column + half) and (row - half <= low and high <= row + half)
+    row = offset + pitch * round(((y0 + y1) / 2 - offset) / pitch)
+    return column - half <= centre <= column + half and row - half <= y0 and y1 <= row + half
 
 
 def main():
