@@ -132,6 +132,8 @@ ci:
 
 # FULL SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final layout.
+# The 1.175 GHz grade and its derivative keep release 1.1's power targets
+# (scripts/check_power_targets.py).
 # Every step runs, and the target fails if any of them failed.
 # The release bars compare the main figures with runs/signoff.csv, which a
 # run of its own writes (signoff run ... --record) after a change that moves
@@ -144,6 +146,8 @@ signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only power -D workload=full_insert --out $(BUILD)/signoff/power_insert || status=1; \
 	$(PYTHON) scripts/check_macro_power.py $(BUILD)/signoff/full/power/instances.tsv bist $(GRADE) || status=1; \
 	$(PYTHON) scripts/check_macro_power.py $(BUILD)/signoff/power_insert/power/instances.tsv full_insert $(GRADE) || status=1; \
+	if [ "$(GRADE)" = 1175 ]; then $(PYTHON) scripts/check_power_targets.py $(basename $(notdir $(CONFIG))) \
+	  $(BUILD)/signoff/full/report.json $(BUILD)/signoff/power_insert/report.json signoff/pending || status=1; fi; \
 	$(PYTHON) scripts/macro_hold.py $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	CHECK_DEF=$(FLOW_RESULTS)/6_final.def openroad -no_splash -exit scripts/check_vt_share.tcl || status=1; \
