@@ -835,11 +835,11 @@ The root buffer stands at the clock pin on the die's edge, 39 um above the
 first VSS bump row, and with the 26 macro tap buffers beside it the drop
 there reached 3.1% (VDD) and 3.3% (VSS) on layout n09, against at most 1.4%
 everywhere else. The taps therefore leave the edge (``MACRO_TAPS`` in
-``flow/cts.tcl``): on the trunk at the first VSS bump row (``bump_row``), or
-beside the root one above the other, four rows apart (``spread``). Both
-keep each macro's branch on the root net, and both moved the tree's latest
-sink to 395.8 to 399.2 ps (runs n12, n13), because the taps' inputs loaded
-the trunk. The derivative's setting (``driver``, with ``MACRO_TAP_DIRECT_UM``
+``flow/cts.tcl``). On the trunk at the first VSS bump row (run n12, a
+setting since removed) they still dropped 2.5% and 2.8%; beside the root one
+above the other, four rows apart (``spread``, run n13), they passed. Both
+kept each macro's branch on the root net, and both moved the tree's latest
+sink to 395.8 to 399.2 ps, because the taps' inputs loaded the trunk. The derivative's setting (``driver``, with ``MACRO_TAP_DIRECT_UM``
 of 250 um) puts the taps of the 17 macros within 250 um of the root behind
 one BUFx24 beside it, spread four rows apart, and keeps the taps of the nine
 farther macros of the south row on the root net, so that none lags: run n18

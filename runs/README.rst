@@ -603,7 +603,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - +6.0 (flow)
      - 0
      - 0
-     - insertion 373.6 ps; least macro lead 36.0 ps, none lagging; IR and power not run
+     - insertion 373.6 ps; least macro lead 36.0 ps, none lagging; 187.52 mW BIST (pending), 39.08 mW logic at full insert; IR not known
 
 Records
 -------
@@ -628,4 +628,4 @@ Records
 * ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
 * ``n01_n09_narrow_outline.rst``: "Runs n01 to n18", the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record runs recn09 and recn16 and the runs between and after them.
 
-Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, n01 to n05 (placement congestion) and n09 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.

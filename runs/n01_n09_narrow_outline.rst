@@ -321,8 +321,21 @@ extraction, 373.6 ps of insertion at SS in func and bist, and a least macro
 lead of 36.0 ps at FF with none lagging: the clock report passes. Its power
 in parallel BIST (``signoff run --only power,ir`` on it, as for n12 and n13)
 is 187.52 mW, over 185.9 mW as n16's is, with 1,138 hold repair buffers and
-17.9 mW in the clock network; its IR result had not come out when this
-record was written. n18's settings are the derivative's in
+17.9 mW in the clock network. At full insert load it draws 163.57 mW, of
+which 39.08 mW is logic, within 40.6 mW (``signoff run --only power -D
+workload=full_insert``). Its IR run was stopped before its result, so n18's
+drop is not known. ``scripts/check_power_targets.py``, which ``make
+signoff`` now runs for the 1.175 GHz grade and the derivative, holds release
+1.1's two power targets; ``signoff/pending`` lists the BIST miss. The check
+was seen failing on recn16's 187.38 mW with the row left out, and on a row
+for the full insert figure, which meets. Pictures of n18:
+``pictures/n18_final_layout.png`` and ``pictures/n18_placement_congestion.png``.
+
+The review after these runs (commit ``a23d5e8``) took the ``bump_row``
+setting out of ``flow/cts.tcl`` (n11 and n12 ran it; it stays at
+``0202fa5``), and rebuilt both grades' routed DEFs (equal to r30's and
+r34's) and n18's (SHA-256 ``f6037bc1...``, unchanged) with the cleaned
+scripts. n18's settings are the derivative's in
 ``flow/config.mk`` from ``8744aa8`` on; its record run is the
 next step.
 
@@ -360,7 +373,7 @@ SIGNOFF PASS                    no: IR drop  not run      not run      yes      
 setup at SS, at least +20 ps    +14.7 ps     +42.7 (flow) +37.5 (flow) +46.1 ps     +50.2 (flow)
 hold at FF, at least 0          +5.4 ps      +6.7 (flow)  +6.5 (flow)  +2.7 ps      +6.0 (flow)
 insertion at SS, at most 380 ps 371.1 ps     399.2 ps     395.8 ps     390.5 ps     373.6 ps
-IR drop, at most 2.4% a rail    3.10, 3.30%  2.52, 2.78%  1.62%        1.42%        not read
+IR drop, at most 2.4% a rail    3.10, 3.30%  2.52, 2.78%  1.62%        1.42%        not known
 power in parallel BIST, at most 186.12 mW    189.45 mW    189.83 mW    187.38 mW    187.52 mW
 185.9 mW
 =============================== ============ ============ ============ ============ ============

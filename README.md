@@ -63,7 +63,8 @@ break:
 
 Both rebuilt their record runs' routed DEFs byte for byte. `.ci/run` on a clean clone of
 `a324fe6` passed 16 of 16 steps in 21 minutes. Release 1.1 (run full7) stays signed off.
-**Open:** nothing; `signoff/pending` is empty. Utilization is the floorplan check's
+**Open** for release 1.2: nothing. `signoff/pending` holds one row, the narrow
+derivative's power in parallel BIST (below). Utilization is the floorplan check's
 figure (r27's from release 1.1's `make signoff` log; release 1.1's README gave 64.6%,
 whose source was not recorded).
 
@@ -74,8 +75,10 @@ end (runs n01 to n05). Its best record run so far, recn16 on layout n16 at `9f0c
 is SIGNOFF PASS with +46.1 ps of setup, +2.7 ps of hold and 1.42% of IR drop, but
 misses two targets: clock insertion 390.5 ps (limit 380 ps) and 187.38 mW in parallel
 BIST (limit 185.9 mW). The derivative's settings have since moved to those of run n18
-(insertion 373.6 ps, no macro lagging; 187.52 mW in parallel BIST, still over the limit),
-whose IR drop and whole sign-off are still to read or run:
+(insertion 373.6 ps, no macro lagging; 39.08 mW of logic at full insert, within 40.6 mW;
+187.52 mW in parallel BIST, still over the limit and listed in `signoff/pending`, which
+`make signoff` now checks with `scripts/check_power_targets.py`), whose IR drop and
+whole sign-off are still to read or run; its picture is `runs/pictures/n18_final_layout.png`:
 its record run, the release run in a clean clone, its hand-off and the grades' rebuilds
 there are the next steps. Both grades still rebuild r30's and r34's routed DEFs byte
 for byte with the derivative's scripts (checked at the last code commit). The run
