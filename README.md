@@ -159,7 +159,6 @@ rules include the slot's (die at most 270 um wide, taller than wide); its routin
 sign-off run only in `make OUTLINE=narrow signoff`.
 A clean clone at the release commit `a324fe6` took 21 minutes with 16 steps passed and
 none failed (while the hand-offs ran on the machine), and built the routed layout of
-r30 exactly. With the derivative's chain, a clean clone of `0202fa5` took 18 minutes and one of
-`a1aca53` 20 minutes, each with 18 steps passed and none failed (beside sign-off runs
-of the derivative's study).
+r30 exactly. With the derivative's chain, clean clones of `0202fa5`, `a1aca53` and `69f768c` took 18
+to 20 minutes, each with 18 steps passed and none failed.
 `build/` holds every result; make it a link to a scratch folder.
