@@ -135,9 +135,10 @@ set_multicycle_path -setup 2 -from $background_registers
 set_multicycle_path -hold 1 -from $background_registers
 
 # RESET
-# rst_n is asserted asynchronously and released through reset_sync. It takes a
-# zero delay only so that its paths have an arrival. They are bounded to one
-# mission clk period in every mode and carry no hold check.
+# rst_n is synchronized by reset_sync on both assertion and release (two
+# registers, no asynchronous clear). It takes a zero delay only so that its
+# paths have an arrival. They are bounded to one mission clk period in every
+# mode and carry no hold check.
 set crossing_bound $mission_period
 set_input_delay {*}$clk_reference 0 [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]

@@ -338,13 +338,15 @@ module mbist_controller (
   end
 
   // An abort overwrites any miscompare with macro 31 and the march position
-  // reached, that is the next operation that would have been issued.
+  // reached, that is the next operation that would have been issued. In the
+  // idle cycles before a background change the sequencer already holds the
+  // next element and address, and that operation uses the next background.
   always_ff @(posedge engine_clk) begin
     if (abort_accept) begin
       aborted         <= 1'b1;
       fail_macro      <= AbortMacro;
       fail_addr       <= op_addr;
-      fail_background <= background;
+      fail_background <= (gap != 2'd0) ? background + 4'd1 : background;
       fail_element    <= element;
     end else if (record_fail) begin
       fail_seen       <= 1'b1;

@@ -99,6 +99,7 @@ module stavanger_dict_tb;
   logic [1:0]  control_levels = 2'b00;
   int unsigned random_state = 32'h1234_5678;
   longint      tck_start_ps = 0;
+  longint      tck_hold_ps = 0;       // added once to the next low phase of tck
   longint      update_ps = 0;         // instant at which the last Update-DR loads its register
   event        update_entered;
 
@@ -247,7 +248,9 @@ module stavanger_dict_tb;
     end
   endtask
 
-  // tck starts at an odd offset so that its edges walk across the clk cycle
+  // tck starts at an odd offset so that its edges walk across the clk cycle.
+  // A hold stretches one low phase, as a tester may stop tck low in
+  // Run-Test/Idle, and moves every later edge with it.
   task automatic run_tck();
     #(tck_start_ps * 1ps);
     forever begin
@@ -255,6 +258,11 @@ module stavanger_dict_tb;
       tck = 1'b1;
       #((TCK_PERIOD_PS / 2) * 1ps);
       tck = 1'b0;
+      if (tck_hold_ps > 0) begin
+        #(tck_hold_ps * 1ps);
+        tck_start_ps += tck_hold_ps;
+        tck_hold_ps = 0;
+      end
     end
   endtask
 
@@ -784,10 +792,58 @@ module stavanger_dict_tb;
     end
   endtask
 
+  // An abort that reaches the engine in the idle cycles before a background
+  // change must report the first operation of the new background. tck is held
+  // low once in Run-Test/Idle so that the abort's Update-DR lands in the middle
+  // of the clk cycle that puts its level on the way to the second idle cycle.
+  // Start and abort pass the same synchronizer, so the distance is exact.
+  task automatic abort_between_backgrounds(input int next_background, input longint start_update_ps);
+    localparam longint MarchOps = 14 * 256;
+    localparam longint IdleCycles = 3;
+    localparam longint ScanPs = longint'(TCK_PERIOD_PS) * 13 / 2;   // Run-Test/Idle to Update-DR of a DR scan of 2 bits
+    logic [22:0] status;
+    logic [63:0] value;
+    logic ignored;
+    longint capture_cycle;
+    longint update_cycle;
+    longint start_edge;
+    longint abort_ps;
+    longint scan_ps;
+    longint steps;
+    longint distance;
+
+    // the idle cycles before background b end its first b x (MarchOps + IdleCycles) march cycles
+    distance = longint'(next_background) * (MarchOps + IdleCycles) - 1;
+    start_edge = clk_rise_after(start_update_ps, 1);
+    abort_ps = start_edge + distance * longint'(period_ps) - longint'(period_ps / 2);
+    scan_ps = abort_ps - ScanPs - now_ps();
+    steps = scan_ps / TCK_PERIOD_PS;
+    if (steps < 1)
+      fail("abort between backgrounds: the scan cannot start in time");
+    tck_hold_ps = scan_ps - steps * TCK_PERIOD_PS;
+    repeat (steps)
+      tap_step(1'b0, 1'b0, ignored);
+    dr_scan(2, 64'h3, value, capture_cycle, update_cycle);
+    if (value[1:0] !== control_levels)
+      fail($sformatf("BIST_CTRL captured %b, expected the levels %b", value[1:0], control_levels));
+    control_levels = 2'b11;
+    if (update_ps != abort_ps)
+      fail($sformatf("abort between backgrounds: Update-DR at %0d ps, aimed at %0d ps", update_ps, abort_ps));
+    poll_done(3000, update_cycle, status, capture_cycle);
+    read_status(1'b1, status, capture_cycle);
+    check_aborted(status);
+    if (int'(status[18:15]) != next_background || status[21:19] !== 3'd0 || status[14:7] !== 8'd0)
+      fail($sformatf("abort in the idle cycles before background %0d reads %s, expected background %0d, element 0, address 0",
+                     next_background, status_text(status), next_background));
+    wait_streams_open(SWEEP_CYCLES + 400, "the streams to open after the aborted run");
+    note($sformatf("abort before background %0d: %s", next_background, status_text(status)));
+  endtask
+
   task automatic test_bist();
     logic [22:0] status;
     longint capture_cycle;
     longint update_cycle;
+    int abort_backgrounds [2] = '{1, 3};
     longint bist_cycles;
 
     power_on();
@@ -826,6 +882,15 @@ module stavanger_dict_tb;
     bist_window = 1'b0;
     write_control(2'b00, update_cycle);
     note({"start then abort: ", status_text(status)});
+
+    // aborts between backgrounds
+    foreach (abort_backgrounds[index]) begin
+      bist_window = 1'b1;
+      write_control(2'b01, update_cycle);
+      abort_between_backgrounds(abort_backgrounds[index], update_ps);
+      bist_window = 1'b0;
+      write_control(2'b00, update_cycle);
+    end
 
     // rst_n clears done alone
     pulse_rst_n(RESET_MIN_CYCLES);
