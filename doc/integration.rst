@@ -190,11 +190,12 @@ The chip must bring the block up in this order:
 * Release ``rst_n`` after at least 4 ``clk`` cycles.
 * Release ``trst_n`` no earlier than ``rst_n``. The BIST start level in the TAP is
   unknown until the TAP is reset, and the engine acts on it from 4 ``clk`` cycles
-  after ``rst_n`` is released, so an unreset TAP can start a run. Where ``trst_n``
+  after the internal reset ends (at the second ``clk`` edge that samples ``rst_n``
+  high), so an unreset TAP can start a run. Where ``trst_n``
   is tied high, the TAP must be taken to Test-Logic-Reset by ``tms`` before
   ``rst_n`` is released.
-* ``s_axis_tready`` stays low while the table is swept, so the first beat is taken
-  256 ``clk`` cycles after the release of ``rst_n`` at the earliest.
+* ``s_axis_tready`` stays low while the table is swept, so the first beat can
+  transfer on the 259th ``clk`` edge after the first edge that samples ``rst_n`` high.
 * The TAP stays in Test-Logic-Reset on the first two rising edges of ``tck`` after
   ``trst_n`` rises, and follows ``tms`` from the third.
 

@@ -69,12 +69,13 @@ Control beats
 ~~~~~~~~~~~~~
 
 A control beat (``s_axis_tuser[0]`` high) carries a command in ``tdata[7:0]``.
-``tkeep`` and ``tlast`` are ignored. A control beat is legal only between pages. One
-that arrives inside an open page is dropped and sets the protocol error flag. A legal
-control beat waits at the input until every earlier page has been decided and its
-output sent, and then takes effect, so configuration always follows stream order. No
-beat behind it is accepted in that time. A chunk end in dictionary mode holds the input
-until the dictionary page has been read out.
+``tkeep`` and ``tlast`` are ignored, and so are the other bits of a control beat. A
+control beat is legal only between pages. One that arrives inside an open page is
+dropped and sets the protocol error flag. The control beat itself is accepted at
+once, and the beats behind it wait. A legal one takes effect once every earlier page
+has been decided and its output sent, so configuration always follows stream order;
+its handshake does not mean that it has taken effect. A chunk end in dictionary mode
+holds the input until the dictionary page has been read out.
 
 ======= ============= ===========================================================
 opcode  name          action
@@ -277,9 +278,11 @@ Assertion and release both pass a two-stage synchronizer, so ``rst_n`` must stay
 at least 4 ``clk`` cycles. While the datapath is in reset, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low, driven from registers. Beats that transferred before that
 are lost with the rest of the datapath's state. After the release the table is swept
-for 256 cycles, and ``s_axis_tready`` stays low until the sweep ends. Configuration
-returns to its defaults, the dictionary is empty and the generation is 0. ``rst_n``
-clears the BIST done flag, and leaves the BIST result fields and the TAP as they are.
+for 256 cycles, and ``s_axis_tready`` stays low until the sweep ends: the first beat
+can transfer on the 259th ``clk`` edge after the first edge that samples ``rst_n``
+high. Configuration returns to its defaults, the dictionary is empty and the
+generation is 0. ``rst_n`` clears the BIST done flag, and leaves the BIST result
+fields and the TAP as they are.
 
 ``trst_n`` resets the TAP controller and its registers alone. It is asserted
 asynchronously and released through a two-stage synchronizer on ``tck``, so it must stay
@@ -295,7 +298,8 @@ Memory BIST and TAP
 -------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures ``0001``
-and loads IDCODE on Test-Logic-Reset.
+and loads IDCODE on Test-Logic-Reset. ``tdo`` is 0 outside Shift-IR and Shift-DR and
+has no enable; the chip's TAP gives its pin the inactive state.
 
 =============== ====== ============ =================================================
 instruction     code   data reg     length and contents
@@ -311,15 +315,16 @@ BIST_CTRL captures its current levels and loads new ones on Update-DR. Start and
 are levels, each passed to ``clk`` by its own synchronizer. The BIST engine starts on a
 rising start level while it is idle and abort is low. It aborts on a rising abort level
 while it runs. To run again, start is written 0 and then 1. During ``rst_n`` and for 4
-cycles after its release the engine does not act on either level, so a reset of either
-side alone never starts or aborts a run. When start and abort rise in one Update-DR, the
+``clk`` cycles after its internal reset ends, at the second ``clk`` edge that samples
+``rst_n`` high, the engine does not act on either level, so a reset of either side
+alone never starts or aborts a run. When start and abort rise in one Update-DR, the
 order in which the ``clk`` side sees them is free: either no run starts, or a run starts
 and is aborted.
 
 ============== ======== =============================================================
 field          bits     meaning
 ============== ======== =============================================================
-done           [0]      the last run has ended
+done           [0]      the last run has ended; done falls when a run starts
 pass           [1]      the last run ended with no miscompare and was not aborted
 macro          [6:2]    first failing memory, 31 when aborted, 0 on a pass
 address        [14:7]   its word address, or the position reached by an abort
@@ -333,12 +338,16 @@ at least one ``clk`` cycle before done rises, hold still until the next run star
 are captured only under the synchronized done: while it is 0, bits [22:1] capture as 0.
 They are cleared in the first cycle of a run. After an abort, macro is 31, pass is 0,
 and address, background and element give the march position reached, which is the
-next operation that would have been issued. ``rst_n`` clears done and leaves the rest,
-so a status read around it captures either done with the whole result or all zeros.
+next operation that would have been issued. An abort that reaches the engine after
+the last operation may end the run as aborted or be ignored, and the position it then
+reports is free. ``rst_n`` clears done and leaves the rest, so a status read around
+it captures either done with the whole result or all zeros.
 
 A run holds the datapath in reset, with both streams closed, from its start until the
-table sweep after it ends. The open chunk and any packet in progress are lost, and
-configuration returns to its defaults.
+table sweep after it ends: the first beat can transfer on the 258th ``clk`` edge after
+the one at which the engine's done rises, after a whole run and after an abort alike.
+The open chunk and any packet in progress are lost, and configuration returns to its
+defaults.
 
 The march runs on all 26 memories in parallel. Each background is run through the 14N
 march ``{any(w0); up(r0,w1,r1); up(r1,w0,r0); down(r0,w1,r1); down(r1,w0,r0); any(r0)}``,

@@ -23,7 +23,7 @@ Names
 item                         name
 ============================ ==========================================================
 top module, sign-off level   ``stavanger_dict`` (one level, flat)
-sizing parameter             ``LANES``, 2 to 4, set to 2
+sizing parameter             ``LANES``, 2 or 4, set to 2
 clocks (SDC name = port)     ``clk``, ``tck``
 modes                        ``func``, ``shift``, ``capture``, ``bist``, ``tap``
 bench figures                ``FIGURE sustained_lane_pct``, ``FIGURE peak_lane_pct``,
@@ -39,15 +39,21 @@ corrected to about 93,000 cells. Since release 1.1, synthesis turns shared
 register enables into clock gates in place of their multiplexers, and the
 netlist has 84,524 cells (sign-off run rec27). At 2 lanes a beat is split into two groups in
 consecutive cycles, slots 0 and 1 first. Figures in percent of peak are per lane,
-so the throughput targets are unchanged.
+so the throughput targets are unchanged. ``LANES`` = 3 is not a size of the block.
+The input then splits each beat's four slots into groups of 3 and 1, so peak is 67%
+of one value per lane per cycle and the 512-value workload sustains 65%, below both
+targets (run record "The bench at LANES = 3 and 4").
 
 Throughput
 ~~~~~~~~~~
 
-At peak each lane takes one value a cycle. On uniformly hashed keys drawn from 512
-distinct values the sustained rate must be at least 75% of peak. A simple model of
-the two-group window below gives about 85% on 8 such pages, and serving one group at
-a time gives about 59%. An index must resolve within 9 cycles of its input beat when
+At peak each lane takes one value a cycle, and peak is the rate within a page. At
+``LANES`` = 4 the input takes a beat every cycle within a page, but waits for the
+index read-out at every second page turn (17 cycles, so 97.8% on the bench's peak
+case of three conflict-free pages of 1,024 values). On uniformly hashed keys drawn
+from 512 distinct values the sustained rate must be at least 75% of peak. A simple
+model of the two-group window below gives about 85% on 8 such pages, and serving one
+group at a time gives about 59%. An index must resolve within 9 cycles of its input beat when
 its group meets no bank conflict, and the allocator numbers a whole group in one
 cycle.
 
@@ -141,8 +147,10 @@ clk to tck   pass, fields  Written at least one ``clk`` cycle before done rises,
 
 Pass travels with the held fields and not through a separate synchronizer, so the
 TAP never sees done with a pass that has not yet arrived. ``rst_n`` clears done only,
-so nothing the TAP can read while it sees done changes under it. The paths between the
-two clocks are not timed. Sign-off's clock-domain crossing check covers them.
+so nothing the TAP can read while it sees done changes under it. The constraints
+bound every path between the two clocks to one mission period (851 ps, 800 ps in the
+1.25 GHz grade) with no hold check, and the chip's constraints keep that bound.
+Sign-off's clock-domain crossing check covers the synchronizers.
 
 Modes
 ~~~~~
@@ -729,7 +737,7 @@ gates as well, in both grades, the grade's routed hold margin is 7 ps, and
 the grade takes the pins of the 1.175 GHz grade (both below, run record "Runs
 r28 to r34"). Vt swaps, sizing and the clock tree
 are the flow's own. No SLVT target, useful skew or RTL change was
-needed, and the RTL stays frozen at ``bd9f099`` for both grades.
+needed, and both grades have the same RTL (section "RTL freeze").
 
 The grade takes every signal pin of the 1.175 GHz grade from
 ``flow/pins.tcl``, which ``make pin-placement`` writes from that grade's
@@ -1142,11 +1150,12 @@ own (the design review names them).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``bd9f099``, which is the RTL of every layout run
-from r06 on. The whole sign-off runs on r16 and r17 called for no RTL change,
-since what they found lay in the power grid script and in the bench's SRAM
-models. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit message names that reason.
+The RTL is frozen at commit ``9d53528``, the RTL of both grades from layouts
+r35 and r36 on. From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and its commit message names that reason. The one
+change since the first freeze at ``bd9f099`` (layouts r06 to r34) is the
+background that a BIST abort reports in the idle cycles before a background
+change, from a failing test of the testbench.
 
 The power split of r24 before release 1.1 (run record "Run r24: power and hold
 repair before any change") shows enabled registers that are clocked every

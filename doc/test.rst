@@ -368,8 +368,8 @@ TAP", gives the rules around resets.
 
 ``trst_n`` must be low at power-on until ``rst_n`` has been released, or the
 TAP must otherwise reach Test-Logic-Reset first. The start level is unknown until
-the TAP is reset, and the engine acts on it from 4 cycles after the release of
-``rst_n``. In the
+the TAP is reset, and the engine acts on it from 4 cycles after the internal reset
+ends (interface specification, section "Memory BIST and TAP"). In the
 four-state netlist simulation a TAP left unreset made the engine's state unknown
 for the rest of the run.
 
