@@ -122,15 +122,23 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
 # ROUTED REPAIR
 # Hold and setup are repaired once more on the routed design, timed on an
-# extraction with sign-off's rules and via resistances.
+# extraction with sign-off's rules and via resistances, with the port budgets
+# read again against the routed tree as sign-off reads them. The constraints
+# saved at the tree count from a reference register whose arrival moves with
+# repair and routing: on r36 the repair read a stream input end 6 ps better
+# than sign-off, stopped at +5.0 ps and left -0.4 ps. Setup aims at the
+# grade's target.
 export EXTRACTION_TCL = $(FLOW_SCRIPTS)/extraction.tcl
+export TREE_CONSTRAINTS_TCL = $(FLOW_SCRIPTS)/tree_constraints.tcl
 export ROUTED_HOLD_MARGIN = 6
+export ROUTED_SETUP_MARGIN = 20
 export ROUTED_REPAIR_ROUNDS = 3
 
 # The 1.25 GHz grade's routed extraction read hold at FF up to 6.6 ps above
 # sign-off's (run r29, ends under 40 ps), so its margin is 7 ps.
 ifeq ($(GRADE),1250)
 export ROUTED_HOLD_MARGIN = 7
+export ROUTED_SETUP_MARGIN = 10
 endif
 
 # REPORTS

@@ -95,7 +95,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
 # ROUTING
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def
 
-ROUTE_HOOKS = $(addprefix flow/,route_layers.tcl route_check.tcl extraction.tcl) $(ROUTED_REPAIR_HOOK)
+ROUTE_HOOKS = $(addprefix flow/,route_layers.tcl route_check.tcl extraction.tcl tree_constraints.tcl) \
+  $(ROUTED_REPAIR_HOOK)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ORFS) do-route

@@ -30,10 +30,25 @@ puts "Global route: $overflow congested gcell edges ([file tail $report])"
 
 # The repairs after the first route move cells, and the incremental routes
 # can leave a few edges over. One fresh route of the repaired design follows.
+# A route that stores no congestion markers writes the earlier route's into
+# its report, so those are removed first. A fresh route that leaves no report
+# must have stored no marker.
 if {$overflow > $limit} {
+  set block [ord::get_db_block]
+  set stale [$block findMarkerCategory "Global route"]
+  if {$stale ne "NULL"} {
+    odb::dbMarkerCategory_destroy $stale
+  }
   set report $::env(REPORTS_DIR)/congestion_final.rpt
+  file delete $report
   global_route -congestion_iterations 100 -congestion_report_file $report
-  set overflow [congested_edges $report]
+  if {[file exists $report]} {
+    set overflow [congested_edges $report]
+  } elseif {[$block findMarkerCategory "Global route"] eq "NULL"} {
+    set overflow 0
+  } else {
+    error "global route stored congestion markers but wrote no $report"
+  }
   puts "Global route again: $overflow congested gcell edges"
 }
 if {$overflow > $limit} {
