@@ -576,7 +576,7 @@ run, first march cycle to done                               32,289
 done through the ``tck`` synchronizer to the next status     47 to 235
 capture (2 to 10 ``tck``)
 worst case                                                   32,527
-bench measurement                                            32,398
+bench measurement (run full9)                                32,397
 limit                                                        35,000
 ============================================================ ==================
 
@@ -695,9 +695,13 @@ capture registers the estimate clocks late, by 15 ps more (median). Before
 routing, repair therefore aims at 0 ps on the estimate (-0.5 ps in the flow,
 which keeps the layout tool from padding ends that already meet), and the
 repair on the routed design aims at 6 ps, the largest difference of its
-extraction rounded up. Setup is repaired to 0 ps at every stage, because the
-routed extraction is at most 0.5 ps optimistic against sign-off and the design
-keeps more slack than that.
+extraction rounded up. Setup is repaired to 0 ps before routing. The routed
+extraction is at most 0.5 ps optimistic against sign-off, but the port budgets
+count from a reference register at the registers' mean clock arrival, which
+moves with every repair. The repair on the routed design therefore reads the
+budgets again against the routed tree and aims at the grade's setup target
+(+20 ps). Without that, r36 stopped at +5.0 ps on a stream input end that
+sign-off read at -0.4 ps (run record "Runs r35 to r38").
 
 Speed grade 1.25 GHz
 ~~~~~~~~~~~~~~~~~~~~
@@ -749,8 +753,9 @@ on the grade's layout r29 in the same way. Before routing the estimates err
 by up to 48 ps (31 ps on r24), so repair there still aims at 0 ps. The routed
 extraction read hold at FF up to 6.6 ps above sign-off (two stream inputs
 with 19 ps or more at sign-off), so by the same rule the grade's routed
-repair aims at 7 ps. Its setup was pessimistic at every end under 60 ps, and
-the setup margin stays 0 (run record "Runs r28 to r34").
+repair aims at 7 ps. Its setup was pessimistic at every end under 60 ps (run
+record "Runs r28 to r34"), and its routed repair aims at the grade's setup
+target of +10 ps (section "Timing repair margins").
 
 Derivative: narrow outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -325,9 +325,8 @@ A run takes ``14 x 256 x 9 = 32,256`` operations, 24 idle cycles before the
 background changes and 12 cycles of start and end, so 32,292 ``clk`` cycles from
 the Update-DR that writes start to done. The specification, section "Memory
 BIST", breaks this down. The testbench figure ``FIGURE bist_cycles`` counts from
-that Update-DR to the first status read that shows done, and was 32,398 cycles in
-the run ``+test=bist`` of the whole sign-off run full3 on layout r17. The limit is
-35,000.
+that Update-DR to the first status read that shows done, and was 32,397 cycles in
+the run ``+test=bist`` of the release sign-off run full9. The limit is 35,000.
 
 TAP
 ---
@@ -364,7 +363,10 @@ engine starts on a rising start level while it is idle and abort is low, and
 aborts on a rising abort level while it runs. BIST_STATUS captures bits [22:1]
 as 0 until the synchronized done is 1. A Test-Logic-Reset, by ``trst_n`` or by
 TMS, clears both levels. The interface specification, section "Memory BIST and
-TAP", gives the rules around resets.
+TAP", gives the rules around resets. The bench run ``+test=bist`` aborts a run
+in the idle cycles before backgrounds 1 and 3, with ``tck`` held low once in
+Run-Test/Idle to place the abort, and checks that the status gives the first
+operation of the new background.
 
 ``trst_n`` must be low at power-on until ``rst_n`` has been released, or the
 TAP must otherwise reach Test-Logic-Reset first. The start level is unknown until
