@@ -617,8 +617,13 @@ Open items
 
 The design is signed off in both grades: runs full8 on r30 (1.175 GHz) and full8g
 on r34 (1.25 GHz) passed with the release bars, and the project's own checks in
-``make signoff`` passed in both; run full7 on r27 signed off release 1.1. Nothing
-stands in the pending list. These were not judged or rest on estimates:
+``make signoff`` passed in both; run full7 on r27 signed off release 1.1. These
+layouts report the old background after a BIST abort in the idle cycles before a
+background change (the interface specification, section "Memory BIST and TAP",
+gives the new background). Release 1.2.1 mends it in new layouts of both grades
+and is not yet released (release notes, section "Release 1.2.1"). Nothing stands
+in the pending list for the released grades. These were not judged or rest on
+estimates:
 
 ========================= ===================================================== ===============
 item                      figure                                                run

@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 in both grades with one RTL change, a fix of the
+repair on the routed design, and the lock's new testbench. It is **in progress**
+and not signed off. Both grades were laid out again from synthesis, as r37
+(1.175 GHz) and r38 (1.25 GHz). In one clean clone at commit ``3a9d8df``,
+``make signoff`` (run full9) ran first; ``make GRADE=1250 final`` ran beside
+it, ``make GRADE=1250 signoff`` (run full9g) started once full9 had reported,
+and ``make handoff`` followed ``make signoff``. The 1.175 GHz figures below come
+from those runs, the 1.25 GHz ones from the record run rec38 and the flow's
+layout, because full9g had not ended when this was written. The run record
+"Runs r35 to r38: both grades on the RTL of 9d53528" gives the runs behind each
+item.
+
+What changed, and what shows it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RTL (``9d53528``). An abort in the idle cycles before a background change
+  reported the old background with the new element and address, a whole
+  background back. ``mbist_controller`` now records the next background there.
+  The lock's testbench aborts a run in the idle cycles before backgrounds 1 and
+  3; on the RTL of ``bd9f099`` it failed at 0.851 and 0.800 ns, and it passes
+  on ``9d53528`` (``+test=bist``, and run full9's bench). ``FIGURE bist_cycles``
+  moved by one cycle, because the held ``tck`` shifts the phase of the later
+  full run.
+* Constraints. The reset comment says what ``reset_sync`` does (both assertion
+  and release pass its two registers). No constraint changed.
+* Routed repair (``0c2abf2``, ``e888e5b``). The repair on the routed design
+  reads the port budgets again against the routed tree, as sign-off does, and
+  aims at each grade's setup target. r36, the 1.25 GHz grade with the old
+  repair, missed setup at sign-off by 0.4 ps on a stream input end that the
+  repair had read at +5.0 ps.
+* Route check (``e888e5b``). A fresh global route without overflow wrote the
+  earlier route's congestion markers into its report, and the check failed r36
+  on them. It now clears them first.
+* ``runs/signoff.csv`` holds the figures of r37 (record run rec37) and r38
+  (rec38).
+
+Targets
+~~~~~~~
+
+================================= ======================== =========== =========== =========== ===========
+target                            limit                    r30 (1.2,   r37 (1.2.1, r34 (1.2,   r38 (1.2.1,
+                                                           1.175 GHz)  1.175 GHz)  1.25 GHz)   1.25 GHz)
+================================= ======================== =========== =========== =========== ===========
+setup slack at SS, every mode     at least +20 ps (1.175), +49.1 ps    +43.0 ps    +32.4 ps    +21.6 ps
+                                  +10 ps (1.25 GHz)
+hold slack at FF, every mode      at least 0               +5.6 ps     +5.2 ps     +3.4 ps     +6.1 ps
+hold repair cells                 at most 1,770 (1.1)      675         1,669       1,045       1,467
+hold cells on stream inputs, and  within 435 ps (1.25 GHz)                         253,        653,
+worst setup behind them                                                            +82.8 ps    +24.9 ps
+logic power at full insert load   at most 40.6 mW (1.1)    35.5 mW     35.8 mW     38.4 mW     not run
+power at full insert load                                  159.9 mW    160.3 mW    169.7 mW    not run
+power in parallel BIST            at most 185.9 mW (1.1)   178.9 mW    181.7 mW    190.4 mW    191.7 mW
+standard-cell area                under 17,956 um2 (1.1)   17,290 um2  17,415 um2  17,536 um2  17,404 um2
+placed cells                      under 120,642 (1.1)      106,400     107,949     108,980     107,649
+clock insertion at SS, func, bist at most 380 ps           355.7 ps    370.0 ps    375.6 ps    367.6 ps
+least macro lead at FF            no lag                   25.4 ps     22.5 ps     22.1 ps     25.0 ps
+worst macro input hold at FF      at least 0               +16.4 ps    +14.1 ps    +21.5 ps    +31.5 ps
+static IR drop, VDD and VSS       at most 2.4%             1.37, 1.35% 1.43, 1.53% 1.34, 1.64% not run
+SLVT share                        at most 35%              6.4%        9.2%        7.8%        not run
+cell leakage at SS                                         948 uW      1,175 uW    1,079 uW    not run
+scan chains                       16, within 1%            1,440-1,441 1,440-1,441 1,440-1,441 not read
+lockup latches                                             916         956         955         not read
+outline                           at most 91,500 um2       91,497 um2  91,497 um2  91,497 um2  91,497 um2
+================================= ======================== =========== =========== =========== ===========
+
+Limits marked (1.1) are the targets of release 1.1, which the 1.175 GHz grade
+keeps. Every power figure is an estimate, because the SRAM models are typical
+only, and the leakage at SS (``scripts/leakage_ss.tcl`` on the release runs)
+counts the standard cells only. The hold cells by class come from
+``scripts/hold_classes.tcl`` on the record runs rec37 (FF) and rec38 (SS).
+
+Verdicts
+~~~~~~~~
+
+* ``signoff run --release`` of the 1.175 GHz grade (run full9, inside ``make
+  signoff``): SIGNOFF PASS, 29 passed, frozen, antenna, rebuilt, levels and
+  faults not applicable, and the record check passed 20 of 20 items against
+  rec37. The flow rebuilt r37's routed DEF byte for byte. The project's checks
+  in the same ``make signoff``: power targets (181.75 mW in BIST, 35.81 mW of
+  logic at full insert), macro power on both workloads, worst macro input hold
+  +14.1 ps, clock report (insertion 312.6 to 370.0 ps at SS, least macro lead
+  22.5 ps at FF, no hold cell in a macro input cone), SLVT share 9.2%,
+  floorplan and scan check (utilization 64.3%, 956 lockup latches), flow gate,
+  scan-shift, four-state and the three BIST SVF netlist simulations: all
+  passed. ``make signoff`` took 131 minutes, with ``make GRADE=1250 final``
+  (8 minutes) beside it.
+* ``make handoff`` (1.175 GHz, 26 minutes): failed one read-back. The timing
+  view of func and capture at FF gives ``s_axis_tvalid`` 38.6 ps of hold, and
+  the check's sign-off figure is 147.7 ps, outside its window of -44 to
+  +14 ps. A flat timing of r37 with full9's FF parasitics gives 36.5 ps from
+  that port (to ``u_page.u_input.beat_last``), so the view agrees with it within
+  2.1 ps. The check
+  takes a port's figure from the run's worst path per endpoint, and the worst
+  hold path into ``beat_last`` starts at ``skid_last`` (25.0 ps), so the
+  port's own worst path is missing from the file. Abstract, slot read-back,
+  GDS, scan chains and the other eleven view comparisons passed.
+* ``make GRADE=1250 signoff`` (run full9g) and ``make GRADE=1250 handoff``: not
+  ended when this was written. The 1.25 GHz flow rebuilt r38's routed DEF byte
+  for byte.
+* Record runs rec37 and rec38 (``e888e5b``, layouts r37 and r38): PARTIAL with
+  nine checks each (bench, size, placement, routing, power, slack, sdc,
+  constrained, exceptions), all passed.
+* ``.ci/run`` on a clean clone at ``53c31b3``: running beside the release run
+  when this was written, its first 11 steps passed.
+
+Views
+~~~~~
+
+The 1.175 GHz hand-off wrote every file but stopped at its read-back (above), so
+no checksum list of release 1.2.1 is given. Release 1.2's views (below) stay the
+released ones.
+
+What stays weak
+~~~~~~~~~~~~~~~
+
+Every weakness of release 1.2 below stands, but for those that the new layouts
+measure again:
+
+* r37 has 1,669 hold cells against r30's 675, 101 under release 1.1's limit,
+  most of them on register-to-register paths (1,088). The classes of r30 were
+  not measured, so where the added cells sit against r30 is not known.
+* r38's stream input endpoints behind hold cells keep +24.9 ps of setup at SS
+  (r34: +82.8 ps), with 653 hold cells on those paths (r34: 253).
+* r38's setup at SS is +21.6 ps against the grade's +10 ps target (r34:
+  +32.4 ps).
+* Clock insertion at SS is 370.0 ps in r37 and 367.6 ps in r38, under the
+  380 ps cap; r37's is 14.3 ps above r30's with the same tree settings.
+* The narrow derivative (release 1.3) is deferred. It was laid out on the RTL
+  of ``bd9f099`` with the flow before ``e888e5b``, and on the netlist of this
+  release only its placement was checked (CI).
+
 Release 1.2
 -----------
 

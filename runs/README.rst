@@ -604,6 +604,72 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - insertion 373.6 ps; least macro lead 36.0 ps, none lagging; 187.52 mW BIST (pending), 39.08 mW logic at full insert; IR not known
+   * - r35 1.175 GHz on the RTL of 9d53528 (abort report), released flow
+     - 9d53528
+     - 2
+     - routed (flow gate)
+     - not counted
+     - +26.4 (flow)
+     - n/a
+     - +5.1 (flow)
+     - 0
+     - 0
+     - superseded by r37 before any sign-off run
+   * - r36 1.25 GHz on the RTL of 9d53528, released flow
+     - 9d53528
+     - 2
+     - global route, then routed after the route check fix
+     - not counted
+     - -1.0 (flow); -0.4 (SS, sign-off slack only)
+     - n/a
+     - +7.5 (flow)
+     - 4 edges read from a stale report; 0 after the fix
+     - 0
+     - stream input end behind two hold cells, which the routed repair read at +5.0 ps
+   * - r37 1.175 GHz, routed repair on re-read port budgets aiming at +20 ps; record run rec37
+     - e888e5b
+     - 2
+     - final GDS, sign-off checks with figures, with --record
+     - 107,949
+     - +43.0 (SS, rec37)
+     - 0
+     - +5.2 (FF, rec37)
+     - 0
+     - 0
+     - rec37 PARTIAL, 9 of 9 checks passed; 1,669 hold cells; 181.7 mW BIST; insertion 370.0 ps SS; least macro lead 22.5 ps
+   * - r38 1.25 GHz, routed repair aiming at +10 ps; record run rec38
+     - e888e5b
+     - 2
+     - final GDS, sign-off checks with figures, with --record
+     - 107,649
+     - +21.6 (SS, rec38)
+     - 0
+     - +6.1 (FF, rec38)
+     - 0
+     - 0
+     - rec38 PARTIAL, 9 of 9 checks passed; 1,467 hold cells (653 on stream inputs, +24.9 ps setup behind them); 191.7 mW BIST; insertion 367.6 ps SS; least macro lead 25.0 ps
+   * - r37 release 1.2.1, 1.175 GHz, make signoff in a clean clone (full9)
+     - 3a9d8df
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 107,949
+     - +43.0 (full9)
+     - 0
+     - +5.2 (FF, full9)
+     - 0
+     - 0
+     - SIGNOFF PASS (full9), 29 passed, record check 20 of 20 against rec37; same routed DEF as r37; every project check of make signoff passed (160.3 mW full insert, logic 35.8; insertion 370.0 ps SS); 131 minutes; make handoff failed one timing-view read-back (s_axis_tvalid hold at FF, the check's reference)
+   * - r38 release 1.2.1, 1.25 GHz, make GRADE=1250 signoff in the same clone (full9g)
+     - 3a9d8df
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 107,649
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - not ended when this table was written
 
 Records
 -------
@@ -626,6 +692,8 @@ Records
 * ``r27_release.rst``: the record run of r25, the frozen outline and port buffers of r26 and r27, and release 1.1.
 * ``r27_grade_baseline.rst``: r27 timed at 0.800 ns before any change for the 1.25 GHz grade: failing paths by class, the worst paths split, the area budget.
 * ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
+* ``r35_r38_abort_fix.rst``: "Runs r35 to r38", both grades on the RTL of ``9d53528``, the routed repair's port budgets and setup margin, the stale congestion report, release 1.2.1.
+* ``lanes_probe.rst``: "The bench at LANES = 3 and 4", the input stage's rate at the sizes the block is not built at.
 * ``n01_n09_narrow_outline.rst``: "Runs n01 to n18", the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record runs recn09 and recn16 and the runs between and after them.
 
-Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r30, the newest layout of the 1.175 GHz grade.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, r37, r38, n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r37, the newest layout of the 1.175 GHz grade.

@@ -1,0 +1,183 @@
+Runs r35 to r38: both grades on the RTL of 9d53528
+==================================================
+
+Commit ``9d53528`` changes one line of ``mbist_controller``: an abort in the
+idle cycles before a background change now reports the next background. The
+netlist of both grades moves with it, so both were laid out again from
+synthesis with the released flow, the 1.175 GHz grade as r35 and the 1.25 GHz
+grade as r36. Layout figures are the flow gate's (routed extraction, flow
+mode) unless a line names a sign-off run. Hold cells are the cells of hold
+repair (``hold<N>``).
+
+Synthesis
+---------
+
+==================== ================= ================= =================
+grade                cells             area (um2)        release 1.2 cells
+==================== ================= ================= =================
+1.175 GHz            84,699            53,586            84,524
+1.25 GHz             84,826            53,610            84,842
+==================== ================= ================= =================
+
+r35 and r36: the released flow
+------------------------------
+
+r35 routed with +26.4 ps of setup at SS and +5.1 ps of hold at FF on the flow
+gate. r36 stopped in global routing, in the flow's own route check::
+
+    Global route: 4 congested gcell edges (congestion_post_recover_power.rpt)
+    [WARNING GRT-1279] This global route stored no congestion markers. The 7 markers in category "Global route" are from an earlier global route; ...
+    Global route again: 4 congested gcell edges
+
+The fresh route that the check runs after the repairs had no overflow, but
+it wrote the markers of the last incremental route into its report, and the
+check counted those. The check now removes the old markers and the old report
+before that route, and reads a missing report as no overflow only when no
+marker was stored. r36 then routed with the same four edges cleared::
+
+    Global route again: 0 congested gcell edges
+
+and missed setup on the flow gate by 1.0 ps. Sign-off's timing of r36
+(``signoff run signoff/stavanger_dict_1250.toml --only slack``, stopped once
+the func reports were written) read the same end at -0.4 ps at SS::
+
+    Startpoint: s_axis_tuser[0] (input port clocked by clk)
+    Endpoint: u_page.u_input.gen_halves.second_part[34]$_DFF_P_
+       0.3395 ^ u_probe.gen_bank[3].u_bank.u_key.rdata[244]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+       0.3400    0.6795 v input external delay
+       0.0528    0.9875 v hold32394/Y (HB2xp67_ASAP7_75t_R)
+       0.0551    1.0426 v hold33038/Y (HB2xp67_ASAP7_75t_R)
+       1.0895 ^ u_page.u_input.gen_halves.second_part[34]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      -0.0004   slack (VIOLATED)
+
+The port budget counts from the reference register that sign-off picks at the
+registers' mean arrival (339.5 ps), and this input register is clocked at
+289.5 ps, behind two hold cells that the short paths from
+``s_axis_tdata[162]`` into the same gate need (+33.7 ps of hold at FF with
+them). The repair on the routed design had read the end at +5.0 ps::
+
+    [INFO RCX-0911] Round 1 kept: setup slack 5.008, total 0.000, hold slack 7.475, pins at or over limits 2.
+
+because it timed the ports against the reference register that the clock
+tree step had chosen (``u_page.u_output.m_axis_tkeep[10]``), whose arrival
+moved with repair and routing. With a margin of 0 it then stopped.
+
+The fix (``0c2abf2``, ``e888e5b``): the routed repair reads the port budgets
+again against the routed tree, as the flow gate and sign-off do, and aims at
+each grade's setup target (``ROUTED_SETUP_MARGIN``, +20 ps at 1.175 GHz and
++10 ps at 1.25 GHz). The stages before it are unchanged.
+
+r37 and r38: the release layouts
+--------------------------------
+
+r37 (1.175 GHz) and r38 (1.25 GHz) are r35 and r36 with the new routed
+repair. On r38 it read the same end at -8.3 ps and closed it in two rounds::
+
+    [INFO RCX-0910] Routed: setup slack -8.293, total -12.310, hold slack 4.246, pins at or over limits 2.
+    [INFO RCX-0911] Round 1 kept: setup slack 10.061, total 0.000, hold slack 7.475, pins at or over limits 2.
+    [INFO RCX-0911] Round 2 kept: setup slack 11.496, total 0.000, hold slack 7.475, pins at or over limits 2.
+
+On r37 it found no setup end under its margin and repaired hold only::
+
+    [INFO RCX-0910] Routed: setup slack 39.295, total 0.000, hold slack 0.082, pins at or over limits 0.
+    [INFO RCX-0911] Round 1 kept: setup slack 39.295, total 0.000, hold slack 6.071, pins at or over limits 0.
+
+============================ ========== ========== ========== ==========
+flow gate                    r35        r37        r36        r38
+============================ ========== ========== ========== ==========
+setup at SS                  +26.4 ps   +34.8 ps   -1.0 ps    +19.1 ps
+hold at FF                   +5.1 ps    +6.0 ps    +7.5 ps    +7.5 ps
+============================ ========== ========== ========== ==========
+
+Record runs
+-----------
+
+rec37 on r37 and rec38 on r38 (commit ``e888e5b`` with the same layouts;
+``signoff run ... --record --only
+bench,size,placement,routing,power,slack,sdc,constrained,exceptions``, the
+two side by side at ``-j 6``, about 95 minutes, most of it in the exception
+audits) passed all nine checks each and wrote the 18 figures of each grade to
+``runs/signoff.csv`` (commit ``3a9d8df``)::
+
+    figures: ... synth_cells=84673 ... cell_area_um2=17415 wire_length_um=1.9057e+06 power_mw=181.75 period_ns=0.851 setup_slack_ns=0.043004 hold_slack_ns=0.005226 ...
+    figures: ... synth_cells=84800 ... cell_area_um2=17404 wire_length_um=1.9113e+06 power_mw=191.67 period_ns=0.8 setup_slack_ns=0.02161 hold_slack_ns=0.006095 ...
+
+The other checks ran in the release runs only (below). The clock report on the
+flow's final layouts (``make clock-report``) gave::
+
+    func SS: 24003 registers from 312.6 to 370.0 ps (skew 57.4 ps), macro clock pins up to 277.858276 ps
+    func FF: least macro lead 22.5 ps, 0 macros lag, 0 hold buffers and 4135 other buffers in the macro input cones
+    func SS: 23985 registers from 306.1 to 367.6 ps (skew 61.5 ps), macro clock pins up to 262.783356 ps
+    func FF: least macro lead 25.0 ps, 0 macros lag, 0 hold buffers and 4176 other buffers in the macro input cones
+
+(r37 above, r38 below). Both trees come from unchanged settings, and
+insertion is 14.3 ps higher than r30's in the 1.175 GHz grade.
+
+Hold cells
+----------
+
+r37 has 1,669 hold cells, against 675 in r30, and r38 has 1,467, against 1,045
+in r34. The flow inserted them in the same stages as before (r37: 873 after
+the tree, 786 after global routing, 6 on the routed design).
+``scripts/hold_classes.tcl`` on the record runs::
+
+    hold classes FF: 1669 hold buffers in 1614 chains                         (r37, rec37)
+    register to register (D)                            1088   1082       0      17.8      36.2      0    0     455.1
+    stream input ports                                   424    389       0      30.8      64.8      0    0     234.1
+    scan paths (SI)                                      154    140       0      23.2      49.0      0    0     702.4
+
+    hold classes SS: 1467 hold buffers in 1258 chains                         (r38, rec38)
+    register to register (D)                             626    612       0      40.3      85.0      0    0     164.4
+    stream input ports                                   653    484       0      87.6     227.6      0    0      24.9
+    scan paths (SI)                                      184    158       0      52.6     117.9      0    0     521.3
+
+In r37 the rise is in register-to-register paths (1,088 cells). r30's classes
+were not measured, so where the 994 added cells sit against r30 is not known,
+and no run tried to win them back. r37 keeps release 1.1's limit of 1,770 hold
+cells, with 101 to spare, and its power and area targets (below). In r38 the
+stream input endpoints behind hold cells keep at least +24.9 ps of setup at SS
+(r34: +82.8 ps), so every hold cell on those paths fits in the 435 ps port
+budget.
+
+Release run
+-----------
+
+In one clean clone at ``3a9d8df`` (``make signoff``, with ``make GRADE=1250
+final`` beside it, then ``make GRADE=1250 signoff`` once full9 had reported,
+and ``make handoff`` after ``make signoff``)::
+
+    SIGNOFF PASS stavanger_dict: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    ok   power_stavanger_dict_bist_mw: 181.75 mW, at most 185.9 mW
+    ok   power_stavanger_dict_insert_logic_mw: 35.81 mW, at most 40.6 mW
+    cells 107325: SLVT 9864, LVT 5474, RVT 91987; SLVT share 9.2% (limit 35%)
+    ok   16 chains of 1440 to 1441 flops, 956 lockup latches
+    flow gate at 5_route: 0 failures
+
+Both flows rebuilt the routed DEFs of r37 and r38 byte for byte (SHA-256
+``a3690849...`` and ``35919c31...``). full9's IR drop is 1.43% on VDD and
+1.53% on VSS, and the standard cells leak 1,175 uW at SS
+(``scripts/leakage_ss.tcl`` on full9).
+
+``make handoff`` failed one read-back of the timing views::
+
+    s_axis_tvalid  func    ff     hold        38.6      147.7   -109.1 FAIL
+    FAIL timing view func ff: 1 faults, slacks against -44.0 to +14.0 ps of sign-off
+
+The check takes each port's sign-off figure from the worst path of every
+endpoint in the run's table, and compares the view's worst path from the port
+with the worst of those that start there. The hold path from
+``s_axis_tvalid`` to ``u_page.u_input.beat_last`` is not in the table,
+because that endpoint's worst hold path starts at ``skid_last`` (25.0 ps). A
+flat timing of r37 in func at FF, with full9's parasitics, gives::
+
+    u_page.u_input.beat_last$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  250.47  286.98   36.51 (MET)
+
+so the view is within 2.1 ps of the design, and the check's reference
+(147.7 ps, into ``u_beat_gate``) is not the port's worst path. The same check
+passed on r30 and r34 (largest difference 26.7 ps); whether their reference was
+each port's own worst path was not looked at. The check needs the port's own worst path from the final
+layout; that change and a new hand-off of both grades are still to do.
+
+``make GRADE=1250 signoff`` (full9g) and ``make GRADE=1250 handoff`` had not
+ended when this record was written.

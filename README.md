@@ -7,42 +7,42 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-This is release 1.2: it adds a 1.25 GHz grade (`clk` at 0.800 ns) of the same block
-beside the 1.175 GHz grade, and both build from this checkout (`make GRADE=1250 ...`
-for the faster grade). Release 1.2's figures come from `make signoff` of both grades,
-then both hand-offs, in one clean clone at commit `a324fe6`: layout r30 and sign-off
-run full8 (1.175 GHz), layout r34 and sign-off run full8g (1.25 GHz). Release 1.1's
-come from layout r27 and sign-off run full7 at commit `774f55f`.
+Release 1.2.1, in progress, is release 1.2 in both grades, the 1.175 GHz grade and
+the 1.25 GHz grade (`clk` at 0.800 ns, `make GRADE=1250 ...`), with one RTL change
+(the position that a BIST abort reports in the idle cycles before a background
+change) and a fix of the repair on the routed design, laid out again as r37 and r38.
+Its release run is `make signoff` of both grades, then both hand-offs, in one clean
+clone at commit `3a9d8df`: sign-off runs full9 (r37) and full9g (r38). Release 1.2
+(r30 and r34 at `a324fe6`) stays the signed-off release until 1.2.1 is complete.
 
-Release 1.3, a derivative of the 1.175 GHz grade for a narrower slot (a die at most
-270 um wide, at a 300 um slot pitch; `make OUTLINE=narrow ...`, build folder
-`build/narrow`), is in progress and **not released**: its one signed-off layout so far
-misses the insertion and BIST power targets (see Status).
+The narrow derivative (release 1.3, `make OUTLINE=narrow ...`, build folder
+`build/narrow`) is deferred and **not released**. Its figures below come from the RTL
+of `bd9f099` and the flow before `e888e5b`.
 
-![routed layout r30: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
+![routed layout r37: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.1: r27, full7 | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, in progress: n16, recn16 at `9f0cb75` |
-|---|---|---|---|---| ---|
-| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +30.3 ps | +49.1 ps | +32.4 ps | +46.1 ps |
-| hold at FF, every mode | >= 0 | +5.4 ps | +5.6 ps | +3.4 ps | +2.7 ps |
-| hold repair cells | 1.175 GHz: <= 1,770 | 1,095 | 675 | 1,045 | 1,769 |
-| hold cells on stream input paths, worst setup behind them | 1.25 GHz: within the 435 ps budget | | | 253, +82.8 ps |  |
-| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.1 mW (160.6 mW in all) | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) | not run |
-| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 179.3 mW | 178.9 mW | 190.4 mW | **187.4 mW (miss)** |
-| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,371 um2 | 17,290 um2 | 17,536 um2 | 17,751 um2 |
-| placed cells | 1.175 GHz: under 120,642 | 106,869 | 106,400 | 108,980 | 109,160 |
-| cells synthesized at LANES = 2 | about 93,000 | 84,524 | 84,524 | 84,842 | 84,524 (the 1.175 GHz netlist) |
-| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
-| BIST run, TAP start to status with done | < 35,000 cycles | 32,398 | 32,398 | 32,363 | 32,398 |
-| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 | 90,189 um2, 64.9%, 1.275 (265.95 um wide) |
-| pins and supply straps | the same in both grades | | the drop-in reference | equal to r30's (read-back) | its own (300 um slot) |
-| scan | 16 chains within 1% | 1,440 to 1,441, 915 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups | 1,440 to 1,441, 977 lockups |
-| SLVT share (leakage of standard cells at SS) | <= 35% | 6.4% (987 uW) | 6.4% (948 uW) | 7.8% (1,079 uW) | 6.8% (leakage not run) |
-| clock insertion, func and bist, SS | <= 380 ps | 360.8 ps | 355.7 ps | 375.6 ps | **390.5 ps (miss)** |
-| macro clock at FF | no lag | least lead 31.5 ps | least lead 25.4 ps | least lead 22.1 ps | least lead 42.6 ps |
-| static IR drop per rail at 1x load | <= 2.4% | VDD 1.18%, VSS 1.23% | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% | 1.42% (worst rail) |
-| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit | as the limit | as the limit |
-| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | passed (counts not read) |
+| target | limit | 1.2.1, 1.175 GHz: r37, full9 | 1.2.1, 1.25 GHz: r38, rec38 (full9g not ended) | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, deferred: n16, recn16 at `9f0cb75` |
+|---|---|---|---|---|---|---|
+| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +43.0 ps | +21.6 ps | +49.1 ps | +32.4 ps | +46.1 ps |
+| hold at FF, every mode | >= 0 | +5.2 ps | +6.1 ps | +5.6 ps | +3.4 ps | +2.7 ps |
+| hold repair cells | 1.175 GHz: <= 1,770 | 1,669 | 1,467 | 675 | 1,045 | 1,769 |
+| hold cells on stream input paths, worst setup behind them | 1.25 GHz: within the 435 ps budget | | 653, +24.9 ps (rec38) | | 253, +82.8 ps | |
+| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 35.8 mW (160.3 mW in all) | not run | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) | not run |
+| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 181.7 mW | 191.7 mW | 178.9 mW | 190.4 mW | **187.4 mW (miss)** |
+| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,415 um2 | 17,404 um2 | 17,290 um2 | 17,536 um2 | 17,751 um2 |
+| placed cells | 1.175 GHz: under 120,642 | 107,949 | 107,649 | 106,400 | 108,980 | 109,160 |
+| cells synthesized at LANES = 2 | about 93,000 | 84,673 | 84,800 | 84,524 | 84,842 | 84,524 (the 1.175 GHz netlist) |
+| sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
+| BIST run, TAP start to status with done | < 35,000 cycles | 32,397 | 32,362 | 32,398 | 32,363 | 32,398 |
+| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.6% (rec38's placement figure), 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 | 90,189 um2, 64.9%, 1.275 (265.95 um wide) |
+| pins and supply straps | the same in both grades | the drop-in reference | not read back yet | release 1.2's reference | equal to r30's (read-back) | its own (300 um slot) |
+| scan | 16 chains within 1% | 1,440 to 1,441, 956 lockups | not read | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups | 1,440 to 1,441, 977 lockups |
+| SLVT share (leakage of standard cells at SS) | <= 35% | 9.2% (1,175 uW) | not run | 6.4% (948 uW) | 7.8% (1,079 uW) | 6.8% (leakage not run) |
+| clock insertion, func and bist, SS | <= 380 ps | 370.0 ps | 367.6 ps (flow's layout) | 355.7 ps | 375.6 ps | **390.5 ps (miss)** |
+| macro clock at FF | no lag | least lead 22.5 ps | least lead 25.0 ps (flow's layout) | least lead 25.4 ps | least lead 22.1 ps | least lead 42.6 ps |
+| static IR drop per rail at 1x load | <= 2.4% | VDD 1.43%, VSS 1.53% | not run | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% | 1.42% (worst rail) |
+| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | router DRC 0 (rec38); the rest not run | as the limit | as the limit | as the limit |
+| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | not run | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | passed (counts not read) |
 
 Power figures are estimates, because the SRAM models are typical only. The signoff
 bench runs each grade's RTL at that grade's clock. The locked netlist benches (scan,
@@ -51,43 +51,48 @@ four-state, SVF) run both grades' netlists at 1.175 GHz in zero delay, so the
 
 ## Status
 
-Release 1.2 is **signed off** in both grades. In one clean clone at `a324fe6`, without a
-break:
+Release 1.2.1 is **not yet signed off**. In one clean clone at `3a9d8df`:
 
-- `make signoff`: run full8 on r30, SIGNOFF PASS, 29 passed, record check 20 of 20 items
-  against rec30, every project check passed; 98 minutes.
-- `make GRADE=1250 signoff`: run full8g on r34, SIGNOFF PASS, 29 passed, record check 20
-  of 20 items against rec34, every project check passed; 114 minutes.
-- `make handoff` and `make GRADE=1250 handoff`: every read-back passed, and the grade's
-  abstract matched the 1.175 GHz one; 17 and 12 minutes.
+- `make signoff`: run full9 on r37, SIGNOFF PASS, 29 passed, record check 20 of 20
+  items against rec37, every project check passed (power targets, macro power, macro
+  input hold, clock report, SLVT share, floorplan and scan check, flow gate, scan-shift,
+  four-state and three SVF netlist simulations); 131 minutes, with the 1.25 GHz
+  layout built beside it. The flow rebuilt r37's and r38's routed DEFs byte for byte.
+- `make handoff`: **failed** one read-back. The timing view of func and capture at FF
+  gives `s_axis_tvalid` 38.6 ps of hold, and the check's sign-off figure is 147.7 ps
+  (window -44 to +14 ps). A flat timing of r37 with the sign-off run's FF parasitics
+  gives 36.5 ps from that port (to `u_page.u_input.beat_last`), within 2.1 ps of the view.
+  The check takes each port's sign-off figure from the run's worst path per endpoint,
+  and that endpoint's worst hold path starts at `skid_last` (25.0 ps), so the port's
+  own worst path is not in the file. The check needs the port's own worst slack; until
+  then the hand-off stands open. Every other read-back of it passed.
+- `make GRADE=1250 signoff` (run full9g) and `make GRADE=1250 handoff` had not ended
+  when this was written. r38's record run rec38 passed its nine checks.
 
-Both rebuilt their record runs' routed DEFs byte for byte. `.ci/run` on a clean clone of
-`a324fe6` passed 16 of 16 steps in 21 minutes. Release 1.1 (run full7) stays signed off.
-**Open** for release 1.2: nothing. `signoff/pending` holds one row, the narrow
-derivative's power in parallel BIST (below). Utilization is the floorplan check's
-figure (r27's from release 1.1's `make signoff` log; release 1.1's README gave 64.6%,
-whose source was not recorded).
+`.ci/run` on a clean clone of `53c31b3` was running beside the release run when this was written, with its first 11 steps passed. `signoff/pending` holds
+one row, the narrow derivative's power in parallel BIST. Release 1.2 (runs full8 and
+full8g) and release 1.1 (run full7) were signed off on the RTL of `bd9f099`, whose
+layouts report the old background after an abort in the idle cycles before a
+background change. No ECO or metal-change script was needed: both new layouts are
+runs of the flow from synthesis.
 
-**Release 1.3 (narrow derivative), in progress.** Its outline (265.95 x 339.12 um,
+**Release 1.3 (narrow derivative), deferred.** Its outline (265.95 x 339.12 um,
 90,189 um2, aspect 1.275) came from the 1.175 GHz netlist at 63%, and a study of five
 macro arrangements chose the third tier of heap and replay buffer at the band's east
-end (runs n01 to n05). Its best record run so far, recn16 on layout n16 at `9f0cb75`,
-is SIGNOFF PASS with +46.1 ps of setup, +2.7 ps of hold and 1.42% of IR drop, but
-misses two targets: clock insertion 390.5 ps (limit 380 ps) and 187.38 mW in parallel
-BIST (limit 185.9 mW). The derivative's settings have since moved to those of run n18
-(insertion 373.6 ps, no macro lagging; 39.08 mW of logic at full insert, within 40.6 mW;
-187.52 mW in parallel BIST, still over the limit and listed in `signoff/pending`, which
-`make signoff` now checks with `scripts/check_power_targets.py`), whose IR drop and
-whole sign-off are still to read or run; its picture is `runs/pictures/n18_final_layout.png`:
-its record run, the release run in a clean clone, its hand-off and the grades' rebuilds
-there are the next steps. Both grades still rebuild r30's and r34's routed DEFs byte
-for byte with the derivative's scripts (checked at the last code commit). The run
+end (runs n01 to n05). Its best record run, recn16 on layout n16 at `9f0cb75`, is
+SIGNOFF PASS with +46.1 ps of setup, +2.7 ps of hold and 1.42% of IR drop, but misses
+two targets: clock insertion 390.5 ps (limit 380 ps) and 187.38 mW in parallel BIST
+(limit 185.9 mW). The derivative's settings then moved to those of run n18
+(insertion 373.6 ps, no macro lagging; 39.08 mW of logic at full insert; 187.52 mW in
+parallel BIST, listed in `signoff/pending`), whose IR drop and whole sign-off were
+never run. Its placement on the netlist of `3a9d8df` passes `signoff run --early` and
+the floorplan and scan check (CI); nothing else of it was run on that RTL. The run
 record "Runs n01 to n18" gives every figure and what stays open.
 
-The RTL is frozen at commit `bd9f099` for both grades (see the specification, sections
+The RTL is frozen at commit `9d53528` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
-records "Run r27 at 0.800 ns: the 1.25 GHz grade before any change" and "Runs r28 to
-r34: the 1.25 GHz grade" are the last ones, and the release notes give release 1.2.
+record "Runs r35 to r38: both grades on the RTL of 9d53528" is the last one, and the
+release notes give release 1.2.1 as far as it ran.
 
 ## Known weaknesses
 
@@ -100,8 +105,9 @@ give every one in full.
 - No BIST status read can be captured inside the done crossing after an abort.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
-- The 1.25 GHz grade keeps +3.4 ps of hold at FF, at `m_axis_tready`, against +5.6 ps at 1.175 GHz.
-- The narrow derivative is not released: no layout yet meets insertion and BIST power with a SIGNOFF PASS.
+- The 1.175 GHz grade has 1,669 hold cells, near release 1.1's limit of 1,770 (675 in release 1.2).
+- The hand-off's timing read-back takes a port's sign-off figure from the worst path of each endpoint, so it can miss the port's own worst path (r37, `s_axis_tvalid` hold at FF).
+- The narrow derivative is deferred: no layout met insertion and BIST power with a SIGNOFF PASS, and none was run on the RTL of `9d53528`.
 
 ## Layout of the repository
 
