@@ -6,7 +6,7 @@ SYNTH_NETLIST = $(SYNTH_BUILD)/synth/stavanger_dict.v
 FLOW_WORK = $(abspath $(BUILD)/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/stavanger_dict/base
 FLOORPLAN_HOOKS = $(addprefix flow/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl supply_pins.tcl layer_rc.tcl)
-ifeq ($(GRADE),1250)
+ifneq ($(OUTLINE),narrow)
 FLOORPLAN_HOOKS += flow/pins.tcl
 endif
 
