@@ -49,8 +49,8 @@ RTL, the same outline, the same pins (name, layer and shape) and the same M8
 and M9 supply straps, so either abstract drops into one slot and the top's
 grid, bumps and pin routes do not change. The grade's hand-off read-back
 compares its abstract with the 1.175 GHz grade's and fails on any difference
-in outline, pins or straps. The grade places its pins from the 1.175 GHz
-grade's placed design (``flow/pins.tcl``), so the two agree by construction as
+in outline, pins or straps. Both grades place their pins from
+``flow/pins.tcl``, release 1.2's pins, so the two agree by construction as
 well.
 
 What differs between the grades:

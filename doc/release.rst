@@ -106,8 +106,13 @@ Verdicts
 * Record runs rec37 and rec38 (``e888e5b``, layouts r37 and r38): PARTIAL with
   nine checks each (bench, size, placement, routing, power, slack, sdc,
   constrained, exceptions), all passed.
-* ``.ci/run`` on a clean clone at ``53c31b3``: running beside the release run
-  when this was written, its first 11 steps passed.
+* ``.ci/run`` on a clean clone at ``53c31b3``: 17 of 18 steps passed in 36
+  minutes beside the release run. The pin check failed: r37's signal pins are
+  not those of ``flow/pins.tcl`` (release 1.2's), because the 1.175 GHz grade
+  placed its own pins and the placer moved them with the new netlist. Both
+  grades now place every signal pin from ``flow/pins.tcl``, so r37 and full9
+  are superseded, and the 1.175 GHz grade needs a new layout, record run and
+  release run.
 
 Views
 ~~~~~

@@ -743,10 +743,11 @@ r28 to r34"). Vt swaps, sizing and the clock tree
 are the flow's own. No SLVT target, useful skew or RTL change was
 needed, and both grades have the same RTL (section "RTL freeze").
 
-The grade takes every signal pin of the 1.175 GHz grade from
-``flow/pins.tcl``, which ``make pin-placement`` writes from that grade's
-placed design. The flow would otherwise place the pins by the grade's own
-netlist, which moved 579 of 627 of them (r33).
+Both grades take every signal pin from ``flow/pins.tcl``, release 1.2's
+pins, which ``make pin-placement`` wrote from the 1.175 GHz grade's placed
+design. The flow would otherwise place the pins by each netlist, which moved
+579 of 627 of them in the 1.25 GHz grade (r33) and moved the 1.175 GHz
+grade's with the RTL of ``9d53528`` (r37).
 
 The repair margins of section "Timing repair margins" were measured again
 on the grade's layout r29 in the same way. Before routing the estimates err

@@ -670,6 +670,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - not ended when this table was written
+   * - r39 1.175 GHz with release 1.2's pins from flow/pins.tcl (both grades now)
+     - the flow commit after c6d8b4c
+     - 2
+     - routed (flow gate)
+     - not counted
+     - +32.8 (flow)
+     - n/a
+     - +6.1 (flow)
+     - 0
+     - 0
+     - 817 hold cells; pin check passed; sign-off, record and release runs still to do
 
 Records
 -------

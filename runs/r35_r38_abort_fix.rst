@@ -181,3 +181,28 @@ layout; that change and a new hand-off of both grades are still to do.
 
 ``make GRADE=1250 signoff`` (full9g) and ``make GRADE=1250 handoff`` had not
 ended when this record was written.
+
+CI on a clean clone of ``53c31b3`` then failed its pin check::
+
+    diff flow/pins.tcl build/pins.current.tcl
+    3,350c3,350
+    < place_pin -pin_name m_axis_tdata[0] -layer M4 -location {321.474 97.74}
+
+The 1.175 GHz grade placed its own pins, and with the new netlist the placer
+moved them (the diff spans 348 of the 627 pin lines), while r38 took release 1.2's pins from
+``flow/pins.tcl``. r37 therefore does not drop into release 1.2's slot, and
+its abstract differs from r38's. Both grades now place every signal pin from
+``flow/pins.tcl`` (the derivative keeps its own), so the 1.175 GHz grade must
+be laid out, recorded and signed off again; r37 and full9 stand only as a
+record of the RTL change on a layout.
+
+r39, the 1.175 GHz grade with release 1.2's pins, ran through routing and the
+flow gate only (work tree, the flow commit after ``c6d8b4c``)::
+
+    GATE setup_slack_ps 32.8 slow
+    GATE hold_slack_ps 6.1 fast
+    flow gate at 5_route: 0 failures
+    pin placement: flow/pins.tcl holds the pins of this layout
+
+It has 817 hold cells, against r37's 1,669. Its sign-off, record run and
+release run are still to do.

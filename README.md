@@ -21,7 +21,7 @@ of `bd9f099` and the flow before `e888e5b`.
 
 ![routed layout r37: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.2.1, 1.175 GHz: r37, full9 | 1.2.1, 1.25 GHz: r38, rec38 (full9g not ended) | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, deferred: n16, recn16 at `9f0cb75` |
+| target | limit | 1.2.1, 1.175 GHz: r37, full9 (pins moved; to be laid out again) | 1.2.1, 1.25 GHz: r38, rec38 (full9g not ended) | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, deferred: n16, recn16 at `9f0cb75` |
 |---|---|---|---|---|---|---|
 | setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +43.0 ps | +21.6 ps | +49.1 ps | +32.4 ps | +46.1 ps |
 | hold at FF, every mode | >= 0 | +5.2 ps | +6.1 ps | +5.6 ps | +3.4 ps | +2.7 ps |
@@ -35,7 +35,7 @@ of `bd9f099` and the flow before `e888e5b`.
 | sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
 | BIST run, TAP start to status with done | < 35,000 cycles | 32,397 | 32,362 | 32,398 | 32,363 | 32,398 |
 | outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.6% (rec38's placement figure), 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 | 90,189 um2, 64.9%, 1.275 (265.95 um wide) |
-| pins and supply straps | the same in both grades | the drop-in reference | not read back yet | release 1.2's reference | equal to r30's (read-back) | its own (300 um slot) |
+| pins and supply straps | the same in both grades | **signal pins moved from release 1.2's** | release 1.2's (from `flow/pins.tcl`) | release 1.2's reference | equal to r30's (read-back) | its own (300 um slot) |
 | scan | 16 chains within 1% | 1,440 to 1,441, 956 lockups | not read | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups | 1,440 to 1,441, 977 lockups |
 | SLVT share (leakage of standard cells at SS) | <= 35% | 9.2% (1,175 uW) | not run | 6.4% (948 uW) | 7.8% (1,079 uW) | 6.8% (leakage not run) |
 | clock insertion, func and bist, SS | <= 380 ps | 370.0 ps | 367.6 ps (flow's layout) | 355.7 ps | 375.6 ps | **390.5 ps (miss)** |
@@ -51,25 +51,31 @@ four-state, SVF) run both grades' netlists at 1.175 GHz in zero delay, so the
 
 ## Status
 
-Release 1.2.1 is **not yet signed off**. In one clean clone at `3a9d8df`:
+Release 1.2.1 is **not yet signed off**, and its 1.175 GHz layout must be made
+again. In one clean clone at `3a9d8df`:
 
 - `make signoff`: run full9 on r37, SIGNOFF PASS, 29 passed, record check 20 of 20
-  items against rec37, every project check passed (power targets, macro power, macro
-  input hold, clock report, SLVT share, floorplan and scan check, flow gate, scan-shift,
-  four-state and three SVF netlist simulations); 131 minutes, with the 1.25 GHz
-  layout built beside it. The flow rebuilt r37's and r38's routed DEFs byte for byte.
-- `make handoff`: **failed** one read-back. The timing view of func and capture at FF
-  gives `s_axis_tvalid` 38.6 ps of hold, and the check's sign-off figure is 147.7 ps
-  (window -44 to +14 ps). A flat timing of r37 with the sign-off run's FF parasitics
-  gives 36.5 ps from that port (to `u_page.u_input.beat_last`), within 2.1 ps of the view.
-  The check takes each port's sign-off figure from the run's worst path per endpoint,
-  and that endpoint's worst hold path starts at `skid_last` (25.0 ps), so the port's
-  own worst path is not in the file. The check needs the port's own worst slack; until
-  then the hand-off stands open. Every other read-back of it passed.
-- `make GRADE=1250 signoff` (run full9g) and `make GRADE=1250 handoff` had not ended
-  when this was written. r38's record run rec38 passed its nine checks.
+  items against rec37, every project check passed; 131 minutes. The flow rebuilt r37's
+  and r38's routed DEFs byte for byte.
+- But r37's signal pins are not release 1.2's: the 1.175 GHz grade placed its own pins,
+  and the placer moved them with the new netlist, while r38 took release 1.2's pins
+  from `flow/pins.tcl`. CI's pin check found it (below). Both grades now place every
+  signal pin from `flow/pins.tcl`, so the 1.175 GHz grade needs a new layout, record
+  run and release run. r37 and full9 stand as a record of the RTL change only.
+  That layout, r39, routes with +32.8 ps of setup, +6.1 ps of hold and 817 hold cells
+  on the flow gate, and passes the pin check; nothing else of it has run yet.
+- `make handoff` (r37): **failed** one read-back. The timing view of func and capture
+  at FF gives `s_axis_tvalid` 38.6 ps of hold, and the check's sign-off figure is
+  147.7 ps (window -44 to +14 ps). A flat timing of r37 with the sign-off run's FF
+  parasitics gives 36.5 ps from that port (to `u_page.u_input.beat_last`), within
+  2.1 ps of the view. The check takes each port's sign-off figure from the run's worst
+  path per endpoint, and that endpoint's worst hold path starts at `skid_last`
+  (25.0 ps), so the port's own worst path is not in the file. The check needs the
+  port's own worst slack. Every other read-back passed.
+- `make GRADE=1250 signoff` (run full9g on r38) and `make GRADE=1250 handoff` had not
+  ended when this was written. r38's record run rec38 passed its nine checks.
 
-`.ci/run` on a clean clone of `53c31b3` was running beside the release run when this was written, with its first 11 steps passed. `signoff/pending` holds
+`.ci/run` on a clean clone of `53c31b3` failed 1 of its 18 steps, the pin check (`make pin-placement-check`: r37's pins differ from `flow/pins.tcl`), and passed the other 17, in 36 minutes beside the release run. `signoff/pending` holds
 one row, the narrow derivative's power in parallel BIST. Release 1.2 (runs full8 and
 full8g) and release 1.1 (run full7) were signed off on the RTL of `bd9f099`, whose
 layouts report the old background after an abort in the idle cycles before a
@@ -105,7 +111,7 @@ give every one in full.
 - No BIST status read can be captured inside the done crossing after an abort.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
-- The 1.175 GHz grade has 1,669 hold cells, near release 1.1's limit of 1,770 (675 in release 1.2).
+- r37 had 1,669 hold cells, near release 1.1's limit of 1,770; r39, with release 1.2's pins, has 817 on the flow gate.
 - The hand-off's timing read-back takes a port's sign-off figure from the worst path of each endpoint, so it can miss the port's own worst path (r37, `s_axis_tvalid` hold at FF).
 - The narrow derivative is deferred: no layout met insertion and BIST power with a SIGNOFF PASS, and none was run on the RTL of `9d53528`.
 
