@@ -671,7 +671,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - not ended when this table was written
    * - r39 1.175 GHz with release 1.2's pins from flow/pins.tcl (both grades now)
-     - the flow commit after c6d8b4c
+     - 7fbc236
      - 2
      - routed (flow gate)
      - not counted

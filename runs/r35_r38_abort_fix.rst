@@ -197,7 +197,7 @@ be laid out, recorded and signed off again; r37 and full9 stand only as a
 record of the RTL change on a layout.
 
 r39, the 1.175 GHz grade with release 1.2's pins, ran through routing and the
-flow gate only (work tree, the flow commit after ``c6d8b4c``)::
+flow gate only (work tree at ``7fbc236``)::
 
     GATE setup_slack_ps 32.8 slow
     GATE hold_slack_ps 6.1 fast
