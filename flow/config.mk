@@ -47,9 +47,8 @@ export TIER_CORRIDOR ?= 5.4
 endif
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
-# Both grades place every signal pin from flow/pins.tcl, release 1.2's pins,
-# so that a new netlist keeps the slot's pins: the placer moved the 1.175 GHz
-# grade's pins with the netlist of 9d53528 (r37). The derivative has its own.
+# Release 1.2's pins for both grades: placed by the netlist, the 1.175 GHz
+# grade's pins moved with the RTL of 9d53528 (r37).
 ifneq ($(OUTLINE),narrow)
 export PIN_PLACEMENT = $(FLOW_SCRIPTS)/pins.tcl
 endif

@@ -378,9 +378,9 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set band_pins [format "%.2f-%.2f" [expr {$band_y0 + $halo}] [expr {$band_y1 - $halo}]]
 
-# The 1.25 GHz grade takes every pin of the 1.175 GHz grade (PIN_PLACEMENT,
-# flow/pins.tcl), so that either grade drops into the same slot. Pins placed so
-# stay where they are in the later pin placement of the flow.
+# Both grades take every signal pin from flow/pins.tcl (PIN_PLACEMENT), so
+# that either drops into the same slot; pins placed so stay where they are in
+# the later pin placement of the flow. The derivative places its own.
 if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
   source $::env(PIN_PLACEMENT)
 } else {

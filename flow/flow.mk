@@ -44,10 +44,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/config.mk $(FL
 	$(ORFS) do-floorplan
 
 # PIN PLACEMENT
-# The 1.25 GHz grade places its pins from flow/pins.tcl, which pin-placement
-# writes from the 1.175 GHz grade's placed design, so that both grades drop
-# into one slot. pin-placement-check fails when the committed file no longer
-# holds that grade's pins.
+# Both grades place their pins from flow/pins.tcl (PIN_PLACEMENT in
+# flow/config.mk), so that both drop into release 1.2's slot. pin-placement
+# writes the file from the 1.175 GHz grade's placed design, and
+# pin-placement-check fails when that layout's pins are not the file's.
 PIN_FILE = flow/pins.tcl
 PIN_COUNT = 627
 
