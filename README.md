@@ -76,7 +76,8 @@ again. In one clean clone at `3a9d8df`:
   ended when this was written. r38's record run rec38 passed its nine checks.
 
 `.ci/run` on a clean clone of `53c31b3` failed 1 of its 18 steps, the pin check (`make pin-placement-check`: r37's pins differ from `flow/pins.tcl`), and passed the other 17, in 36 minutes beside the release run. `signoff/pending` holds
-one row, the narrow derivative's power in parallel BIST. Release 1.2 (runs full8 and
+two rows: the narrow derivative's power in parallel BIST, and the hand-off's timing
+read-back reference (above). Release 1.2 (runs full8 and
 full8g) and release 1.1 (run full7) were signed off on the RTL of `bd9f099`, whose
 layouts report the old background after an abort in the idle cycles before a
 background change. No ECO or metal-change script was needed: both new layouts are
