@@ -707,4 +707,4 @@ Records
 * ``lanes_probe.rst``: "The bench at LANES = 3 and 4", the input stage's rate at the sizes the block is not built at.
 * ``n01_n09_narrow_outline.rst``: "Runs n01 to n18", the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record runs recn09 and recn16 and the runs between and after them.
 
-Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, r37, r38, n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r37, the newest layout of the 1.175 GHz grade.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, r37, r38, r39 (routed, before fill), n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r39, the newest layout of the 1.175 GHz grade.

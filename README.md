@@ -19,7 +19,7 @@ The narrow derivative (release 1.3, `make OUTLINE=narrow ...`, build folder
 `build/narrow`) is deferred and **not released**. Its figures below come from the RTL
 of `bd9f099` and the flow before `e888e5b`.
 
-![routed layout r37: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
+![routed layout r39 (before fill), the newest 1.175 GHz layout: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
 | target | limit | 1.2.1, 1.175 GHz: r37, full9 (pins moved; to be laid out again) | 1.2.1, 1.25 GHz: r38, rec38 (full9g not ended) | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, deferred: n16, recn16 at `9f0cb75` |
 |---|---|---|---|---|---|---|
