@@ -33,12 +33,13 @@ HANDOFF_DRIVER_LIB_ff = $(filter %INVBUF_RVT_FF_nldm_220122.lib.gz,$(HANDOFF_LIB
 
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stavanger_dict_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),stavanger_dict_$(mode)_$(corner)))
+HANDOFF_PORT_SLACKS = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECKS)/port_slacks_$(subst stavanger_dict_,,$(view)).tsv)
 HANDOFF_FILES = $(HANDOFF_SDCS) $(HANDOFF)/stavanger_dict.gds $(HANDOFF)/stavanger_dict.lef \
   $(HANDOFF)/stavanger_dict.v $(HANDOFF)/stavanger_dict.phys.v $(HANDOFF)/stavanger_dict_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/stavanger_dict_$(corner).spef) \
   $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(view).lib)
 
-.PHONY: handoff handoff-inputs handoff-files handoff-check
+.PHONY: handoff handoff-inputs handoff-files handoff-port-slacks handoff-check
 
 # HAND-OFF
 # Views of the routed and signed database, each read back once, then the
@@ -62,7 +63,9 @@ handoff-inputs:
 	  if [ ! -s $$file ]; then echo "handoff: missing input $$file (set FLOW_RESULTS and SIGNOFF_RUN, or run make signoff)"; status=1; fi; \
 	done; exit $$status
 
-handoff-files: $(HANDOFF_FILES)
+handoff-files: $(HANDOFF_FILES) $(HANDOFF_PORT_SLACKS)
+
+handoff-port-slacks: $(HANDOFF_PORT_SLACKS)
 
 # LAYOUT
 $(HANDOFF)/stavanger_dict.gds:
@@ -113,6 +116,23 @@ $(HANDOFF)/stavanger_dict_$(1)_$(2).lib: $(HANDOFF)/stavanger_dict_$(1)_$(2).sdc
 endef
 $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rule,$(mode),$(corner)))))
 
+# REFERENCE SLACKS
+# Each read-back port's own worst setup and hold path, timed flat on the final
+# layout with the sign-off run's parasitics and the whole constraints of the
+# mode. The sign-off run's table keeps only the worst path of each endpoint,
+# which misses a port's own path wherever another startpoint is worse at the
+# same register, so the views are read back against these, and these against
+# the table.
+define handoff_port_slack_rule
+$(HANDOFF_CHECKS)/port_slacks_$(1)_$(2).tsv:
+	PORT_SLACK_LEFS="$$(HANDOFF_LEFS)" PORT_SLACK_LIBS="$$(HANDOFF_LIBS_$(2))" \
+	  PORT_SLACK_DEF=$(FLOW_RESULTS)/6_final.def PORT_SLACK_SPEF=$$(HANDOFF_SPEF_$(2)) \
+	  PORT_SLACK_SDC=$(abspath $(SDC)) PORT_SLACK_MODE=$(1) PORT_SLACK_OUT=$$@ \
+	  openroad -no_splash -threads 1 -exit scripts/handoff_port_slacks.tcl > $(HANDOFF_CHECKS)/port_slacks_$(1)_$(2).log 2>&1 \
+	  || (tail -5 $(HANDOFF_CHECKS)/port_slacks_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_port_slack_rule,$(mode),$(corner)))))
+
 # READ-BACK
 # Each view once, by the tool that integration would use. Every check runs,
 # and the target fails if any failed. A faster grade must drop into the slot
@@ -144,6 +164,7 @@ handoff-check:
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(abspath $(HANDOFF_CHECKS)) CHECK_DRIVER_LIB=$$driver \
 	    CHECK_LIB=$(HANDOFF)/$$view.lib CHECK_INSERTION=$(HANDOFF)/$$view.insertion \
 	    CHECK_SIGNOFF_FACTS=$(SIGNOFF_RUN)/timing/$$mode/$${corner^^}/sta.tsv \
+	    CHECK_PORT_SLACKS=$(HANDOFF_CHECKS)/port_slacks_$${mode}_$$corner.tsv \
 	    CHECK_CHAINS=$(HANDOFF)/stavanger_dict_scan_chains.txt \
 	    sta -no_splash -exit scripts/handoff_check_timing.tcl > $(HANDOFF_CHECKS)/timing_check_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(port|[sm]_axis|scan_|chain|PASS|FAIL|Error)' $(HANDOFF_CHECKS)/timing_check_$${mode}_$$corner.log \

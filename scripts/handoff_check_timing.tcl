@@ -17,32 +17,9 @@ if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
 
 # PORTS
 # Each with its direction and budget in ps.
-set streams {
-  s_axis_tvalid {input 340}
-  s_axis_tready {output 340}
-  m_axis_tready {input 425}
-  m_axis_tvalid {output 425}
-}
-switch $mode {
-  func {
-    set period $mission_period
-    set checked $streams
-  }
-  capture {
-    set period $mission_period
-    set checked [dict filter $streams key s_axis_tvalid m_axis_tvalid]
-  }
-  shift {
-    set period 5000
-    set checked {
-      scan_in[0] {input 2000}
-      scan_out[0] {output 2000}
-    }
-  }
-  default {
-    error "no timing check for mode $mode"
-  }
-}
+source [file join [file dirname [info script]] handoff_ports.tcl]
+set checked [handoff_checked_ports $mode]
+set period [expr {$mode eq "shift" ? 5000 : $mission_period}]
 
 read_liberty $::env(CHECK_DRIVER_LIB)
 read_liberty $::env(CHECK_LIB)
@@ -114,10 +91,11 @@ dict for {port spec} $checked {
   }
 }
 
-# SIGN-OFF FIGURES
-# Worst slack of the sign-off run from each input and to each output, in ps,
-# with the register at the other end of that path.
-set reference [dict create]
+# SIGN-OFF TABLE
+# Worst slack of each endpoint in the sign-off run, in ps, with the register
+# at the other end of that path.
+set endpoint_slack [dict create]
+set by_start [dict create]
 set far_end [dict create]
 set stream [open $::env(CHECK_SIGNOFF_FACTS)]
 while {[gets $stream line] >= 0} {
@@ -126,16 +104,37 @@ while {[gets $stream line] >= 0} {
     continue
   }
   lassign $fields - side - - slack endpoint startpoint
+  set value [expr {$slack * 1000.0}]
+  dict set endpoint_slack $endpoint,$side $value
   foreach port [list $endpoint $startpoint] other [list $startpoint $endpoint] {
     if {[dict exists $checked $port]} {
       set key $port,$side
-      set value [expr {$slack * 1000.0}]
-      if {![dict exists $reference $key] || $value < [dict get $reference $key]} {
-        dict set reference $key $value
+      if {![dict exists $by_start $key] || $value < [dict get $by_start $key]} {
+        dict set by_start $key $value
         dict set far_end $key $other
       }
     }
   }
+}
+close $stream
+
+# REFERENCE
+# Each port's own worst path on the final layout, timed flat with the sign-off
+# run's parasitics (scripts/handoff_port_slacks.tcl), in ps.
+set reference [dict create]
+set reference_far [dict create]
+set stream [open $::env(CHECK_PORT_SLACKS)]
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 2]]} {
+    error "unparsed line in $::env(CHECK_PORT_SLACKS): $line"
+  }
+  lassign $fields port side slack far
+  dict set reference $port,$side $slack
+  dict set reference_far $port,$side $far
 }
 close $stream
 
@@ -169,8 +168,58 @@ if {$mode eq "shift"} {
   }
 }
 
+# REFERENCE AGAINST THE SIGN-OFF TABLE
+# The flat timing must agree with sign-off wherever the table holds the same
+# path: at an output, the port is the endpoint; at an input, each endpoint
+# whose worst path starts at the port bounds the port's worst path from above,
+# and the endpoint that the port's worst path reaches can be no better in the
+# table than that path. A reference with no figure of the table to anchor it
+# fails.
+set anchor 3.0
+puts [format "%-14s %-7s %-6s %-5s %10s %10s %8s %s" port mode corner check flat_ps table_ps diff_ps anchor]
+dict for {port spec} $checked {
+  foreach side {max min} check {setup hold} {
+    if {![dict exists $reference $port,$side]} {
+      puts "FAIL $port $check: no reference slack in $::env(CHECK_PORT_SLACKS)"
+      incr failures
+      continue
+    }
+    set flat [dict get $reference $port,$side]
+    set anchors {}
+    if {[lindex $spec 0] eq "output"} {
+      if {[dict exists $endpoint_slack $port,$side]} {
+        set table [dict get $endpoint_slack $port,$side]
+        lappend anchors [list $table [expr {abs($flat - $table) <= $anchor}] "port endpoint"]
+      }
+    } else {
+      if {[dict exists $by_start $port,$side]} {
+        set table [dict get $by_start $port,$side]
+        lappend anchors [list $table [expr {$flat <= $table + $anchor}] "paths from the port, at [dict get $far_end $port,$side]"]
+      }
+      set far [dict get $reference_far $port,$side]
+      if {[dict exists $endpoint_slack $far,$side]} {
+        set table [dict get $endpoint_slack $far,$side]
+        lappend anchors [list $table [expr {$table <= $flat + $anchor}] "worst path of $far"]
+      }
+    }
+    if {![llength $anchors]} {
+      puts "FAIL $port $check: the sign-off table holds no path to anchor the reference"
+      incr failures
+      continue
+    }
+    foreach item $anchors {
+      lassign $item table pass what
+      set verdict [expr {$pass ? "ok" : "FAIL"}]
+      if {!$pass} {
+        incr failures
+      }
+      puts [format "%-14s %-7s %-6s %-5s %10.1f %10.1f %8.1f %s (%s)" $port $mode $corner $check $flat $table [expr {$flat - $table}] $verdict $what]
+    }
+  }
+}
+
 # COMPARISON
-puts [format "%-14s %-7s %-6s %-5s %10s %10s %8s" port mode corner check view_ps signoff_ps diff_ps]
+puts [format "%-14s %-7s %-6s %-5s %10s %10s %8s" port mode corner check view_ps flat_ps diff_ps]
 dict for {port spec} $checked {
   foreach side {max min} check {setup hold} {
     if {[lindex $spec 0] eq "input"} {
@@ -185,22 +234,20 @@ dict for {port spec} $checked {
     }
     set view [expr {[get_property [lindex $paths 0] slack]}]
     if {![dict exists $reference $port,$side]} {
-      puts "FAIL $port $check: the sign-off run gives no slack"
-      incr failures
       continue
     }
-    set signoff [dict get $reference $port,$side]
-    set diff [expr {$view - $signoff}]
+    set flat [dict get $reference $port,$side]
+    set diff [expr {$view - $flat}]
     set verdict [expr {$diff >= -$below && $diff <= $above ? "ok" : "FAIL"}]
     if {$verdict ne "ok"} {
       incr failures
     }
-    puts [format "%-14s %-7s %-6s %-5s %10.1f %10.1f %8.1f %s" $port $mode $corner $check $view $signoff $diff $verdict]
+    puts [format "%-14s %-7s %-6s %-5s %10.1f %10.1f %8.1f %s" $port $mode $corner $check $view $flat $diff $verdict]
   }
 }
 set slacks [expr {2 * [dict size $checked]}]
 if {$failures} {
-  puts "FAIL timing view $mode $corner: $failures faults, slacks against -$below to +$above ps of sign-off"
+  puts "FAIL timing view $mode $corner: $failures faults, view slacks against -$below to +$above ps of the flat timing, flat timing within $anchor ps of sign-off's table"
   exit 1
 }
-puts "PASS timing view $mode $corner: $slacks port slacks within -$below to +$above ps of sign-off"
+puts "PASS timing view $mode $corner: $slacks port slacks within -$below to +$above ps of the flat timing, which agrees with sign-off's table within $anchor ps"
