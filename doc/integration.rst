@@ -418,8 +418,18 @@ Each view is read back once, and ``make handoff`` fails if any check fails.
 * Each timing view is timed in OpenSTA inside a small top, under the budgets of its
   mode moved by its insertion, with the input driver and the output load of the
   constraints. The setup and hold slack of each port below is compared with the
-  sign-off run's slack of that mode and corner, and must lie inside the window
-  derived below.
+  port's own worst slack of that mode and corner in a flat timing of the final
+  layout (``scripts/handoff_port_slacks.tcl``: the final DEF, the sign-off run's
+  parasitics and the whole constraints of the mode, one session a mode and
+  corner), and must lie inside the window derived below. The sign-off run's
+  table keeps only the worst path of each endpoint, so it misses a port's own
+  path wherever another startpoint is worse at the same register; it anchors the
+  flat timing instead. Wherever the table holds the same path, the flat slack
+  must agree with it within 3 ps: at an output the port's own endpoint; at an
+  input each endpoint whose worst path starts at the port (the flat slack may be
+  no more than 3 ps above it), and the register that the port's worst path
+  reaches (whose worst slack in the table may be no more than 3 ps above the flat
+  slack). A port with no such path in the table fails.
 
   ======== ========================================================== ==========
   mode     ports                                                      clock
@@ -440,7 +450,7 @@ Timing view tolerance
 A view cannot reproduce the slack of the flat sign-off timing exactly. The known
 differences are bounded here from layout r23, its views and the sign-off run full5,
 before any shift or capture view was compared. The check takes the view's slack
-minus the sign-off slack.
+minus the flat slack of the same port, which is the sign-off slack of that path.
 
 * Reference register. The budgets count from the clock arrival at the reference
   register, and sign-off credits the part of the clock tree that this register
@@ -492,7 +502,7 @@ window                    71        24        44        14
 ========================= ========= ========= ========= =========
 
 A view passes when each slack lies no more than 71 ps below and 24 ps above the
-sign-off slack at SS, and 44 ps below and 14 ps above it at FF. The window takes no
+port's flat slack at SS, and 44 ps below and 14 ps above it at FF. The window takes no
 allowance for a difference between the layout tool's timer, which writes the views,
 and the sign-off timer on the same arc. Such a difference shows as a failure. This
 window replaces the 30 ps below and 10 ps above that were chosen after the first
@@ -586,6 +596,13 @@ r23 views:
   setup slacks lie 2,467 and 2,489 ps above them;
 * the capture check at SS run on the capture view at FF. All four slacks lie 56
   to 197 ps off.
+
+The flat reference and its anchors, on r37's views and the sign-off run full9
+(run record "Runs r35 to r38"): with the func reference at FF of
+``s_axis_tvalid`` hold set back to the sign-off table's path from the port
+(147.7 ps) and 10 ps added to the setup of ``m_axis_tvalid``, the check failed on
+both (view 38.6 ps against 147.7 ps; flat 281.4 ps against the table's 271.4 ps
+at the port).
 
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

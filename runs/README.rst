@@ -669,7 +669,7 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - not read
      - 0
      - 0
-     - not ended when this table was written
+     - did not end: the session ended while it ran, after its drc and mutants groups had passed; no hand-off
    * - r39 1.175 GHz with release 1.2's pins from flow/pins.tcl (both grades now)
      - 7fbc236
      - 2
@@ -680,7 +680,18 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - +6.1 (flow)
      - 0
      - 0
-     - 817 hold cells; pin check passed; sign-off, record and release runs still to do
+     - 817 hold cells; pin check passed
+   * - r39 1.175 GHz, record run rec39 (placement, slack, power, routing)
+     - 0dce869
+     - 2
+     - final GDS, sign-off checks with figures, with --record
+     - 107,967
+     - +38.3 (SS, rec39)
+     - 0
+     - +5.1 (FF, rec39)
+     - 0
+     - 0
+     - rec39 PARTIAL, 4 of 4 checks passed; the flow at 0dce869 rebuilt r39's routed DEF byte for byte; 17,488 um2 of cells; 183.0 mW BIST
 
 Records
 -------

@@ -176,11 +176,34 @@ flat timing of r37 in func at FF, with full9's parasitics, gives::
 so the view is within 2.1 ps of the design, and the check's reference
 (147.7 ps, into ``u_beat_gate``) is not the port's worst path. The same check
 passed on r30 and r34 (largest difference 26.7 ps); whether their reference was
-each port's own worst path was not looked at. The check needs the port's own worst path from the final
-layout; that change and a new hand-off of both grades are still to do.
+each port's own worst path was not looked at.
 
-``make GRADE=1250 signoff`` (full9g) and ``make GRADE=1250 handoff`` had not
-ended when this record was written.
+``make GRADE=1250 signoff`` (full9g) did not end: the session ended while it
+ran, after its drc and mutants groups had passed. Its hand-off did not run.
+
+The read-back's reference
+-------------------------
+
+Since ``0dce869`` the read-back takes each port's own worst path from a flat
+timing of the final layout (``scripts/handoff_port_slacks.tcl``: the final DEF,
+the sign-off run's parasitics, the mode's whole constraints, one OpenROAD
+session a mode and corner), and anchors it to the sign-off table within 3 ps
+wherever the table holds the same path. Run on r37's hand-off in the release
+clone of ``3a9d8df`` (the six flat timings took 7 minutes with six jobs), all
+six views passed. The flat slacks equal the table's within 0.1 ps at every
+anchor, and ``s_axis_tvalid`` hold at FF reads::
+
+    s_axis_tvalid  func    ff     hold        36.5      147.7   -111.1 ok (paths from the port, at u_page.u_input.u_beat_gate.u_icg/ENA)
+    s_axis_tvalid  func    ff     hold        36.5       25.0     11.5 ok (worst path of u_page.u_input.beat_last$_DFF_P_/D)
+    s_axis_tvalid  func    ff     hold        38.6       36.5      2.1 ok
+    PASS timing view func ff: 8 port slacks within -44.0 to +14.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+
+With that reference set back to 147.7 ps and 10 ps added to the flat setup
+slack of ``m_axis_tvalid``, the check failed on both::
+
+    m_axis_tvalid  func    ff     setup      281.4      271.4     10.0 FAIL (port endpoint)
+    s_axis_tvalid  func    ff     hold        38.6      147.7   -109.1 FAIL
+    FAIL timing view func ff: 2 faults, view slacks against -44.0 to +14.0 ps of the flat timing, flat timing within 3.0 ps of sign-off's table
 
 CI on a clean clone of ``53c31b3`` then failed its pin check::
 
@@ -204,5 +227,31 @@ flow gate only (work tree at ``7fbc236``)::
     flow gate at 5_route: 0 failures
     pin placement: flow/pins.tcl holds the pins of this layout
 
-It has 817 hold cells, against r37's 1,669. Its sign-off, record run and
-release run are still to do.
+It has 817 hold cells, against r37's 1,669. The flow at ``0dce869`` rebuilt
+its routed DEF byte for byte (SHA-256 ``58dee021...``).
+
+Record run rec39 (``signoff run signoff/stavanger_dict.toml -j 8 --record
+--only placement,routing,power,slack``, 50 minutes) renewed the figures that the
+layout moves; bench, synthesis, exception and endpoint figures come from the same
+netlist as r37's and stay as rec37 wrote them::
+
+    PASS  placement    4 of 4 items passed, 98 s
+    PASS  slack        120 of 120 items passed, 2270 s
+    PASS  power        4 of 4 items passed, 2280 s
+    PASS  routing      6 of 6 items passed, 2978 s
+    figures: die_area_um2=91497 core_area_um2=90193 cell_area_um2=17488 wire_length_um=1.9116e+06 power_mw=183.03 period_ns=0.851 setup_slack_ns=0.038292 hold_slack_ns=0.005112
+
+``scripts/hold_classes.tcl`` on rec39 at FF::
+
+    hold classes FF: 817 hold buffers in 750 chains
+    class                                            buffers chains untimed   mean_ps    max_ps  mixed  cut  setup_ps
+    lockup latches                                         1      1       0      21.3      21.3      0    0     322.3
+    register to register (D)                             282    274       0      18.2      43.0      0    0     434.5
+    scan paths (SI)                                      150    124       0      23.9      49.0      0    0     696.5
+    stream input ports                                   382    349       0      28.1      64.5      0    0     210.1
+    test input ports                                       2      2       0      47.4      49.3      0    0     337.3
+
+Against r37, the register-to-register class fell from 1,088 to 282 cells; the
+stream input and scan classes are about the same (382 and 150 against 424 and
+154). Why the pins of ``flow/pins.tcl`` leave so many fewer hold cells between
+registers was not studied.
