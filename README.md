@@ -7,42 +7,43 @@ pages, the dictionary page and, when the dictionary stops paying, plain pages re
 from its own buffer. It is one flat block in ASAP7 at 1.175 GHz with 26 SRAM macros,
 full scan, a memory BIST over all macros and an IEEE 1149.1 TAP.
 
-Release 1.2.1, in progress, is release 1.2 in both grades, the 1.175 GHz grade and
-the 1.25 GHz grade (`clk` at 0.800 ns, `make GRADE=1250 ...`), with one RTL change
+Release 1.2.1 is release 1.2 in both grades, the 1.175 GHz grade and the
+1.25 GHz grade (`clk` at 0.800 ns, `make GRADE=1250 ...`), with one RTL change
 (the position that a BIST abort reports in the idle cycles before a background
-change) and a fix of the repair on the routed design, laid out again as r37 and r38.
-Its release run is `make signoff` of both grades, then both hand-offs, in one clean
-clone at commit `3a9d8df`: sign-off runs full9 (r37) and full9g (r38). Release 1.2
-(r30 and r34 at `a324fe6`) stays the signed-off release until 1.2.1 is complete.
+change), a fix of the repair on the routed design and a hand-off read-back that
+takes each port's own worst path. Its layouts are r39 (1.175 GHz) and r38
+(1.25 GHz), both on release 1.2's pins. The 1.175 GHz grade is signed off (SIGNOFF PASS, every project check and
+read-back passed, at `3164d51`); the 1.25 GHz grade is **not**: its sign-off run
+failed on one pin over the slew limit at SS (see Status).
 
 The narrow derivative (release 1.3, `make OUTLINE=narrow ...`, build folder
 `build/narrow`) is deferred and **not released**. Its figures below come from the RTL
 of `bd9f099` and the flow before `e888e5b`.
 
-![routed layout r39 (before fill), the newest 1.175 GHz layout: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
+![routed layout r39 (before fill), the released 1.175 GHz layout of 1.2.1: macros by role, cell density, pins by side, M8 and M9 mesh](doc/layout.png)
 
-| target | limit | 1.2.1, 1.175 GHz: r37, full9 (pins moved; to be laid out again) | 1.2.1, 1.25 GHz: r38, rec38 (full9g not ended) | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, deferred: n16, recn16 at `9f0cb75` |
+| target | limit | 1.2.1, 1.175 GHz: r39, full10 | 1.2.1, 1.25 GHz: r38, full10g | 1.2, 1.175 GHz: r30, full8 | 1.2, 1.25 GHz: r34, full8g | 1.3 narrow, deferred: n16, recn16 at `9f0cb75` |
 |---|---|---|---|---|---|---|
-| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +43.0 ps | +21.6 ps | +49.1 ps | +32.4 ps | +46.1 ps |
-| hold at FF, every mode | >= 0 | +5.2 ps | +6.1 ps | +5.6 ps | +3.4 ps | +2.7 ps |
-| hold repair cells | 1.175 GHz: <= 1,770 | 1,669 | 1,467 | 675 | 1,045 | 1,769 |
+| setup at SS (0.63 V, 100 C), every mode | 1.175 GHz: >= +20 ps at 0.851 ns; 1.25 GHz: >= +10 ps at 0.800 ns | +38.3 ps | +21.6 ps | +49.1 ps | +32.4 ps | +46.1 ps |
+| hold at FF, every mode | >= 0 | +5.1 ps | +6.1 ps | +5.6 ps | +3.4 ps | +2.7 ps |
+| hold repair cells | 1.175 GHz: <= 1,770 | 817 | 1,467 | 675 | 1,045 | 1,769 |
 | hold cells on stream input paths, worst setup behind them | 1.25 GHz: within the 435 ps budget | | 653, +24.9 ps (rec38) | | 253, +82.8 ps | |
-| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 35.8 mW (160.3 mW in all) | not run | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) | not run |
-| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 181.7 mW | 191.7 mW | 178.9 mW | 190.4 mW | **187.4 mW (miss)** |
-| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,415 um2 | 17,404 um2 | 17,290 um2 | 17,536 um2 | 17,751 um2 |
-| placed cells | 1.175 GHz: under 120,642 | 107,949 | 107,649 | 106,400 | 108,980 | 109,160 |
+| logic power, full insert load (typical) | 1.175 GHz: <= 40.6 mW | 36.5 mW (161.0 mW in all) | 37.6 mW (169.0 mW in all) | 35.5 mW (159.9 mW in all) | 38.4 mW (169.7 mW in all) | not run |
+| power, parallel BIST (typical) | 1.175 GHz: <= 185.9 mW | 183.0 mW | 191.7 mW | 178.9 mW | 190.4 mW | **187.4 mW (miss)** |
+| standard-cell area | 1.175 GHz: under 17,956 um2 | 17,488 um2 | 17,404 um2 | 17,290 um2 | 17,536 um2 | 17,751 um2 |
+| placed cells | 1.175 GHz: under 120,642 | 107,967 | 107,649 | 106,400 | 108,980 | 109,160 |
 | cells synthesized at LANES = 2 | about 93,000 | 84,673 | 84,800 | 84,524 | 84,842 | 84,524 (the 1.175 GHz netlist) |
 | sustained and peak throughput | >= 75%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% | 98%, 100% |
 | BIST run, TAP start to status with done | < 35,000 cycles | 32,397 | 32,362 | 32,398 | 32,363 | 32,398 |
-| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.6% (rec38's placement figure), 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 | 90,189 um2, 64.9%, 1.275 (265.95 um wide) |
-| pins and supply straps | the same in both grades | **signal pins moved from release 1.2's** | release 1.2's (from `flow/pins.tcl`) | release 1.2's reference | equal to r30's (read-back) | its own (300 um slot) |
-| scan | 16 chains within 1% | 1,440 to 1,441, 956 lockups | not read | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups | 1,440 to 1,441, 977 lockups |
-| SLVT share (leakage of standard cells at SS) | <= 35% | 9.2% (1,175 uW) | not run | 6.4% (948 uW) | 7.8% (1,079 uW) | 6.8% (leakage not run) |
-| clock insertion, func and bist, SS | <= 380 ps | 370.0 ps | 367.6 ps (flow's layout) | 355.7 ps | 375.6 ps | **390.5 ps (miss)** |
-| macro clock at FF | no lag | least lead 22.5 ps | least lead 25.0 ps (flow's layout) | least lead 25.4 ps | least lead 22.1 ps | least lead 42.6 ps |
-| static IR drop per rail at 1x load | <= 2.4% | VDD 1.43%, VSS 1.53% | not run | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% | 1.42% (worst rail) |
-| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | router DRC 0 (rec38); the rest not run | as the limit | as the limit | as the limit |
-| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | not run | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | passed (counts not read) |
+| outline, utilization, aspect | <= 91,500 um2, 63% at start, <= 1.3 | 91,497 um2, 64.4%, 1.13 | 91,497 um2, 64.3%, 1.13 | 91,497 um2, 64.2%, 1.13 | 91,497 um2, 64.5%, 1.13 | 90,189 um2, 64.9%, 1.275 (265.95 um wide) |
+| pins and supply straps | the same in both grades | release 1.2's (abstract equal to release 1.2's) | release 1.2's (abstract equal to r39's and release 1.2's) | release 1.2's reference | equal to r30's (read-back) | its own (300 um slot) |
+| scan | 16 chains within 1% | 1,440 to 1,441, 950 lockups | 1,440 to 1,441, 938 lockups | 1,440 to 1,441, 916 lockups | 1,440 to 1,441, 955 lockups | 1,440 to 1,441, 977 lockups |
+| SLVT share (leakage of standard cells at SS) | <= 35% | 6.7% (1,046 uW) | 8.4% (leakage not run) | 6.4% (948 uW) | 7.8% (1,079 uW) | 6.8% (leakage not run) |
+| clock insertion, func and bist, SS | <= 380 ps | 362.3 ps | 367.6 ps | 355.7 ps | 375.6 ps | **390.5 ps (miss)** |
+| macro clock at FF | no lag | least lead 41.0 ps | least lead 25.0 ps | least lead 25.4 ps | least lead 22.1 ps | least lead 42.6 ps |
+| static IR drop per rail at 1x load | <= 2.4% | VDD 1.40%, VSS 1.53% | VDD 1.44%, VSS 1.40% | VDD 1.37%, VSS 1.35% | VDD 1.34%, VSS 1.64% | 1.42% (worst rail) |
+| overflow, router DRC, DRC, LVS, equivalence, gate-level bench | 0, 0, clean, clean, proved, passes | as the limit | as the limit; **one pin over the slew limit at SS (354 ps against 320 ps)** | as the limit | as the limit | as the limit |
+| mutants (all, control), coverage (lines, branches) | 26 of 30, 14 of 20; 90% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | 26, 18; 99.4%, 96.9% | passed (counts not read) |
 
 Power figures are estimates, because the SRAM models are typical only. The signoff
 bench runs each grade's RTL at that grade's clock. The locked netlist benches (scan,
@@ -51,37 +52,44 @@ four-state, SVF) run both grades' netlists at 1.175 GHz in zero delay, so the
 
 ## Status
 
-Release 1.2.1 is **not yet signed off**, and its 1.175 GHz layout must be made
-again. In one clean clone at `3a9d8df`:
+Release 1.2.1's 1.175 GHz grade is signed off; its 1.25 GHz grade is **not yet
+signed off**. The release run was one clean clone: cloned at `0dce869`, where
+both grades' flows ran (they rebuilt r39's and r38's routed DEFs byte for byte),
+then fast-forwarded to the release commit `3164d51`, which changes only
+`runs/signoff.csv` (r39's figures) and `tools/README.rst`. In it:
 
-- `make signoff`: run full9 on r37, SIGNOFF PASS, 29 passed, record check 20 of 20
-  items against rec37, every project check passed; 131 minutes. The flow rebuilt r37's
-  and r38's routed DEFs byte for byte.
-- But r37's signal pins are not release 1.2's: the 1.175 GHz grade placed its own pins,
-  and the placer moved them with the new netlist, while r38 took release 1.2's pins
-  from `flow/pins.tcl`. CI's pin check found it (below). Both grades now place every
-  signal pin from `flow/pins.tcl`, so the 1.175 GHz grade needs a new layout, record
-  run and release run. r37 and full9 stand as a record of the RTL change only.
-  That layout, r39, routes with +32.8 ps of setup, +6.1 ps of hold and 817 hold cells
-  on the flow gate, and passes the pin check; nothing else of it has run yet.
-- `make handoff` (r37): **failed** one read-back. The timing view of func and capture
-  at FF gives `s_axis_tvalid` 38.6 ps of hold, and the check's sign-off figure is
-  147.7 ps (window -44 to +14 ps). A flat timing of r37 with the sign-off run's FF
-  parasitics gives 36.5 ps from that port (to `u_page.u_input.beat_last`), within
-  2.1 ps of the view. The check takes each port's sign-off figure from the run's worst
-  path per endpoint, and that endpoint's worst hold path starts at `skid_last`
-  (25.0 ps), so the port's own worst path is not in the file. The check needs the
-  port's own worst slack. Every other read-back passed.
-- `make GRADE=1250 signoff` (run full9g on r38) and `make GRADE=1250 handoff` had not
-  ended when this was written. r38's record run rec38 passed its nine checks.
+- `make signoff` (1.175 GHz, r39, run full10): SIGNOFF PASS, 29 passed, record check
+  20 of 20 against rec39 and rec37; every project check passed (power targets, macro
+  power, macro input hold, clock report, SLVT share, floorplan and scan, flow gate,
+  scan-shift, four-state and BIST SVF netlist simulations); 135 minutes.
+- `make handoff` (1.175 GHz): every read-back passed, in 23 minutes. The abstract has
+  release 1.2's checksum, so r39 drops into release 1.2's slot.
+- `make GRADE=1250 signoff` (1.25 GHz, r38, run full10g): **SIGNOFF FAIL**, 28
+  passed, failed: electrical. One pin is over the slew limit at SS in every mode:
+  `wire32607/Y` (BUFx3_ASAP7_75t_R) at 354 ps against 320 ps. It drives 59 fF of
+  wire, about 250 um, to `wd_in[233]` of macro `u_probe.gen_bank[5].u_bank.u_key`
+  (setup slack on that path +145 ps). The routed repair had warned of it
+  (`RCX-0952`, 14% over), the flow gate checks no slew, and the record run rec38 ran
+  no electrical check, so it was first seen here. Every other check of the run
+  (record 20 of 20) and every project check of `make GRADE=1250 signoff` passed;
+  119 minutes. The fix, an ECO on r38's routed database or a new run, and the
+  grade's sign-off are still to do; the miss is listed in `signoff/pending`.
+- `make GRADE=1250 handoff`: every read-back passed, in 24 minutes, and its abstract
+  equals the 1.175 GHz grade's (both have release 1.2's LEF checksum).
 
-`.ci/run` on a clean clone of `53c31b3` failed 1 of its 18 steps, the pin check (`make pin-placement-check`: r37's pins differ from `flow/pins.tcl`), and passed the other 17, in 36 minutes beside the release run. `signoff/pending` holds
-two rows: the narrow derivative's power in parallel BIST, and the hand-off's timing
-read-back reference (above). Release 1.2 (runs full8 and
-full8g) and release 1.1 (run full7) were signed off on the RTL of `bd9f099`, whose
-layouts report the old background after an abort in the idle cycles before a
-background change. No ECO or metal-change script was needed: both new layouts are
-runs of the flow from synthesis.
+The hand-off's timing read-back now compares each view with the port's own worst
+path in a flat timing of the final layout, which must agree within 3 ps with the
+sign-off run's table wherever that holds the same path (`0dce869`; integration
+notes, section "Read-back"). On r37 the old check had failed `s_axis_tvalid`
+hold at FF against a path that does not start at the port.
+
+@CI_LINE@ `signoff/pending` holds two rows: r38's slew miss (above) and the narrow
+derivative's power in parallel BIST. Release 1.2 (runs full8 and full8g) and release 1.1 (run full7) were
+signed off on the RTL of `bd9f099`, whose layouts report the old background after an
+abort in the idle cycles before a background change. No ECO or metal-change script
+was needed: both layouts are runs of the flow from synthesis. r37 (1.175 GHz, full9)
+is superseded, because the placer moved its signal pins; it stands in the run record
+as a record of the RTL change only.
 
 **Release 1.3 (narrow derivative), deferred.** Its outline (265.95 x 339.12 um,
 90,189 um2, aspect 1.275) came from the 1.175 GHz netlist at 63%, and a study of five
@@ -98,8 +106,9 @@ record "Runs n01 to n18" gives every figure and what stays open.
 
 The RTL is frozen at commit `9d53528` for both grades (see the specification, sections
 "RTL freeze" and "Speed grade 1.25 GHz"). `runs/README.rst` has every run; the run
-record "Runs r35 to r38: both grades on the RTL of 9d53528" is the last one, and the
-release notes give release 1.2.1 as far as it ran.
+record "Runs r35 to r38: both grades on the RTL of 9d53528" is the last one (it holds
+r39 and the release run too), and the release notes, section "Release 1.2.1", give
+every figure and the hand-offs' checksums.
 
 ## Known weaknesses
 
@@ -112,8 +121,8 @@ give every one in full.
 - No BIST status read can be captured inside the done crossing after an abort.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
-- r37 had 1,669 hold cells, near release 1.1's limit of 1,770; r39, with release 1.2's pins, has 817 on the flow gate.
-- The hand-off's timing read-back takes a port's sign-off figure from the worst path of each endpoint, so it can miss the port's own worst path (r37, `s_axis_tvalid` hold at FF).
+- r38 (1.25 GHz) has 653 hold cells on stream input paths with +24.9 ps of setup behind them (r34: 253, +82.8 ps).
+- Why r39 has 817 hold cells and r37, with the same netlist and its own pins, 1,669 (1,088 against 282 between registers) was not studied.
 - The narrow derivative is deferred: no layout met insertion and BIST power with a SIGNOFF PASS, and none was run on the RTL of `9d53528`.
 
 ## Layout of the repository
