@@ -638,8 +638,12 @@ on r34 (1.25 GHz) passed with the release bars, and the project's own checks in
 layouts report the old background after a BIST abort in the idle cycles before a
 background change (the interface specification, section "Memory BIST and TAP",
 gives the new background). Release 1.2.1 mends it in new layouts of both grades
-and is not yet released (release notes, section "Release 1.2.1"). Nothing stands
-in the pending list for the released grades. These were not judged or rest on
+(release notes, section "Release 1.2.1"). Its 1.175 GHz grade, r39, is signed off
+(run full10) and its hand-off passed every read-back; integration takes that grade
+from release 1.2.1. Its 1.25 GHz grade, r38, failed sign-off (run full10g) on one
+pin over the slew limit at SS, which stands in the pending list, so that grade's
+signed-off views remain release 1.2's (r34) until it is mended. Both hand-offs of
+1.2.1 share release 1.2's abstract. These were not judged or rest on
 estimates:
 
 ========================= ===================================================== ===============

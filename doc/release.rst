@@ -5,16 +5,21 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 is release 1.2 in both grades with one RTL change, a fix of the
-repair on the routed design, and the lock's new testbench. It is **in progress**
-and not signed off. Both grades were laid out again from synthesis, as r37
-(1.175 GHz) and r38 (1.25 GHz). In one clean clone at commit ``3a9d8df``,
-``make signoff`` (run full9) ran first; ``make GRADE=1250 final`` ran beside
-it, ``make GRADE=1250 signoff`` (run full9g) started once full9 had reported,
-and ``make handoff`` followed ``make signoff``. The 1.175 GHz figures below come
-from those runs, the 1.25 GHz ones from the record run rec38 and the flow's
-layout, because full9g had not ended when this was written. The run record
-"Runs r35 to r38: both grades on the RTL of 9d53528" gives the runs behind each
-item.
+repair on the routed design, the lock's new testbench, and a hand-off read-back
+that takes each port's own worst path. Both grades were laid out again from
+synthesis, on release 1.2's pins: r39 (1.175 GHz) and r38 (1.25 GHz). The release
+run was one clean clone of the repository, cloned at ``0dce869``, where both
+grades' flows ran (``make final`` and ``make GRADE=1250 final``), then
+fast-forwarded to the release commit ``3164d51``, which changes only
+``runs/signoff.csv`` (r39's figures) and ``tools/README.rst``; ``make -q`` found
+both layouts current after the fast-forward. In it, ``make signoff`` (run full10)
+ran first, ``make GRADE=1250 signoff`` (run full10g) started once full10 had
+reported, ``make handoff`` followed ``make signoff``, and ``make GRADE=1250
+handoff`` started once full10g had reported. Every figure below comes from those
+runs. The run record "Runs r35 to r38: both grades on the RTL of 9d53528" gives
+the runs behind each item. The 1.175 GHz grade is signed off. The 1.25 GHz grade
+is **not**: its sign-off run failed on one pin over the slew limit (Verdicts), and
+release 1.2's r34 stays that grade's signed-off layout until it is mended.
 
 What changed, and what shows it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,9 +29,9 @@ What changed, and what shows it
   background back. ``mbist_controller`` now records the next background there.
   The lock's testbench aborts a run in the idle cycles before backgrounds 1 and
   3; on the RTL of ``bd9f099`` it failed at 0.851 and 0.800 ns, and it passes
-  on ``9d53528`` (``+test=bist``, and run full9's bench). ``FIGURE bist_cycles``
-  moved by one cycle, because the held ``tck`` shifts the phase of the later
-  full run.
+  on ``9d53528`` (``+test=bist``, and the bench of full10 and full10g).
+  ``FIGURE bist_cycles`` moved by one cycle, because the held ``tck`` shifts the
+  phase of the later full run.
 * Constraints. The reset comment says what ``reset_sync`` does (both assertion
   and release pass its two registers). No constraint changed.
 * Routed repair (``0c2abf2``, ``e888e5b``). The repair on the routed design
@@ -37,89 +42,160 @@ What changed, and what shows it
 * Route check (``e888e5b``). A fresh global route without overflow wrote the
   earlier route's congestion markers into its report, and the check failed r36
   on them. It now clears them first.
-* ``runs/signoff.csv`` holds the figures of r37 (record run rec37) and r38
+* Pins (``7fbc236``). Both grades place every signal pin from
+  ``flow/pins.tcl`` (release 1.2's pins). The 1.175 GHz grade had placed its
+  own, and on the new netlist the placer moved them (r37), which CI's pin check
+  found. r39's abstract has release 1.2's checksum.
+* Hand-off read-back (``0dce869``). The timing views are compared with each
+  port's own worst path in a flat timing of the final layout, which must agree
+  within 3 ps with the sign-off run's table wherever the table holds the same
+  path. The table keeps only the worst path of each endpoint, and on r37 the
+  old check had compared ``s_axis_tvalid`` hold at FF (view 38.6 ps) with a
+  path that does not start at the port (147.7 ps).
+* ``runs/signoff.csv`` holds the figures of r39 (record run rec39) and r38
   (rec38).
 
 Targets
 ~~~~~~~
 
 ================================= ======================== =========== =========== =========== ===========
-target                            limit                    r30 (1.2,   r37 (1.2.1, r34 (1.2,   r38 (1.2.1,
+target                            limit                    r30 (1.2,   r39 (1.2.1, r34 (1.2,   r38 (1.2.1,
                                                            1.175 GHz)  1.175 GHz)  1.25 GHz)   1.25 GHz)
 ================================= ======================== =========== =========== =========== ===========
-setup slack at SS, every mode     at least +20 ps (1.175), +49.1 ps    +43.0 ps    +32.4 ps    +21.6 ps
+setup slack at SS, every mode     at least +20 ps (1.175), +49.1 ps    +38.3 ps    +32.4 ps    +21.6 ps
                                   +10 ps (1.25 GHz)
-hold slack at FF, every mode      at least 0               +5.6 ps     +5.2 ps     +3.4 ps     +6.1 ps
-hold repair cells                 at most 1,770 (1.1)      675         1,669       1,045       1,467
+hold slack at FF, every mode      at least 0               +5.6 ps     +5.1 ps     +3.4 ps     +6.1 ps
+hold repair cells                 at most 1,770 (1.1)      675         817         1,045       1,467
 hold cells on stream inputs, and  within 435 ps (1.25 GHz)                         253,        653,
 worst setup behind them                                                            +82.8 ps    +24.9 ps
-logic power at full insert load   at most 40.6 mW (1.1)    35.5 mW     35.8 mW     38.4 mW     not run
-power at full insert load                                  159.9 mW    160.3 mW    169.7 mW    not run
-power in parallel BIST            at most 185.9 mW (1.1)   178.9 mW    181.7 mW    190.4 mW    191.7 mW
-standard-cell area                under 17,956 um2 (1.1)   17,290 um2  17,415 um2  17,536 um2  17,404 um2
-placed cells                      under 120,642 (1.1)      106,400     107,949     108,980     107,649
-clock insertion at SS, func, bist at most 380 ps           355.7 ps    370.0 ps    375.6 ps    367.6 ps
-least macro lead at FF            no lag                   25.4 ps     22.5 ps     22.1 ps     25.0 ps
-worst macro input hold at FF      at least 0               +16.4 ps    +14.1 ps    +21.5 ps    +31.5 ps
-static IR drop, VDD and VSS       at most 2.4%             1.37, 1.35% 1.43, 1.53% 1.34, 1.64% not run
-SLVT share                        at most 35%              6.4%        9.2%        7.8%        not run
-cell leakage at SS                                         948 uW      1,175 uW    1,079 uW    not run
-scan chains                       16, within 1%            1,440-1,441 1,440-1,441 1,440-1,441 not read
-lockup latches                                             916         956         955         not read
+logic power at full insert load   at most 40.6 mW (1.1)    35.5 mW     36.5 mW     38.4 mW     37.6 mW
+power at full insert load                                  159.9 mW    161.0 mW    169.7 mW    169.0 mW
+power in parallel BIST            at most 185.9 mW (1.1)   178.9 mW    183.0 mW    190.4 mW    191.7 mW
+standard-cell area                under 17,956 um2 (1.1)   17,290 um2  17,488 um2  17,536 um2  17,404 um2
+placed cells                      under 120,642 (1.1)      106,400     107,967     108,980     107,649
+clock insertion at SS, func, bist at most 380 ps           355.7 ps    362.3 ps    375.6 ps    367.6 ps
+least macro lead at FF            no lag                   25.4 ps     41.0 ps     22.1 ps     25.0 ps
+worst macro input hold at FF      at least 0               +16.4 ps    +10.9 ps    +21.5 ps    +31.5 ps
+static IR drop, VDD and VSS       at most 2.4%             1.37, 1.35% 1.40, 1.53% 1.34, 1.64% 1.44, 1.40%
+SLVT share                        at most 35%              6.4%        6.7%        7.8%        8.4%
+cell leakage at SS                                         948 uW      1,046 uW    1,079 uW    not run
+scan chains                       16, within 1%            1,440-1,441 1,440-1,441 1,440-1,441 1,440-1,441
+lockup latches                                             916         950         955         938
 outline                           at most 91,500 um2       91,497 um2  91,497 um2  91,497 um2  91,497 um2
 ================================= ======================== =========== =========== =========== ===========
 
 Limits marked (1.1) are the targets of release 1.1, which the 1.175 GHz grade
 keeps. Every power figure is an estimate, because the SRAM models are typical
-only, and the leakage at SS (``scripts/leakage_ss.tcl`` on the release runs)
+only, and the leakage at SS (``scripts/leakage_ss.tcl`` on full10 and full10g)
 counts the standard cells only. The hold cells by class come from
-``scripts/hold_classes.tcl`` on the record runs rec37 (FF) and rec38 (SS).
+``scripts/hold_classes.tcl`` on the record runs rec39 (FF) and rec38 (SS).
 
 Verdicts
 ~~~~~~~~
 
-* ``signoff run --release`` of the 1.175 GHz grade (run full9, inside ``make
+* ``signoff run --release`` of the 1.175 GHz grade (run full10, inside ``make
   signoff``): SIGNOFF PASS, 29 passed, frozen, antenna, rebuilt, levels and
-  faults not applicable, and the record check passed 20 of 20 items against
-  rec37. The flow rebuilt r37's routed DEF byte for byte. The project's checks
-  in the same ``make signoff``: power targets (181.75 mW in BIST, 35.81 mW of
-  logic at full insert), macro power on both workloads, worst macro input hold
-  +14.1 ps, clock report (insertion 312.6 to 370.0 ps at SS, least macro lead
-  22.5 ps at FF, no hold cell in a macro input cone), SLVT share 9.2%,
-  floorplan and scan check (utilization 64.3%, 956 lockup latches), flow gate,
-  scan-shift, four-state and the three BIST SVF netlist simulations: all
-  passed. ``make signoff`` took 131 minutes, with ``make GRADE=1250 final``
-  (8 minutes) beside it.
-* ``make handoff`` (1.175 GHz, 26 minutes): failed one read-back. The timing
-  view of func and capture at FF gives ``s_axis_tvalid`` 38.6 ps of hold, and
-  the check's sign-off figure is 147.7 ps, outside its window of -44 to
-  +14 ps. A flat timing of r37 with full9's FF parasitics gives 36.5 ps from
-  that port (to ``u_page.u_input.beat_last``), so the view agrees with it within
-  2.1 ps. The check
-  takes a port's figure from the run's worst path per endpoint, and the worst
-  hold path into ``beat_last`` starts at ``skid_last`` (25.0 ps), so the
-  port's own worst path is missing from the file. Abstract, slot read-back,
-  GDS, scan chains and the other eleven view comparisons passed.
-* ``make GRADE=1250 signoff`` (run full9g) and ``make GRADE=1250 handoff``: not
-  ended when this was written. The 1.25 GHz flow rebuilt r38's routed DEF byte
-  for byte.
-* Record runs rec37 and rec38 (``e888e5b``, layouts r37 and r38): PARTIAL with
-  nine checks each (bench, size, placement, routing, power, slack, sdc,
-  constrained, exceptions), all passed.
-* ``.ci/run`` on a clean clone at ``53c31b3``: 17 of 18 steps passed in 36
-  minutes beside the release run. The pin check failed: r37's signal pins are
-  not those of ``flow/pins.tcl`` (release 1.2's), because the 1.175 GHz grade
-  placed its own pins and the placer moved them with the new netlist. Both
-  grades now place every signal pin from ``flow/pins.tcl``, so r37 and full9
-  are superseded, and the 1.175 GHz grade needs a new layout, record run and
-  release run.
+  faults not applicable, and the record check passed 20 of 20 items. The
+  project's checks in the same ``make signoff``: power targets (183.03 mW in
+  BIST, 36.54 mW of logic at full insert), macro power on both workloads, worst
+  macro input hold +10.9 ps, clock report (insertion 315.3 to 362.3 ps at SS,
+  least macro lead 41.0 ps at FF, no hold cell in a macro input cone), SLVT
+  share 6.7%, floorplan and scan check (utilization 64.4%, 950 lockup
+  latches), flow gate (+32.8 ps setup, +6.1 ps hold), scan-shift, four-state
+  and the three BIST SVF netlist simulations: all passed. ``make signoff`` took
+  135 minutes.
+* ``make handoff`` (1.175 GHz): every read-back passed, in 23 minutes
+  (abstract, slots, GDS, scan chains, and the six timing views). The largest
+  differences of a view from the flat timing are 25.3 ps below at SS and
+  16.7 ps below at FF, both on the hold of ``m_axis_tvalid``, and 3.5 ps above,
+  on the hold of ``scan_in[0]`` at SS; the flat timing equalled the sign-off
+  table within 0.1 ps wherever the table holds the port's own path.
+* ``signoff run --release`` of the 1.25 GHz grade (run full10g, inside ``make
+  GRADE=1250 signoff``): **SIGNOFF FAIL**, 28 passed, failed: electrical
+  (record check 20 of 20). One pin is over the slew limit at SS in all five
+  modes::
+
+      fail slew/func/SS: 1 pins over; worst wire32607/Y 0.354 ns (at most 0.32)
+
+  ``wire32607`` is a BUFx3_ASAP7_75t_R at (134.1, 182.5) um that drives 59 fF of
+  wire to ``wd_in[233]`` of ``u_probe.gen_bank[5].u_bank.u_key.u_macro`` at
+  (59.3, 1.1) um; the path through it keeps +145 ps of setup. The routed repair
+  had warned of it (``RCX-0952``: two pins past their limit, the worst by 14%,
+  both when the repair began), the flow gate checks no slew, and rec38 ran no
+  electrical check. The project's checks in the same ``make GRADE=1250
+  signoff`` all passed (macro power on both workloads, worst macro input hold
+  +31.5 ps, clock report: insertion 306.1 to 367.6 ps at SS and least macro lead
+  25.0 ps at FF, SLVT share 8.4%, floorplan and scan check with 938 lockup
+  latches, flow gate, the netlist simulations). The grade is not signed off.
+* ``make GRADE=1250 handoff``: every read-back passed, in 24 minutes, started
+  once full10g had reported; its abstract equals the 1.175 GHz grade's.
+* Record run rec39 (``0dce869``, layout r39): PARTIAL with four checks
+  (placement, slack, power, routing), all passed; the other figures of the
+  grade come from the same netlist and stay as rec37 wrote them. Record run
+  rec38 (``e888e5b``, layout r38): PARTIAL with nine checks, all passed.
+@CI_VERDICT@
 
 Views
 ~~~~~
 
-The 1.175 GHz hand-off wrote every file but stopped at its read-back (above), so
-no checksum list of release 1.2.1 is given. Release 1.2's views (below) stay the
-released ones.
+``make handoff`` writes the 1.175 GHz grade's files into ``build/handoff`` and
+``make GRADE=1250 handoff`` the 1.25 GHz grade's into ``build/g1250/handoff``,
+with the same names. The checksums are those of the builds in the release clone
+at ``3164d51`` (written by the hand-offs into ``SHA256SUMS``). The LEF has one
+checksum in both grades and in releases 1.1 and 1.2. Files of the same content
+(the func, bist and tap constraints of one corner, and the two SPEF files of one
+grade) have the same checksum.
+
+=================================== ================================================================
+file                                sha256, 1.175 GHz (r39, full10) above, 1.25 GHz (r38, full10g) below
+=================================== ================================================================
+stavanger_dict_func_ss.sdc          a1258c6c6e1e34efd531a15f01540705678573cfd9ecd66187775df8899478b3
+                                    008fdd0a1d0257a85a2504b29bf43c391ff3683c1b02e7941633bd23a9156bb4
+stavanger_dict_func_ff.sdc          db57105a56e556c35798a6fc7bd5f55a54a3f340af312445ebdc21dc6815d0c8
+                                    bde339e107b77a94178522a84cc97f3ce019d25d719e8b9dfba658f4cbc8c731
+stavanger_dict_shift_ss.sdc         f37eadc4eba2b64a490dc09e3752c5180710175d3882bb7a865b4c4979258560
+                                    444f11b95e475abc14c40a6c2b5baba385023a381ae3a3a673dbf21ed81ff3c7
+stavanger_dict_shift_ff.sdc         8f5ca00a22283897f5160511fd7bfc5406fe56dad0cd233af7baef7ff7944492
+                                    2d36826700b98f92fe0a2fee3b75db7333fd369deb59037d511047edb9fd92c3
+stavanger_dict_capture_ss.sdc       4996e5def40dba151d7f8eb1564659d4bba8e53ab1333bc19c9ae4b32e1474d6
+                                    c0cf9278db3fc6761de405c8ff85ca2ff3e6ffb452c5d277b810c7083de0b69e
+stavanger_dict_capture_ff.sdc       5eaa46f45e78d11c3da655742d36fb28e66bfe2ff2c8a8cfef84dc1bc1f2c144
+                                    47c83e9d5eebd6580329bcb754fbce14b13350049ac396cc0eede696208a1572
+stavanger_dict_bist_ss.sdc          a1258c6c6e1e34efd531a15f01540705678573cfd9ecd66187775df8899478b3
+                                    008fdd0a1d0257a85a2504b29bf43c391ff3683c1b02e7941633bd23a9156bb4
+stavanger_dict_bist_ff.sdc          db57105a56e556c35798a6fc7bd5f55a54a3f340af312445ebdc21dc6815d0c8
+                                    bde339e107b77a94178522a84cc97f3ce019d25d719e8b9dfba658f4cbc8c731
+stavanger_dict_tap_ss.sdc           a1258c6c6e1e34efd531a15f01540705678573cfd9ecd66187775df8899478b3
+                                    008fdd0a1d0257a85a2504b29bf43c391ff3683c1b02e7941633bd23a9156bb4
+stavanger_dict_tap_ff.sdc           db57105a56e556c35798a6fc7bd5f55a54a3f340af312445ebdc21dc6815d0c8
+                                    bde339e107b77a94178522a84cc97f3ce019d25d719e8b9dfba658f4cbc8c731
+stavanger_dict.gds                  f0ff0b8f922766bac66ec60c896c8fd6cfcbaad0ee57c5a69d51f2e7bbc76fa6
+                                    816e9ac347b2d2cc562b2f409c3bb03cca25167d68b0c7112f34218289f0bec5
+stavanger_dict.lef                  2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
+                                    2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
+stavanger_dict.v                    0da347c26c08cdd91739d02e50c73c6f2b5ef6ea2ec774d05a9c8e4f5f7bfd51
+                                    050d9a6e5dac2283252fd9d1b733253fee9510ab88316dcaba6fa7c13e4bd8ba
+stavanger_dict.phys.v               62549648b92747ff6d14c1904ee96d1fcb5056c00128753fd71f5341d6112fe4
+                                    c385b79842c35d77c0f80ad504ef69e9c5f4695fe0309e13f4d97cc412f4be1a
+stavanger_dict_scan_chains.txt      ba468061ff28d17cd0f9cd1916929d9660ac30ae00b9c10f64da4f2bdf507627
+                                    7ae850504c6cd2c544ea9cae82a6b7ad70e421bf68563c803e2a02ba52930e7c
+stavanger_dict_ss.spef              f2b7ae39dd33855cc9c2b86f7cd0f807111a16c3cfbcb6cff75482a09e7ee98b
+                                    f331a8ebcbe204aabc735061b97fed227d22150cb5b57b5b98c0d19c2bb8574a
+stavanger_dict_ff.spef              f2b7ae39dd33855cc9c2b86f7cd0f807111a16c3cfbcb6cff75482a09e7ee98b
+                                    f331a8ebcbe204aabc735061b97fed227d22150cb5b57b5b98c0d19c2bb8574a
+stavanger_dict_func_ss.lib          7d0a0b268a5c4a2f046808bbc66fb36569f723210cb244461c9c2febc8298ac6
+                                    57ffb76a909acffcfb1fe44db94e9422ad7823c80fa076b8b8653373e15574b6
+stavanger_dict_func_ff.lib          254ebab637b4cdf156eee87ac4e1700d23260947a2c16403e343fc3076640631
+                                    d4a346680bdd61984f2f02d0ebb14d0e49db4479726e29d3f67bb82cb745369b
+stavanger_dict_shift_ss.lib         e399bc2920e1ec3d6b8195b0f098e463a781734554b4963eee9121961e058097
+                                    8fade64aeb3181c5979c801147aeb5cb726d314376640c06db8c4086995e78f6
+stavanger_dict_shift_ff.lib         d3a3f491d1d2b4aed5c8e45006c93d9ffc446fff8751a9acc0347572e02aa03e
+                                    bfa959621d9c2cf816f7b2b403c6fa8d945211c182a4fb372484ee1d9c075923
+stavanger_dict_capture_ss.lib       8abb6c04a6c0c8881f16e3c600d8d18ea3a04e5cf5dd3e880ad7417c060185c7
+                                    a2c9e76e5f409b98b5c1a96b1492935255ba8cf5e25bdb4bafe701a8e35366d7
+stavanger_dict_capture_ff.lib       0ef2e5b8ae6fd90d689385d6631ec822ed7a98fc470838c73348d76b1d14bddb
+                                    d174b9782130a6c473b6d9ad7b26c269f70550197927dae29cfcc5dad51573c4
+=================================== ================================================================
 
 What stays weak
 ~~~~~~~~~~~~~~~
@@ -127,15 +203,18 @@ What stays weak
 Every weakness of release 1.2 below stands, but for those that the new layouts
 measure again:
 
-* r37 has 1,669 hold cells against r30's 675, 101 under release 1.1's limit,
-  most of them on register-to-register paths (1,088). The classes of r30 were
-  not measured, so where the added cells sit against r30 is not known.
+* r38 has one pin over the slew limit at SS (``wire32607/Y``, 354 ps against
+  320 ps), and the flow gate does not check slew, so a layout reaches sign-off
+  with a miss that the routed repair reported.
 * r38's stream input endpoints behind hold cells keep +24.9 ps of setup at SS
   (r34: +82.8 ps), with 653 hold cells on those paths (r34: 253).
 * r38's setup at SS is +21.6 ps against the grade's +10 ps target (r34:
   +32.4 ps).
-* Clock insertion at SS is 370.0 ps in r37 and 367.6 ps in r38, under the
-  380 ps cap; r37's is 14.3 ps above r30's with the same tree settings.
+* r39 has 817 hold cells, r37 (the same netlist with pins of its own) 1,669,
+  1,088 of them between registers against r39's 282. Why the pins move so
+  many hold cells was not studied, and r30's classes were not measured.
+* The timing views are read back within a wide window (up to 71 ps below the
+  flat timing at SS), which the integration notes derive term by term.
 * The narrow derivative (release 1.3) is deferred. It was laid out on the RTL
   of ``bd9f099`` with the flow before ``e888e5b``, and on the netlist of this
   release only its placement was checked (CI).

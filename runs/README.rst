@@ -692,6 +692,28 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - rec39 PARTIAL, 4 of 4 checks passed; the flow at 0dce869 rebuilt r39's routed DEF byte for byte; 17,488 um2 of cells; 183.0 mW BIST
+   * - r39 release 1.2.1, 1.175 GHz, make signoff in a clean clone (full10)
+     - 3164d51
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 107,967
+     - +38.3 (full10)
+     - 0
+     - +5.1 (FF, full10)
+     - 0
+     - 0
+     - SIGNOFF PASS (full10), 29 passed, record 20 of 20; every project check of make signoff passed (161.0 mW full insert, logic 36.5; insertion 362.3 ps SS; least macro lead 41.0 ps); 135 minutes; make handoff: every read-back passed, abstract equal to release 1.2's
+   * - r38 release 1.2.1, 1.25 GHz, make GRADE=1250 signoff in the same clone (full10g)
+     - 3164d51
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 107,649
+     - +21.6 (full10g)
+     - 0
+     - +6.1 (FF, full10g)
+     - 0
+     - 0
+     - SIGNOFF FAIL (full10g), 28 passed, failed: electrical (wire32607/Y slew 354 ps at SS, limit 320 ps); project checks passed; 119 minutes; make GRADE=1250 handoff: every read-back passed
 
 Records
 -------

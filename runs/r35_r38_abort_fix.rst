@@ -255,3 +255,47 @@ Against r37, the register-to-register class fell from 1,088 to 282 cells; the
 stream input and scan classes are about the same (382 and 150 against 424 and
 154). Why the pins of ``flow/pins.tcl`` leave so many fewer hold cells between
 registers was not studied.
+
+Release run full10 and full10g
+------------------------------
+
+One clean clone, cloned at ``0dce869`` (both grades' flows ran there and rebuilt
+r39's and r38's routed DEFs byte for byte, ``58dee021...`` and ``35919c31...``),
+fast-forwarded to ``3164d51`` (``runs/signoff.csv`` and ``tools/README.rst``
+only; ``make -q`` found every layout file current). ``make signoff`` ran first,
+``make GRADE=1250 signoff`` from the moment full10 reported, each hand-off once
+its grade's run had reported.
+
+=========================== ========= =========================================================
+step                        minutes   result
+=========================== ========= =========================================================
+make signoff (full10)       135       SIGNOFF PASS, 29 passed, record 20 of 20; project checks passed
+make handoff                23        every read-back passed; LEF ``2b58c52c...`` (release 1.2's)
+make GRADE=1250 signoff     119       SIGNOFF FAIL, 28 passed, failed: electrical (slew at SS)
+make GRADE=1250 handoff     24        every read-back passed; LEF equal to the 1.175 GHz grade's
+=========================== ========= =========================================================
+
+full10g's miss::
+
+    FAIL  electrical   26 of 31 items passed, 2429 s
+            fail slew/func/SS: 1 pins over; worst wire32607/Y 0.354 ns (at most 0.32)
+
+(the same in shift, capture, bist and tap). A flat timing of r38 in func at SS
+with full10g's parasitics::
+
+    Driver pins
+     wire32607/Y output (BUFx3_ASAP7_75t_R) (134, 183)
+    Load pins
+     u_probe.gen_bank[5].u_bank.u_key.u_macro/wd_in[233] input (fakeram7_256x256) 5.00 (59, 12)
+     Wire capacitance: 58.95
+
+The buffer sits about 75 um right of and 180 um above the macro's pin, and the
+path through it keeps +145.3 ps of setup. The flow's routed repair had printed::
+
+    [WARNING RCX-0952] 2 pin(s) are past their library's limit of slew or load (2 when the repair began), the worst by 14 %: wire32607/Y.
+
+The flow gate checks slack, constraint gaps, macros, supply pins, unrouted nets
+and router DRC, but no slew, and the record run rec38 ran no electrical check,
+so the miss was first seen in full10g. r39's flow logs hold no such warning.
+Mending it (an ECO on r38's routed database, which would buffer or upsize that
+net, or a new run) and the grade's sign-off are still to do.

@@ -121,6 +121,7 @@ give every one in full.
 - No BIST status read can be captured inside the done crossing after an abort.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
+- The flow gate checks no slew: r38 reached sign-off with a slew miss that the routed repair had reported (`RCX-0952`).
 - r38 (1.25 GHz) has 653 hold cells on stream input paths with +24.9 ps of setup behind them (r34: 253, +82.8 ps).
 - Why r39 has 817 hold cells and r37, with the same netlist and its own pins, 1,669 (1,088 against 282 between registers) was not studied.
 - The narrow derivative is deferred: no layout met insertion and BIST power with a SIGNOFF PASS, and none was run on the RTL of `9d53528`.
