@@ -10,6 +10,8 @@ EXPECTED = {
     "illegal_macros": "flow_illegal_macros",
     "unconnected_supply_pins": "flow_unconnected_supply",
     "unrouted_nets": "flow_unrouted_nets",
+    "slew_violations": "flow_slew",
+    "capacitance_violations": "flow_capacitance",
 }
 
 

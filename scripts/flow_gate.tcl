@@ -32,6 +32,12 @@ foreach corner {slow fast} {
   puts "GATE hold_slack_ps [format %.1f [sta::worst_slack -min -corner $corner]] $corner"
 }
 
+# SLEW AND LOAD
+# Pins past their library's or the constraints' limit of slew or capacitance,
+# over both corners, on the same parasitics. Sign-off judges both.
+puts "GATE slew_violations [sta::max_slew_violation_count]"
+puts "GATE capacitance_violations [sta::max_capacitance_violation_count]"
+
 # CONSTRAINT GAPS
 set gaps_file $::env(REPORTS_DIR)/gate_check_setup.rpt
 check_setup -verbose > $gaps_file
