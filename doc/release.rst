@@ -121,7 +121,7 @@ Verdicts
   wire to ``wd_in[233]`` of ``u_probe.gen_bank[5].u_bank.u_key.u_macro`` at
   (59.3, 1.1) um; the path through it keeps +145 ps of setup. The routed repair
   had warned of it (``RCX-0952``: two pins past their limit, the worst by 14%,
-  both when the repair began), the flow gate checks no slew, and rec38 ran no
+  both when the repair began), the flow gate then checked no slew, and rec38 ran no
   electrical check. The project's checks in the same ``make GRADE=1250
   signoff`` all passed (macro power on both workloads, worst macro input hold
   +31.5 ps, clock report: insertion 306.1 to 367.6 ps at SS and least macro lead
@@ -204,8 +204,9 @@ Every weakness of release 1.2 below stands, but for those that the new layouts
 measure again:
 
 * r38 has one pin over the slew limit at SS (``wire32607/Y``, 354 ps against
-  320 ps), and the flow gate does not check slew, so a layout reaches sign-off
-  with a miss that the routed repair reported.
+  320 ps). The flow gate did not check slew, so the layout reached sign-off
+  with a miss that the routed repair had reported. Since ``33392ff`` the gate
+  counts slew and capacitance misses; it fails r38 (2 pins) and passes r39.
 * r38's stream input endpoints behind hold cells keep +24.9 ps of setup at SS
   (r34: +82.8 ps), with 653 hold cells on those paths (r34: 253).
 * r38's setup at SS is +21.6 ps against the grade's +10 ps target (r34:

@@ -294,8 +294,18 @@ path through it keeps +145.3 ps of setup. The flow's routed repair had printed::
 
     [WARNING RCX-0952] 2 pin(s) are past their library's limit of slew or load (2 when the repair began), the worst by 14 %: wire32607/Y.
 
-The flow gate checks slack, constraint gaps, macros, supply pins, unrouted nets
+The flow gate checked slack, constraint gaps, macros, supply pins, unrouted nets
 and router DRC, but no slew, and the record run rec38 ran no electrical check,
-so the miss was first seen in full10g. r39's flow logs hold no such warning.
+so the miss was first seen in full10g. Since ``33392ff`` the gate also counts
+pins past their slew and capacitance limits on its own extraction. On the
+release clone's layouts::
+
+    GATE slew_violations 2                    (r38)
+    FAIL flow_slew: slew_violations 2
+    flow gate at 5_route: 1 failures
+
+    GATE slew_violations 0                    (r39)
+    GATE capacitance_violations 0
+    flow gate at 5_route: 0 failures r39's flow logs hold no such warning.
 Mending it (an ECO on r38's routed database, which would buffer or upsize that
 net, or a new run) and the grade's sign-off are still to do.
