@@ -309,3 +309,22 @@ release clone's layouts::
     flow gate at 5_route: 0 failures r39's flow logs hold no such warning.
 Mending it (an ECO on r38's routed database, which would buffer or upsize that
 net, or a new run) and the grade's sign-off are still to do.
+
+A first ECO for r38, ``flow/eco/r38_slew.tcl``, ran once on r38's
+``6_1_fill.odb`` in the release clone (3164d51 with the script copied in). With
+the flow gate's extraction it found the two pins of the gate, upsized both
+repeaters in place and routed the touched nets again::
+
+    before: slew violations 2
+    wire32607/Y                           320.00  363.15  -43.15 (VIOLATED)
+    rebuffer27531/Y                       320.00  332.54  -12.54 (VIOLATED)
+    wire32607 BUFx3_ASAP7_75t_R -> BUFx6f_ASAP7_75t_R
+    rebuffer27531 BUFx3_ASAP7_75t_R -> BUFx6f_ASAP7_75t_R
+    [INFO DRT-0199]   Number of violations = 0.
+    after: slew violations 0
+
+The placer moved neighbours, so eleven more nets were routed again. The
+script's own worst-slack lines (+70.1 ps setup, +7.5 ps hold) do not match the
+gate's reading of the unchanged layout (+19.1 ps setup at SS) and were not
+looked into. The database it wrote is not yet the grade's final layout: the GDS
+merge, the views and the grade's sign-off on it are still to do.
