@@ -92,7 +92,8 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # FLOW GATE
-# Slack, constraint gaps, macros, supplies, unrouted nets and router DRC of the
+# Slack, slew and capacitance limits, constraint gaps, macros, supplies, unrouted
+# nets and router DRC of the
 # last stage, each a failure unless signoff/pending lists it.
 GATE_STAGE ?= 5_route
 

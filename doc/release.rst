@@ -127,6 +127,8 @@ Verdicts
   +31.5 ps, clock report: insertion 306.1 to 367.6 ps at SS and least macro lead
   25.0 ps at FF, SLVT share 8.4%, floorplan and scan check with 938 lockup
   latches, flow gate, the netlist simulations). The grade is not signed off.
+  ``flow/eco/r38_slew.tcl`` (``c72a706``) is a first ECO for it, run once
+  outside the flow (run record); its layout has not been signed off.
 * ``make GRADE=1250 handoff``: every read-back passed, in 24 minutes, started
   once full10g had reported; its abstract equals the 1.175 GHz grade's.
 * Record run rec39 (``0dce869``, layout r39): PARTIAL with four checks

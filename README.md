@@ -72,8 +72,12 @@ then fast-forwarded to the release commit `3164d51`, which changes only
   (`RCX-0952`, 14% over), the flow gate then checked no slew, and the record run rec38 ran
   no electrical check, so it was first seen here. Every other check of the run
   (record 20 of 20) and every project check of `make GRADE=1250 signoff` passed;
-  119 minutes. The fix, an ECO on r38's routed database or a new run, and the
-  grade's sign-off are still to do; the miss is listed in `signoff/pending`.
+  119 minutes. The miss is listed in `signoff/pending`. A first ECO,
+  `flow/eco/r38_slew.tcl` (commit `c72a706`, run once in scratch on r38's routed
+  database), upsizes the two repeaters that the flow gate counts and routes the
+  touched nets again with no router violation and no slew miss on the gate's
+  extraction; its database is not yet the grade's final layout, and the grade's
+  sign-off on it is still to do.
 - `make GRADE=1250 handoff`: every read-back passed, in 24 minutes, and its abstract
   equals the 1.175 GHz grade's (both have release 1.2's LEF checksum).
 
