@@ -93,8 +93,8 @@ function:
 
 # FLOW GATE
 # Slack, slew and capacitance limits, constraint gaps, macros, supplies, unrouted
-# nets and router DRC of the
-# last stage, each a failure unless signoff/pending lists it.
+# nets and router DRC of the last stage, each a failure unless signoff/pending
+# lists it.
 GATE_STAGE ?= 5_route
 
 flow-gate: $(FLOW_RESULTS)/$(GATE_STAGE).odb
