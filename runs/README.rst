@@ -714,6 +714,17 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - SIGNOFF FAIL (full10g), 28 passed, failed: electrical (wire32607/Y slew 354 ps at SS, limit 320 ps); project checks passed; 119 minutes; make GRADE=1250 handoff: every read-back passed
+   * - r38 ECO prototype (flow/eco/r38_slew.tcl), in scratch
+     - c72a706
+     - 2
+     - routed database with two repeaters upsized (not merged, not signed off)
+     - not counted
+     - not compared
+     - n/a
+     - not compared
+     - 0
+     - 0
+     - slew misses on the flow gate's extraction 2 before, 0 after; router violations 0
 
 Records
 -------
