@@ -135,7 +135,12 @@ Verdicts
   (placement, slack, power, routing), all passed; the other figures of the
   grade come from the same netlist and stay as rec37 wrote them. Record run
   rec38 (``e888e5b``, layout r38): PARTIAL with nine checks, all passed.
-@CI_VERDICT@
+* ``.ci/run`` on a clean clone of ``7494ac5``: 18 of 18 steps passed in 27
+  minutes, and the flow rebuilt r39's routed DEF byte for byte. An earlier
+  attempt on ``2f4374c`` failed its function step (``SIGNOFF ERROR``: the output
+  folder held files that signoff did not write) because a process of a stopped
+  attempt still wrote into the reused folder. The commits after ``7494ac5``
+  change documents only.
 
 Views
 ~~~~~

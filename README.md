@@ -87,7 +87,7 @@ sign-off run's table wherever that holds the same path (`0dce869`; integration
 notes, section "Read-back"). On r37 the old check had failed `s_axis_tvalid`
 hold at FF against a path that does not start at the port.
 
-@CI_LINE@ `signoff/pending` holds two rows: r38's slew miss (above) and the narrow
+`.ci/run` on a clean clone of `7494ac5` passed all 18 steps in 27 minutes and rebuilt r39's routed DEF byte for byte; later commits change documents only. An earlier attempt on `2f4374c` failed its function step because a process of a stopped attempt still wrote into the reused folder; it was not a fault of the tree. `signoff/pending` holds two rows: r38's slew miss (above) and the narrow
 derivative's power in parallel BIST. Release 1.2 (runs full8 and full8g) and release 1.1 (run full7) were
 signed off on the RTL of `bd9f099`, whose layouts report the old background after an
 abort in the idle cycles before a background change. No ECO or metal-change script
