@@ -120,7 +120,7 @@ Verdicts
   ``wire32607`` is a BUFx3_ASAP7_75t_R at (134.1, 182.5) um that drives 59 fF of
   wire to ``wd_in[233]`` of ``u_probe.gen_bank[5].u_bank.u_key.u_macro`` at
   (59.3, 1.1) um; the path through it keeps +145 ps of setup. The routed repair
-  had warned of it (``RCX-0952``: two pins past their limit, the worst by 14%,
+  had warned of it (two pins past their limit, the worst by 14%,
   both when the repair began), the flow gate then checked no slew, and rec38 ran no
   electrical check. The project's checks in the same ``make GRADE=1250
   signoff`` all passed (macro power on both workloads, worst macro input hold

@@ -290,9 +290,9 @@ with full10g's parasitics::
      Wire capacitance: 58.95
 
 The buffer sits about 75 um right of and 180 um above the macro's pin, and the
-path through it keeps +145.3 ps of setup. The flow's routed repair had printed::
-
-    [WARNING RCX-0952] 2 pin(s) are past their library's limit of slew or load (2 when the repair began), the worst by 14 %: wire32607/Y.
+path through it keeps +145.3 ps of setup. The flow's routed repair had warned that two pins were past their library's
+limit of slew or load, both already when the repair began, the worst by 14%
+(``wire32607/Y``).
 
 The flow gate checked slack, constraint gaps, macros, supply pins, unrouted nets
 and router DRC, but no slew, and the record run rec38 ran no electrical check,

@@ -69,7 +69,7 @@ then fast-forwarded to the release commit `3164d51`, which changes only
   `wire32607/Y` (BUFx3_ASAP7_75t_R) at 354 ps against 320 ps. It drives 59 fF of
   wire, about 250 um, to `wd_in[233]` of macro `u_probe.gen_bank[5].u_bank.u_key`
   (setup slack on that path +145 ps). The routed repair had warned of it
-  (`RCX-0952`, 14% over), the flow gate then checked no slew, and the record run rec38 ran
+  (14% over), the flow gate then checked no slew, and the record run rec38 ran
   no electrical check, so it was first seen here. Every other check of the run
   (record 20 of 20) and every project check of `make GRADE=1250 signoff` passed;
   119 minutes. The miss is listed in `signoff/pending`. A first ECO,
@@ -125,7 +125,7 @@ give every one in full.
 - No BIST status read can be captured inside the done crossing after an abort.
 - The hand-off timing views are read back within a wide window (up to 71 ps at SS).
 - The 1.25 GHz grade's netlist simulations run at the locked benches' 1.175 GHz clock.
-- r38 reached sign-off with a slew miss that the routed repair had reported (`RCX-0952`). The flow gate counts slew and capacitance misses since `33392ff` and fails r38 on it (2 pins); r39 passes.
+- r38 reached sign-off with a slew miss that the routed repair had reported. The flow gate counts slew and capacitance misses since `33392ff` and fails r38 on it (2 pins); r39 passes.
 - r38 (1.25 GHz) has 653 hold cells on stream input paths with +24.9 ps of setup behind them (r34: 253, +82.8 ps).
 - Why r39 has 817 hold cells and r37, with the same netlist and its own pins, 1,669 (1,088 against 282 between registers) was not studied.
 - The narrow derivative is deferred: no layout met insertion and BIST power with a SIGNOFF PASS, and none was run on the RTL of `9d53528`.
