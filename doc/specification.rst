@@ -47,10 +47,13 @@ targets (run record "The bench at LANES = 3 and 4").
 Throughput
 ~~~~~~~~~~
 
-At peak each lane takes one value a cycle, and peak is the rate within a page. At
-``LANES`` = 4 the input takes a beat every cycle within a page, but waits for the
-index read-out at every second page turn (17 cycles, so 97.8% on the bench's peak
-case of three conflict-free pages of 1,024 values). On uniformly hashed keys drawn
+At peak each lane takes one value a cycle. At ``LANES`` = 2 the input takes a beat
+every two cycles without a wait, page turns included. At ``LANES`` = 4 it takes a beat
+every cycle between page turns. From the third page on it stops after the new page's
+second beat, for up to 17 cycles at every second turn and for 1 cycle at the others,
+while the index buffer is read out. Peak is the rate between these waits. The
+bench's peak case, three conflict-free pages of 1,024 values, meets one such wait of
+17 cycles and runs at 97.8% of peak. On uniformly hashed keys drawn
 from 512 distinct values the sustained rate must be at least 75% of peak. A simple
 model of the two-group window below gives about 85% on 8 such pages, and serving one
 group at a time gives about 59%. An index must resolve within 9 cycles of its input beat when

@@ -24,9 +24,9 @@ At 3 lanes the input splits each beat's four slots into groups of 3 and 1, so it
 takes two values a cycle like the 2-lane block, and both targets are missed. The
 specification now gives ``LANES`` as 2 or 4.
 
-At 4 lanes the input takes a beat every cycle within a page. A monitor on the
-stream handshake saw one wait, of 17 cycles, at the second of the peak case's
-page turns, while the index buffer was read out::
+At 4 lanes a monitor on the stream handshake saw one wait, of 17 cycles, two
+beats after the second of the peak case's page turns, while the index buffer was
+read out::
 
     MON page 2 ends at edge 704 (beat 320)
     MON page 3 ends at edge 960 (beat 576)
@@ -35,3 +35,19 @@ page turns, while the index buffer was read out::
 
 Not run: the bench's other tests at 3 and 4 lanes beyond these two (both ended
 with BENCH PASS), and any synthesis at those sizes since run r01.
+
+Correction of the specification's throughput sentence
+-------------------------------------------------------
+
+From this run the specification said that at 4 lanes the input takes a beat
+every cycle within a page and waits at every second page turn. Issue 32 gave a
+longer case: eight conflict-free pages of 1,024 values in full beats, with
+``s_axis_tvalid`` and ``m_axis_tready`` always high. Pages 1 and 2 and the turn
+between them took a beat every cycle. From page 3 on, the input took the new
+page's first two beats and then held ``s_axis_tready`` low: 17 cycles in page 3,
+15 in pages 5 and 7, and 1 in pages 4, 6 and 8, for 97.6% over the eight pages.
+The three-page peak case above shows the same: its one wait starts two beats
+into the new page. The specification's "Throughput" section now says where the
+input waits. Its figure of 97.8% for the bench's peak case is this run's and
+stands. The eight-page case was taken from the issue and not run again here, and
+no test was added, since the block is built at 2 lanes only.
