@@ -143,5 +143,12 @@ export ROUTED_HOLD_MARGIN = 7
 export ROUTED_SETUP_MARGIN = 10
 endif
 
+# SLEW ECO
+# flow/eco_slew.tcl upsizes the driver of each pin that the routed database,
+# on the same extraction, has over its slew limit. Each driver is upsized until
+# its pin is 10% under the limit, since sign-off's extraction read r38's worst
+# pin within 3% of this one's (354 ps against 363 ps).
+export ECO_SLEW_MARGIN = 10
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1

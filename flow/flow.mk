@@ -98,8 +98,13 @@ route: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def
 ROUTE_HOOKS = $(addprefix flow/,route_layers.tcl route_check.tcl extraction.tcl tree_constraints.tcl) \
   $(ROUTED_REPAIR_HOOK)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+# The router's database is 5_3_fillcell.odb. The slew ECO (flow/eco_slew.tcl)
+# reads it and writes 5_route.odb only where a pin is over its slew limit.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_HOOKS) flow/eco_slew.tcl
 	$(ORFS) do-route
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_slew.tcl) RUN_LOG_NAME_STEM=5_4_eco_slew \
+	  > $(FLOW_WORK)/5_4_eco_slew.txt 2>&1 || (tail -20 $(FLOW_WORK)/5_4_eco_slew.txt; exit 1)
+	grep '^ECO ' $(FLOW_WORK)/5_4_eco_slew.txt
 
 # FINISHING
 # Metal fill, the final report (which writes 6_final.def) and the GDS merge.

@@ -4,14 +4,12 @@
 # to BUFx6f_ASAP7_75t_R in place, the fillers are taken out and put back, and
 # only the nets that the edit touches are routed again.
 #
-# Not yet part of the flow or of any sign-off run. It ran once, on
-# 6_1_fill.odb of r38 in the release clone of 3164d51 with this file copied in
-# (run record "Runs r35 to r38", section "Release run full10 and full10g"):
+# The first form of the slew ECO, outside the build and CI. The flow's own
+# stage, flow/eco_slew.tcl, replaces it and finds the pins itself. This file
+# ran once, on 6_1_fill.odb of r38 in a clone of 3164d51 with the file copied
+# in (run record "Runs r35 to r38", section "Release run full10 and full10g"):
 #   make GRADE=1250 ... run RUN_SCRIPT=flow/eco/r38_slew.tcl (the flow's own
 #   invocation, as make flow-gate uses it), with ECO_OUT naming a scratch folder
-#
-# The edits, and the database written as ECO_OUT/6_1_fill_eco.odb, must still
-# become the grade's 6_final views (GDS merge, DEF, netlist) and be signed off.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set out $::env(ECO_OUT)
