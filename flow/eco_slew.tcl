@@ -17,6 +17,9 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set flow_dir [file dirname [info script]]
 set block [ord::get_db_block]
 set margin [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set antenna_report $::env(REPORTS_DIR)/5_4_eco_antennas.log
+file delete $drc_report $antenna_report
 
 # The flow gate's extraction and port budgets.
 proc eco_extract {flow_dir name} {
@@ -152,9 +155,8 @@ set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 0 {*}$route_args
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+if {[check_antennas -report_file $antenna_report]} {
   repair_antennas
   detailed_route -output_drc $drc_report -verbose 0 {*}$route_args
 }

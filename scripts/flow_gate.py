@@ -27,10 +27,17 @@ def pending_keys(path):
 
 
 def router_violations(results):
-    report = os.path.join(results.replace("/results/", "/reports/"), "5_route_drc.rpt")
+    """Violations in the router's report and, where the slew ECO routed
+    again, in the ECO's, which that stage deletes whenever it starts."""
+    reports = results.replace("/results/", "/reports/")
+    report = os.path.join(reports, "5_route_drc.rpt")
     if not os.path.exists(report):
         return None
-    return sum(1 for line in open(report) if line.lower().startswith("violation type"))
+    count = 0
+    for path in (report, os.path.join(reports, "5_4_eco_drc.rpt")):
+        if os.path.exists(path):
+            count += sum(1 for line in open(path) if line.lower().startswith("violation type"))
+    return count
 
 
 def main():
