@@ -1,7 +1,7 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform gives M8 and M9 no resistance, which stops the power analysis
-# (PSM-0021). These are the extraction rules' values.
+# The platform gives M8 and M9 no resistance, which stops the power analysis.
+# These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

@@ -95,7 +95,8 @@ straps. The load is 2.8 W/mm2, with 205 mW in the macros by their Liberty,
 against the 163 to 173 mW of the plan's grid estimate.
 
 Run r18 tried wider bump straps. The tech LEF allows at most 2 um on M8 and
-M9 (PDN-0107 for 8 um), so three 2 um straps 3 um apart went under each bump
+M9 (the grid generator refused 8 um; the layout tool's log excerpts, "Tools",
+section "Log excerpts", item "r17 grid"), so three 2 um straps 3 um apart went under each bump
 row and column, with M7 straps at twice the density. The grid generator left
 out the middle strap of each three, and the source points on the bump centres
 then lay on no wire. A second IR run (ir18b) put two source points on the outer

@@ -84,8 +84,8 @@ parasitics. Each figure is the worst path of its port group in ps, setup over
 hold. After the tree it is the same before and after the fix.
 
 ======================== ====== ============= ============= ============= =============
-port group               corner after the tree flow gate,    flow gate,    sign-off,
-                                (both)        before        after         func
+port group               corner after tree,   flow gate,    flow gate,    sign-off,
+                                both          before        after         func
 ======================== ====== ============= ============= ============= =============
 ``s_axis_tdata`` in      SS     77.8 / 45.9   74.1 / 59.8   79.9 / 58.2   83.7 / 63.8
 ``s_axis_tready`` out    SS     99.1 / 216.1  61.0 / 262.9  64.3 / 279.3  122.1 / 267.9

@@ -3,7 +3,7 @@ Run r24: the router at its default seed
 
 Since the first routes, ``flow/config.mk`` set the detailed router's seed to 7,
 with the note that the default seed had left a short on M6 in the band at two
-lanes, which stopped the extraction of the final report (RCX-0577). No run record
+lanes, which stopped the extraction of the final report. No run record
 held the short or its cause, so any later change to the layout could have brought
 it back unseen. We rebuilt the flow with the default seed to find it.
 
@@ -14,17 +14,10 @@ A clone of ``fea9800`` (the flow of r23) with only the seed line removed was bui
 from synthesis to GDS at four threads in its own build folder, in 5.2 minutes.
 Everything up to the detailed route is that of r23: the clock tree DEF is r23's
 byte for byte. The detailed router ran to its 10th optimization iteration,
-where r23's stopped after the 6th, and ended clean::
+where r23's stopped after the 6th, and ended clean: one metal spacing
+violation on M6 after the 9th iteration, none after the 10th (the layout tool's log excerpts ("Tools", section "Log excerpts", item "r24 at the default seed")).
 
-    [INFO DRT-0195] Start 9th optimization iteration.
-        Completing 100% with 1 violations.
-    Viol/Layer          M6
-    Metal Spacing        1
-    [INFO DRT-0195] Start 10th optimization iteration.
-        Completing 100% with 0 violations.
-    [INFO DRT-0199]   Number of violations = 0.
-
-The final report extracted all 124,887 nets (RCX-0443), and the flow gate found
+The final report extracted all 124,887 nets, and the flow gate found
 no failure, with the same slacks as r23 (+20.7 ps setup at SS, +9.0 ps hold at
 FF, estimated by the layout tool). The routed wire is 1,960,095 um against r23's
 1,960,106 um.
@@ -35,11 +28,11 @@ The commit that brought the seed in
 The note came with commit ``53e5cb0``, the first one with the routing stage. We
 rebuilt that commit with the seed line removed, at four and at eight threads, to
 routed DEF. Both builds gave the same routed DEF and ended with four spacing
-markers on M4 and no short::
-
-    [WARNING DRT-9934] 4 pins can be entered only through a routing blockage or too near one (first: u_probe.gen_bank\[7\].u_bank.u_index.u_macro/rd_out[0]).
-    Violations left: 4 Metal Spacing on M4.
-      1 at ( 109.29 43.03 ) - ( 109.32 43.08 ): pins or wires hemmed in by obstructions or supply wires
+markers on M4 and no short. The router warned that four pins, the first
+``rd_out[0]`` of ``u_probe.gen_bank[7].u_bank.u_index.u_macro``, could be
+entered only through or beside a routing blockage, and left four metal spacing
+violations on M4, the first at (109.29, 43.03) um, at pins or wires hemmed in
+by obstructions or supply wires (the layout tool's log excerpts ("Tools", section "Log excerpts", item "53e5cb0 without the seed")).
 
 Those four markers sit at the pins of the index macros of that floorplan, and the
 router counts them as belonging to the cells and the grid, not to its wires. The
