@@ -31,7 +31,7 @@ stavanger_dict_1250,max_delays_ns,0.8
 stavanger_dict_1250,multicycles,3
 stavanger_dict_1250,period_ns,0.8
 stavanger_dict_1250,power_mw,191.667
-stavanger_dict_1250,setup_slack_ns,0.02161
+stavanger_dict_1250,setup_slack_ns,0.021232
 stavanger_dict_1250,synth_cells,84800
 stavanger_dict_1250,timed_endpoints,258944
 stavanger_dict_1250,wire_length_um,1.91133e+06
