@@ -638,23 +638,21 @@ on r34 (1.25 GHz) passed with the release bars, and the project's own checks in
 layouts report the old background after a BIST abort in the idle cycles before a
 background change (the interface specification, section "Memory BIST and TAP",
 gives the new background). Release 1.2.1 mends it in new layouts of both grades
-(release notes, section "Release 1.2.1"). Its 1.175 GHz grade, r39, is signed off
-(run full10) and its hand-off passed every read-back; integration takes that grade
-from release 1.2.1. Its 1.25 GHz grade, r38, failed sign-off (run full10g) on one
-pin over the slew limit at SS, which stands in the pending list, so that grade's
-signed-off views remain release 1.2's (r34) until it is mended. Both hand-offs of
-1.2.1 share release 1.2's abstract. These were not judged or rest on
+(release notes, section "Release 1.2.1"), and both are signed off: the 1.175 GHz
+grade r39 (run full10) and the 1.25 GHz grade r40 (run full11g), each with a
+hand-off that passed every read-back. Integration takes both grades from release
+1.2.1. Both hand-offs share release 1.2's abstract. These were not judged or rest on
 estimates:
 
 ========================= ===================================================== ===============
 item                      figure                                                run
 ========================= ===================================================== ===============
-SRAM timing and power     typical only, so the slacks through a macro (setup    full8, full8g
-                          +49.1 and +32.4 ps, hold +5.6 and +3.4 ps in all)
+SRAM timing and power     typical only, so the slacks through a macro (setup    full10, full11g
+                          +38.3 and +21.2 ps, hold +5.1 and +6.1 ps in all)
                           and the macro power are estimates
-IR drop, full insert load power measured (159.9 and 169.7 mW), drop judged at   full8, full8g
+IR drop, full insert load power measured (161.0 and 169.0 mW), drop judged at   full10, full11g
                           the larger BIST load only
-antennas                  not checked, because the kit has no antenna rules     full8, full8g
+antennas                  not checked, because the kit has no antenna rules     full10, full11g
 ATPG                      no patterns                                           none
 ========================= ===================================================== ===============
 

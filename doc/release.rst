@@ -5,21 +5,25 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 is release 1.2 in both grades with one RTL change, a fix of the
-repair on the routed design, the lock's new testbench, and a hand-off read-back
-that takes each port's own worst path. Both grades were laid out again from
-synthesis, on release 1.2's pins: r39 (1.175 GHz) and r38 (1.25 GHz). The release
-run was one clean clone of the repository, cloned at ``0dce869``, where both
-grades' flows ran (``make final`` and ``make GRADE=1250 final``), then
-fast-forwarded to the release commit ``3164d51``, which changes only
-``runs/signoff.csv`` (r39's figures) and ``tools/README.rst``; ``make -q`` found
-both layouts current after the fast-forward. In it, ``make signoff`` (run full10)
-ran first, ``make GRADE=1250 signoff`` (run full10g) started once full10 had
-reported, ``make handoff`` followed ``make signoff``, and ``make GRADE=1250
-handoff`` started once full10g had reported. Every figure below comes from those
-runs. The run record "Runs r35 to r38: both grades on the RTL of 9d53528" gives
-the runs behind each item. The 1.175 GHz grade is signed off. The 1.25 GHz grade
-is **not**: its sign-off run failed on one pin over the slew limit (Verdicts), and
-release 1.2's r34 stays that grade's signed-off layout until it is mended.
+repair on the routed design, a slew ECO stage on the routed database, the lock's
+new testbench, and a hand-off read-back that takes each port's own worst path.
+Both grades were laid out again from synthesis, on release 1.2's pins: r39
+(1.175 GHz) and r40 (1.25 GHz). Each grade's release run was a clean clone of
+its own:
+
+* 1.175 GHz: cloned at ``0dce869``, where the flow ran (``make final``), then
+  fast-forwarded to the release commit ``3164d51``, which changes only
+  ``runs/signoff.csv`` (r39's figures) and ``tools/README.rst``; ``make -q``
+  found the layout current after the fast-forward. ``make signoff`` (run full10)
+  ran there, then ``make handoff``.
+* 1.25 GHz: cloned at ``b2d7689``, where ``make GRADE=1250 signoff`` (run
+  full11g) ran from synthesis, then ``make GRADE=1250 handoff``. The same grade's
+  run full10g, on r38 in the first clone, had failed on one pin over the slew
+  limit; r40 is r38's flow with the slew ECO stage.
+
+Every figure below comes from those runs. The run record "Runs r35 to r38: both
+grades on the RTL of 9d53528" gives the runs behind each item. Both grades are
+signed off.
 
 What changed, and what shows it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -52,17 +56,28 @@ What changed, and what shows it
   path. The table keeps only the worst path of each endpoint, and on r37 the
   old check had compared ``s_axis_tvalid`` hold at FF (view 38.6 ps) with a
   path that does not start at the port (147.7 ps).
-* ``runs/signoff.csv`` holds the figures of r39 (record run rec39) and r38
-  (rec38).
+* Slew ECO stage (``c197d83``, ``ab925ba``). ``flow/eco_slew.tcl`` runs after
+  the router. It times the routed database on the flow gate's extraction,
+  upsizes the driver of each pin over its slew limit within its family until
+  the pin is 10% under the limit, routes the touched nets again and fails if a
+  pin stays over; with no pin over a limit it writes nothing. On r38's routed
+  database it took ``wire32607`` and ``rebuffer27531`` from BUFx3 to BUFx4 (363
+  and 333 ps before, on the gate's extraction), which gives r40; on r39 it
+  writes nothing. The flow gate counts slew and capacitance misses (``33392ff``)
+  and the router violations of the stage's routing (``ab925ba``).
+* ``runs/signoff.csv`` holds the figures of r39 (record run rec39) and, for the
+  1.25 GHz grade, r40's setup and hold slack (record run rec40,
+  ``--only slack`` on r40 after full11g) and rec38's other figures, which
+  full11g printed the same at its precision.
 
 Targets
 ~~~~~~~
 
 ================================= ======================== =========== =========== =========== ===========
-target                            limit                    r30 (1.2,   r39 (1.2.1, r34 (1.2,   r38 (1.2.1,
+target                            limit                    r30 (1.2,   r39 (1.2.1, r34 (1.2,   r40 (1.2.1,
                                                            1.175 GHz)  1.175 GHz)  1.25 GHz)   1.25 GHz)
 ================================= ======================== =========== =========== =========== ===========
-setup slack at SS, every mode     at least +20 ps (1.175), +49.1 ps    +38.3 ps    +32.4 ps    +21.6 ps
+setup slack at SS, every mode     at least +20 ps (1.175), +49.1 ps    +38.3 ps    +32.4 ps    +21.2 ps
                                   +10 ps (1.25 GHz)
 hold slack at FF, every mode      at least 0               +5.6 ps     +5.1 ps     +3.4 ps     +6.1 ps
 hold repair cells                 at most 1,770 (1.1)      675         817         1,045       1,467
@@ -74,7 +89,7 @@ power in parallel BIST            at most 185.9 mW (1.1)   178.9 mW    183.0 mW 
 standard-cell area                under 17,956 um2 (1.1)   17,290 um2  17,488 um2  17,536 um2  17,404 um2
 placed cells                      under 120,642 (1.1)      106,400     107,967     108,980     107,649
 clock insertion at SS, func, bist at most 380 ps           355.7 ps    362.3 ps    375.6 ps    367.6 ps
-least macro lead at FF            no lag                   25.4 ps     41.0 ps     22.1 ps     25.0 ps
+least macro lead at FF            no lag                   25.4 ps     41.0 ps     22.1 ps     24.8 ps
 worst macro input hold at FF      at least 0               +16.4 ps    +10.9 ps    +21.5 ps    +31.5 ps
 static IR drop, VDD and VSS       at most 2.4%             1.37, 1.35% 1.40, 1.53% 1.34, 1.64% 1.44, 1.40%
 SLVT share                        at most 35%              6.4%        6.7%        7.8%        8.4%
@@ -88,7 +103,8 @@ Limits marked (1.1) are the targets of release 1.1, which the 1.175 GHz grade
 keeps. Every power figure is an estimate, because the SRAM models are typical
 only, and the leakage at SS (``scripts/leakage_ss.tcl`` on full10 and full10g)
 counts the standard cells only. The hold cells by class come from
-``scripts/hold_classes.tcl`` on the record runs rec39 (FF) and rec38 (SS).
+``scripts/hold_classes.tcl`` on the record runs rec39 (FF) and rec38 (SS, on
+r38, which has the same hold cells as r40).
 
 Verdicts
 ~~~~~~~~
@@ -110,98 +126,110 @@ Verdicts
   16.7 ps below at FF, both on the hold of ``m_axis_tvalid``, and 3.5 ps above,
   on the hold of ``scan_in[0]`` at SS; the flat timing equalled the sign-off
   table within 0.1 ps wherever the table holds the port's own path.
-* ``signoff run --release`` of the 1.25 GHz grade (run full10g, inside ``make
-  GRADE=1250 signoff``): **SIGNOFF FAIL**, 28 passed, failed: electrical
-  (record check 20 of 20). One pin is over the slew limit at SS in all five
-  modes::
-
-      fail slew/func/SS: 1 pins over; worst wire32607/Y 0.354 ns (at most 0.32)
-
-  ``wire32607`` is a BUFx3_ASAP7_75t_R at (134.1, 182.5) um that drives 59 fF of
-  wire to ``wd_in[233]`` of ``u_probe.gen_bank[5].u_bank.u_key.u_macro`` at
-  (59.3, 1.1) um; the path through it keeps +145 ps of setup. The routed repair
-  had warned of it (two pins past their limit, the worst by 14%,
-  both when the repair began), the flow gate then checked no slew, and rec38 ran no
-  electrical check. The project's checks in the same ``make GRADE=1250
-  signoff`` all passed (macro power on both workloads, worst macro input hold
-  +31.5 ps, clock report: insertion 306.1 to 367.6 ps at SS and least macro lead
-  25.0 ps at FF, SLVT share 8.4%, floorplan and scan check with 938 lockup
-  latches, flow gate, the netlist simulations). The grade is not signed off.
-  ``flow/eco/r38_slew.tcl`` (``c72a706``) is a first ECO for it, run once
-  outside the flow (run record); its layout has not been signed off.
-* ``make GRADE=1250 handoff``: every read-back passed, in 24 minutes, started
-  once full10g had reported; its abstract equals the 1.175 GHz grade's.
+* ``signoff run --release`` of the 1.25 GHz grade (run full11g, inside ``make
+  GRADE=1250 signoff`` in the clone of ``b2d7689``): SIGNOFF PASS, 29 passed,
+  frozen, antenna, rebuilt, levels and faults not applicable, and the record
+  check passed 20 of 20 items. Electrical passed 31 of 31; the worst slew at SS
+  is 293.9 ps at ``rebuffer18400/Y`` (limit 320 ps), a pin that the ECO stage
+  did not touch. The project's checks in the same ``make GRADE=1250 signoff``
+  all passed: macro power on both workloads (168.96 mW at full insert, 37.6 mW
+  of it logic), worst macro input hold +31.5 ps, clock report (insertion 306.1
+  to 367.6 ps at SS, least macro lead 24.8 ps at FF, no hold cell in a macro
+  input cone), SLVT share 8.4%, floorplan and scan check (utilization 64.3%,
+  938 lockup latches), flow gate, and the scan-shift, four-state and three
+  BIST SVF netlist simulations. ``make GRADE=1250 signoff`` took 178 minutes,
+  with CI running beside it for 32 of them.
+* ``make GRADE=1250 handoff`` (``DROP_IN_REFERENCE`` set to the 1.175 GHz
+  grade's hand-off abstract from the clone of ``3164d51``): every read-back
+  passed, in 31 minutes (abstract, slots, GDS, scan chains, and the six timing
+  views), and its abstract equals the 1.175 GHz grade's. The largest
+  differences of a view from the flat timing are 30.2 ps below at SS, on the
+  hold of ``m_axis_tvalid``, 15.4 ps below at FF, on the hold of
+  ``scan_out[0]``, and 3.5 ps above, on the hold of ``m_axis_tready`` at SS;
+  the flat timing agreed with the sign-off table within the check's 3 ps
+  wherever the table holds the same path.
+* Run full10g (r38, clone of ``3164d51``): SIGNOFF FAIL, 28 passed, failed:
+  electrical, on ``wire32607/Y`` at 354 ps against 320 ps at SS in every mode
+  (a BUFx3_ASAP7_75t_R driving 59 fF of wire to ``wd_in[233]`` of
+  ``u_probe.gen_bank[5].u_bank.u_key.u_macro``). The routed repair had warned of
+  it, the flow gate then checked no slew, and rec38 ran no electrical check.
+  r40 mends it.
 * Record run rec39 (``0dce869``, layout r39): PARTIAL with four checks
   (placement, slack, power, routing), all passed; the other figures of the
   grade come from the same netlist and stay as rec37 wrote them. Record run
-  rec38 (``e888e5b``, layout r38): PARTIAL with nine checks, all passed.
-* ``.ci/run`` on a clean clone of ``7494ac5``: 18 of 18 steps passed in 27
-  minutes, and the flow rebuilt r39's routed DEF byte for byte. An earlier
-  attempt on ``2f4374c`` failed its function step (``SIGNOFF ERROR``: the output
-  folder held files that signoff did not write) because a process of a stopped
-  attempt still wrote into the reused folder. The commits after ``7494ac5``
-  change documents only.
+  rec38 (``e888e5b``, layout r38): PARTIAL with nine checks, all passed. Record
+  run rec40 (layout r40, after full11g): PARTIAL with the slack check, passed,
+  which wrote r40's setup and hold slack.
+* ``.ci/run`` on a clean clone of ``b2d7689``: 18 of 18 steps passed in 32
+  minutes, and the flow rebuilt r39's routed DEF byte for byte through the slew
+  ECO stage, which wrote nothing. An earlier attempt on the same commit was
+  stopped after its layout and flow gate steps had passed, to leave memory to
+  the release run full11g beside it. On a clean clone of ``8e87ea5`` (the log
+  excerpts moved to the tools folder, a comment in ``flow/layer_rc.tcl``): 18 of
+  18 in 30 minutes, r39's routed DEF again byte for byte. The later commits
+  change documents and ``runs/signoff.csv`` only.
 
 Views
 ~~~~~
 
 ``make handoff`` writes the 1.175 GHz grade's files into ``build/handoff`` and
 ``make GRADE=1250 handoff`` the 1.25 GHz grade's into ``build/g1250/handoff``,
-with the same names. The checksums are those of the builds in the release clone
-at ``3164d51`` (written by the hand-offs into ``SHA256SUMS``). The LEF has one
+with the same names. The checksums are those of the builds in the release clones,
+``3164d51`` for 1.175 GHz and ``b2d7689`` for 1.25 GHz (written by the hand-offs
+into ``SHA256SUMS``). The LEF has one
 checksum in both grades and in releases 1.1 and 1.2. Files of the same content
 (the func, bist and tap constraints of one corner, and the two SPEF files of one
 grade) have the same checksum.
 
 =================================== ================================================================
-file                                sha256, 1.175 GHz (r39, full10) above, 1.25 GHz (r38, full10g) below
+file                                sha256, 1.175 GHz (r39, full10) above, 1.25 GHz (r40, full11g) below
 =================================== ================================================================
 stavanger_dict_func_ss.sdc          a1258c6c6e1e34efd531a15f01540705678573cfd9ecd66187775df8899478b3
-                                    008fdd0a1d0257a85a2504b29bf43c391ff3683c1b02e7941633bd23a9156bb4
+                                    368c948e6757bfba20a509e64c8111ddc6d8e330093b81d3bb850d8a600c281f
 stavanger_dict_func_ff.sdc          db57105a56e556c35798a6fc7bd5f55a54a3f340af312445ebdc21dc6815d0c8
-                                    bde339e107b77a94178522a84cc97f3ce019d25d719e8b9dfba658f4cbc8c731
+                                    650df2ec82fd50d9ac6998ae216920ac35f3eb55b02ce0d78e9791871511a981
 stavanger_dict_shift_ss.sdc         f37eadc4eba2b64a490dc09e3752c5180710175d3882bb7a865b4c4979258560
-                                    444f11b95e475abc14c40a6c2b5baba385023a381ae3a3a673dbf21ed81ff3c7
+                                    11477b571a0a4b03fc83b79eb461377d4411e06e9fa5e6f23b406b9d0826af8e
 stavanger_dict_shift_ff.sdc         8f5ca00a22283897f5160511fd7bfc5406fe56dad0cd233af7baef7ff7944492
-                                    2d36826700b98f92fe0a2fee3b75db7333fd369deb59037d511047edb9fd92c3
+                                    fade057456d1bed5777f85b4903da9ffcf40c72da12d9628eeada88220022b17
 stavanger_dict_capture_ss.sdc       4996e5def40dba151d7f8eb1564659d4bba8e53ab1333bc19c9ae4b32e1474d6
-                                    c0cf9278db3fc6761de405c8ff85ca2ff3e6ffb452c5d277b810c7083de0b69e
+                                    25f0528f0564657f0d15091cbc0b05ae41355637533f0f33bb6659281b6e543c
 stavanger_dict_capture_ff.sdc       5eaa46f45e78d11c3da655742d36fb28e66bfe2ff2c8a8cfef84dc1bc1f2c144
-                                    47c83e9d5eebd6580329bcb754fbce14b13350049ac396cc0eede696208a1572
+                                    021b10aefe656ddd7e9182043ac4aa770394eed3ad79d45ac6e2efa60e533c46
 stavanger_dict_bist_ss.sdc          a1258c6c6e1e34efd531a15f01540705678573cfd9ecd66187775df8899478b3
-                                    008fdd0a1d0257a85a2504b29bf43c391ff3683c1b02e7941633bd23a9156bb4
+                                    368c948e6757bfba20a509e64c8111ddc6d8e330093b81d3bb850d8a600c281f
 stavanger_dict_bist_ff.sdc          db57105a56e556c35798a6fc7bd5f55a54a3f340af312445ebdc21dc6815d0c8
-                                    bde339e107b77a94178522a84cc97f3ce019d25d719e8b9dfba658f4cbc8c731
+                                    650df2ec82fd50d9ac6998ae216920ac35f3eb55b02ce0d78e9791871511a981
 stavanger_dict_tap_ss.sdc           a1258c6c6e1e34efd531a15f01540705678573cfd9ecd66187775df8899478b3
-                                    008fdd0a1d0257a85a2504b29bf43c391ff3683c1b02e7941633bd23a9156bb4
+                                    368c948e6757bfba20a509e64c8111ddc6d8e330093b81d3bb850d8a600c281f
 stavanger_dict_tap_ff.sdc           db57105a56e556c35798a6fc7bd5f55a54a3f340af312445ebdc21dc6815d0c8
-                                    bde339e107b77a94178522a84cc97f3ce019d25d719e8b9dfba658f4cbc8c731
+                                    650df2ec82fd50d9ac6998ae216920ac35f3eb55b02ce0d78e9791871511a981
 stavanger_dict.gds                  f0ff0b8f922766bac66ec60c896c8fd6cfcbaad0ee57c5a69d51f2e7bbc76fa6
-                                    816e9ac347b2d2cc562b2f409c3bb03cca25167d68b0c7112f34218289f0bec5
+                                    87bca0df00793dd874c6ab92bfc63f1217fe0eeb694e3673ad6ff73bfe96ae57
 stavanger_dict.lef                  2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
                                     2b58c52c459dc04b65a21226aef05c5bd31ed71d1926477da2540bb850d80d3f
 stavanger_dict.v                    0da347c26c08cdd91739d02e50c73c6f2b5ef6ea2ec774d05a9c8e4f5f7bfd51
-                                    050d9a6e5dac2283252fd9d1b733253fee9510ab88316dcaba6fa7c13e4bd8ba
+                                    567fadbf4d5c1a5d5a527d35dedca11dc5132bd0ce3a933b9f9fa6d00745be99
 stavanger_dict.phys.v               62549648b92747ff6d14c1904ee96d1fcb5056c00128753fd71f5341d6112fe4
-                                    c385b79842c35d77c0f80ad504ef69e9c5f4695fe0309e13f4d97cc412f4be1a
+                                    7ee02abdb7e64713854eed3cccef29dcfb6e2cb9c2dcc0345ef53f32a4f7b094
 stavanger_dict_scan_chains.txt      ba468061ff28d17cd0f9cd1916929d9660ac30ae00b9c10f64da4f2bdf507627
                                     7ae850504c6cd2c544ea9cae82a6b7ad70e421bf68563c803e2a02ba52930e7c
 stavanger_dict_ss.spef              f2b7ae39dd33855cc9c2b86f7cd0f807111a16c3cfbcb6cff75482a09e7ee98b
-                                    f331a8ebcbe204aabc735061b97fed227d22150cb5b57b5b98c0d19c2bb8574a
+                                    e12405ce6cd1d96be03aa3bee5915f705d2634e3118d4a719533b2fddf4c7cbe
 stavanger_dict_ff.spef              f2b7ae39dd33855cc9c2b86f7cd0f807111a16c3cfbcb6cff75482a09e7ee98b
-                                    f331a8ebcbe204aabc735061b97fed227d22150cb5b57b5b98c0d19c2bb8574a
+                                    e12405ce6cd1d96be03aa3bee5915f705d2634e3118d4a719533b2fddf4c7cbe
 stavanger_dict_func_ss.lib          7d0a0b268a5c4a2f046808bbc66fb36569f723210cb244461c9c2febc8298ac6
-                                    57ffb76a909acffcfb1fe44db94e9422ad7823c80fa076b8b8653373e15574b6
+                                    54d0b58b4db9ebfdaf1c526ace021a592332eccdaa613c07a44b3adf6eb1777b
 stavanger_dict_func_ff.lib          254ebab637b4cdf156eee87ac4e1700d23260947a2c16403e343fc3076640631
-                                    d4a346680bdd61984f2f02d0ebb14d0e49db4479726e29d3f67bb82cb745369b
+                                    9ea4366b5543d0577db9470a546b4dbb7cdfeb347b5b4b303eb5c6396ed48e22
 stavanger_dict_shift_ss.lib         e399bc2920e1ec3d6b8195b0f098e463a781734554b4963eee9121961e058097
-                                    8fade64aeb3181c5979c801147aeb5cb726d314376640c06db8c4086995e78f6
+                                    0bee72cde18173a9331ebfeaade1f2021b4a244680cf0943e213c999ae5aefd4
 stavanger_dict_shift_ff.lib         d3a3f491d1d2b4aed5c8e45006c93d9ffc446fff8751a9acc0347572e02aa03e
-                                    bfa959621d9c2cf816f7b2b403c6fa8d945211c182a4fb372484ee1d9c075923
+                                    4f72b78c39d6fe01fa6e39abfffcf7266de3ddae704c24495ab28d8ee66d263f
 stavanger_dict_capture_ss.lib       8abb6c04a6c0c8881f16e3c600d8d18ea3a04e5cf5dd3e880ad7417c060185c7
-                                    a2c9e76e5f409b98b5c1a96b1492935255ba8cf5e25bdb4bafe701a8e35366d7
+                                    de5ec8221d7616340116252859574b46cb437a03cbe61b91de3d7849217d1ef7
 stavanger_dict_capture_ff.lib       0ef2e5b8ae6fd90d689385d6631ec822ed7a98fc470838c73348d76b1d14bddb
-                                    d174b9782130a6c473b6d9ad7b26c269f70550197927dae29cfcc5dad51573c4
+                                    2a4fa8df6d49d05e084c8e8b79274d8e7e9cbac96d3592863d6b522a79014985
 =================================== ================================================================
 
 What stays weak
@@ -210,13 +238,14 @@ What stays weak
 Every weakness of release 1.2 below stands, but for those that the new layouts
 measure again:
 
-* r38 has one pin over the slew limit at SS (``wire32607/Y``, 354 ps against
-  320 ps). The flow gate did not check slew, so the layout reached sign-off
-  with a miss that the routed repair had reported. Since ``33392ff`` the gate
-  counts slew and capacitance misses; it fails r38 (2 pins) and passes r39.
+* The slew ECO stage upsizes only the cell that drives a pin over its limit,
+  within its own family. A miss read on a load pin, or one that only a buffer
+  or a reroute would mend, stops the flow with an error, and a pin just under the limit is not touched:
+  r40's worst slew at SS is 293.9 ps against 320 ps.
 * r38's stream input endpoints behind hold cells keep +24.9 ps of setup at SS
-  (r34: +82.8 ps), with 653 hold cells on those paths (r34: 253).
-* r38's setup at SS is +21.6 ps against the grade's +10 ps target (r34:
+  (r34: +82.8 ps), with 653 hold cells on those paths (r34: 253). r40 has the
+  same hold cells; its classes were not measured again.
+* r40's setup at SS is +21.2 ps against the grade's +10 ps target (r34:
   +32.4 ps).
 * r39 has 817 hold cells, r37 (the same netlist with pins of its own) 1,669,
   1,088 of them between registers against r39's 282. Why the pins move so

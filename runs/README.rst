@@ -725,6 +725,28 @@ holds the same RTL, or "pre" where the RTL was still being edited.
      - 0
      - 0
      - slew misses on the flow gate's extraction 2 before, 0 after; router violations 0
+   * - r40 1.25 GHz, r38's flow with the slew ECO stage (flow/eco_slew.tcl)
+     - ab925ba
+     - 2
+     - final GDS, flow gate
+     - 107,649
+     - +19.1 (flow gate, SS)
+     - 0
+     - +7.5 (FF, flow gate)
+     - 0
+     - 0
+     - wire32607 and rebuffer27531 BUFx3 to BUFx4; slew misses on the gate's extraction 2 before, 0 after; 4 nets routed again, 0 router violations; flow gate 0 failures
+   * - r40 release 1.2.1, 1.25 GHz, make GRADE=1250 signoff in a clean clone (full11g)
+     - b2d7689
+     - 2
+     - final GDS, whole sign-off with release bars
+     - 107,649
+     - +21.2 (full11g)
+     - 0
+     - +6.1 (FF, full11g)
+     - 0
+     - 0
+     - SIGNOFF PASS (full11g), 29 passed, record 20 of 20; every project check of make GRADE=1250 signoff passed (169.0 mW full insert, logic 37.6; insertion 367.6 ps SS; least macro lead 24.8 ps); worst slew at SS 293.9 ps; 178 minutes; make GRADE=1250 handoff: every read-back passed, abstract equal to the 1.175 GHz grade's; record run rec40 (--only slack) then wrote r40's slack rows of signoff.csv
 
 Records
 -------
@@ -747,8 +769,8 @@ Records
 * ``r27_release.rst``: the record run of r25, the frozen outline and port buffers of r26 and r27, and release 1.1.
 * ``r27_grade_baseline.rst``: r27 timed at 0.800 ns before any change for the 1.25 GHz grade: failing paths by class, the worst paths split, the area budget.
 * ``r28_r34_speed_grade.rst``: the 1.25 GHz grade's runs, the constraint fix of both grades, the hold cells barred and taken back, the grade's routed hold margin and its pins taken from the 1.175 GHz grade.
-* ``r35_r38_abort_fix.rst``: "Runs r35 to r38", both grades on the RTL of ``9d53528``, the routed repair's port budgets and setup margin, the stale congestion report, release 1.2.1.
+* ``r35_r38_abort_fix.rst``: "Runs r35 to r38", both grades on the RTL of ``9d53528``, the routed repair's port budgets and setup margin, the stale congestion report, the slew ECO stage (r40), release 1.2.1.
 * ``lanes_probe.rst``: "The bench at LANES = 3 and 4", the input stage's rate at the sizes the block is not built at.
 * ``n01_n09_narrow_outline.rst``: "Runs n01 to n18", the narrow derivative: its outline, the study of five macro arrangements, the clock tree for the taller die, the record runs recn09 and recn16 and the runs between and after them.
 
-Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, r37, r38, r39 (routed, before fill), n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r39, the newest layout of the 1.175 GHz grade.
+Pictures of r06, r16, r17, r23, r24, r25, r27, r29, r30, r34, r37, r38, r39 (routed, before fill), r40, n01 to n05 (placement congestion), n09 and n18 are in ``pictures/``; the README's picture is r39, the newest layout of the 1.175 GHz grade.

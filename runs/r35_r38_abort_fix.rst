@@ -26,8 +26,11 @@ r35 routed with +26.4 ps of setup at SS and +5.1 ps of hold at FF on the flow
 gate. r36 stopped in global routing, in the flow's own route check::
 
     Global route: 4 congested gcell edges (congestion_post_recover_power.rpt)
-    [WARNING GRT-1279] This global route stored no congestion markers. The 7 markers in category "Global route" are from an earlier global route; ...
     Global route again: 4 congested gcell edges
+
+The global router warned in between that this route had stored no congestion
+markers, and that the 7 markers in the report came from an earlier route
+(the layout tool's log excerpts ("Tools", section "Log excerpts", item "r36 route check")).
 
 The fresh route that the check runs after the repairs had no overflow, but
 it wrote the markers of the last incremental route into its report, and the
@@ -54,10 +57,9 @@ The port budget counts from the reference register that sign-off picks at the
 registers' mean arrival (339.5 ps), and this input register is clocked at
 289.5 ps, behind two hold cells that the short paths from
 ``s_axis_tdata[162]`` into the same gate need (+33.7 ps of hold at FF with
-them). The repair on the routed design had read the end at +5.0 ps::
-
-    [INFO RCX-0911] Round 1 kept: setup slack 5.008, total 0.000, hold slack 7.475, pins at or over limits 2.
-
+them). The repair on the routed design had read the end at +5.0 ps (its first
+round kept setup at +5.008 ps and hold at +7.475 ps, with two pins at or over
+their limits; the layout tool's log excerpts ("Tools", section "Log excerpts", item "r36 routed repair")),
 because it timed the ports against the reference register that the clock
 tree step had chosen (``u_page.u_output.m_axis_tkeep[10]``), whose arrival
 moved with repair and routing. With a margin of 0 it then stopped.
@@ -71,16 +73,11 @@ r37 and r38: the release layouts
 --------------------------------
 
 r37 (1.175 GHz) and r38 (1.25 GHz) are r35 and r36 with the new routed
-repair. On r38 it read the same end at -8.3 ps and closed it in two rounds::
-
-    [INFO RCX-0910] Routed: setup slack -8.293, total -12.310, hold slack 4.246, pins at or over limits 2.
-    [INFO RCX-0911] Round 1 kept: setup slack 10.061, total 0.000, hold slack 7.475, pins at or over limits 2.
-    [INFO RCX-0911] Round 2 kept: setup slack 11.496, total 0.000, hold slack 7.475, pins at or over limits 2.
-
-On r37 it found no setup end under its margin and repaired hold only::
-
-    [INFO RCX-0910] Routed: setup slack 39.295, total 0.000, hold slack 0.082, pins at or over limits 0.
-    [INFO RCX-0911] Round 1 kept: setup slack 39.295, total 0.000, hold slack 6.071, pins at or over limits 0.
+repair. On r38 it read the same end at -8.3 ps (-12.3 ps in all, hold +4.2 ps)
+and closed it in two rounds, to +10.1 and then +11.5 ps of setup with +7.5 ps
+of hold, two pins at or over their limits throughout. On r37 it found no setup
+end under its margin (+39.3 ps) and repaired hold only, from +0.1 to +6.1 ps,
+with no pin at or over a limit (the layout tool's log excerpts ("Tools", section "Log excerpts", item "r37 and r38 routed repair")).
 
 ============================ ========== ========== ========== ==========
 flow gate                    r35        r37        r36        r38
@@ -306,9 +303,10 @@ release clone's layouts::
 
     GATE slew_violations 0                    (r39)
     GATE capacitance_violations 0
-    flow gate at 5_route: 0 failures r39's flow logs hold no such warning.
-Mending it (an ECO on r38's routed database, which would buffer or upsize that
-net, or a new run) and the grade's sign-off are still to do.
+    flow gate at 5_route: 0 failures
+
+r39's flow logs hold no such warning. The section "r40: the slew ECO stage"
+below mends the miss.
 
 A first ECO for r38, ``flow/eco/r38_slew.tcl``, ran once on r38's
 ``6_1_fill.odb`` in the release clone (3164d51 with the script copied in). With
@@ -320,11 +318,116 @@ repeaters in place and routed the touched nets again::
     rebuffer27531/Y                       320.00  332.54  -12.54 (VIOLATED)
     wire32607 BUFx3_ASAP7_75t_R -> BUFx6f_ASAP7_75t_R
     rebuffer27531 BUFx3_ASAP7_75t_R -> BUFx6f_ASAP7_75t_R
-    [INFO DRT-0199]   Number of violations = 0.
     after: slew violations 0
+
+and the router reported no violation.
 
 The placer moved neighbours, so eleven more nets were routed again. The
 script's own worst-slack lines (+70.1 ps setup, +7.5 ps hold) do not match the
 gate's reading of the unchanged layout (+19.1 ps setup at SS) and were not
-looked into. The database it wrote is not yet the grade's final layout: the GDS
-merge, the views and the grade's sign-off on it are still to do.
+looked into; the stage that replaced it reads +19.1 ps at SS on the same
+layout, as the gate does. Its database never became a final layout.
+
+r40: the slew ECO stage
+-----------------------
+
+The ECO became a stage of the flow (``c197d83``, ``ab925ba``):
+``flow/eco_slew.tcl`` runs in the recipe of ``5_route.odb`` after the router.
+It reads the router's database (``5_3_fillcell.odb``), times it on the flow
+gate's extraction, and upsizes the driver of each pin over its slew limit within
+the driver's family and threshold voltage, one size at a time, until the pin is
+``ECO_SLEW_MARGIN`` (10%) under the limit. It legalizes with every other cell
+locked, routes the touched nets again, puts the fill back, and fails on router
+violations, unrouted nets or any pin still over a limit. With no pin over a
+limit it writes nothing. The flow gate also counts the violations of the
+stage's own routing.
+
+r40 is r38's flow with this stage: the same netlist, and the router's database
+byte for byte the same as r38's. The stage on it::
+
+    ECO slew_violations_before 2
+    ECO wire32607/Y BUFx3_ASAP7_75t_R slew 363.1 ps, limit 320.0 ps, target 288.0 ps
+    ECO   wire32607 -> BUFx4_ASAP7_75t_R: slew 275.6 ps
+    ECO rebuffer27531/Y BUFx3_ASAP7_75t_R slew 332.5 ps, limit 320.0 ps, target 288.0 ps
+    ECO   rebuffer27531 -> BUFx4_ASAP7_75t_R: slew 251.5 ps
+    ECO rerouting net26133
+    ECO rerouting net29881
+    ECO rerouting _057487_
+    ECO rerouting net26837
+    ECO slew_violations_after 0
+    ECO setup_slack_ps 19.1 slow
+    ECO hold_slack_ps 7.5 fast
+
+The two upsized cells were the only movable ones in legalization (1.4 um of
+displacement in all), the router reported no violation on the four nets and the
+antenna check none. The flow gate on r40 passed with 0 failures (+19.1 ps of
+setup at SS, +7.5 ps of hold at FF, 0 slew and 0 capacitance violations).
+r40's routed DEF has SHA-256 ``7bf4d1bf...`` and its final DEF ``6fe907dd...``;
+the stage took about two minutes.
+
+On r39 the stage finds no pin over a limit and writes nothing, so the 1.175 GHz
+grade keeps r39: CI's flow on clean clones of ``b2d7689`` rebuilt r39's routed
+DEF byte for byte (``58dee021...``).
+
+Seen failing: with ``ECO_SLEW_MARGIN=-20`` on r38 the stage upsized nothing,
+routed the two nets' cells again, read one pin over the limit and stopped with
+an error, writing no database. One violation written into the stage's router
+report made the flow gate fail with ``flow_router_drc``; the real report gives 0
+failures.
+
+Release run full11g
+-------------------
+
+One clean clone of ``b2d7689`` ran ``make GRADE=1250 signoff`` from synthesis
+(run full11g), then ``make GRADE=1250 handoff`` with the 1.175 GHz grade's
+hand-off abstract of the release clone of ``3164d51`` as the slot reference
+(``DROP_IN_REFERENCE``). The flow rebuilt r40's routed and final DEFs byte for
+byte (the same checksums as above).
+
+full11g::
+
+    PASS  electrical   31 of 31 items passed, 3496 s
+    PASS  slack        120 of 120 items passed, 3518 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=17404 wire_length_um=1.9113e+06 power_mw=191.67 period_ns=0.8 setup_slack_ns=0.021232 hold_slack_ns=0.006095 ...
+    SIGNOFF PASS stavanger_dict_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst slew at SS is now 293.9 ps at ``rebuffer18400/Y`` (limit 320 ps), a
+pin that was under the limit before the stage and that it did not touch. Every
+project check of ``make GRADE=1250 signoff`` passed: macro power on both
+workloads (168.96 mW at full insert, 37.6 mW of it logic), worst macro input
+hold +31.5 ps, clock report (insertion 306.1 to 367.6 ps at SS, least macro lead
+24.8 ps at FF, no hold cell in a macro input cone), SLVT share 8.4%, floorplan
+and scan check (utilization 64.3%, 938 lockup latches), flow gate, and the
+scan-shift, four-state and BIST SVF netlist simulations.
+
+``make GRADE=1250 signoff`` took 178 minutes, with CI on a clean clone running
+beside it for 32 of them (119 minutes for full10g's, alone).
+
+``make GRADE=1250 handoff``, 31 minutes::
+
+    PASS abstract: size, 629 pins, the M8 and M9 mesh and obstructions agree with the final DEF
+    PASS slots: every VDD and VSS segment (114 and 114) lies under a pad of its own rail in 8 slots at a 350 um pitch
+    PASS gds: extent and 629 pin labels agree with the final DEF
+    PASS timing view func ss: 8 port slacks within -71.0 to +24.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+    PASS timing view func ff: 8 port slacks within -44.0 to +14.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+    PASS timing view shift ss: 4 port slacks within -71.0 to +24.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+    PASS timing view shift ff: 4 port slacks within -44.0 to +14.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+    PASS timing view capture ss: 4 port slacks within -71.0 to +24.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+    PASS timing view capture ff: 4 port slacks within -44.0 to +14.0 ps of the flat timing, which agrees with sign-off's table within 3.0 ps
+    PASS abstracts match: outline, 629 pins and the M8 and M9 straps of VDD, VSS
+
+The LEF has release 1.2's checksum (``2b58c52c...``) and the scan chain file
+r38's, since the stage moved no flop. The release notes, section "Release
+1.2.1", list every file's checksum.
+
+Record run rec40 (``signoff run signoff/stavanger_dict_1250.toml -j 4 --record
+--only slack``, 41 minutes, on r40 in the working build, whose final DEF has the
+release clone's checksum) renewed the slack rows of ``runs/signoff.csv`` after
+full11g::
+
+    PASS  slack        120 of 120 items passed, 2441 s
+    figures: period_ns=0.8 setup_slack_ns=0.021232 hold_slack_ns=0.006095
+
+Area, wire length and power stay as rec38 and full10g wrote them; full11g
+printed them the same at its precision (17,404 um2, 1.9113e6 um, 191.67 mW).
