@@ -366,11 +366,11 @@ r40's routed DEF has SHA-256 ``7bf4d1bf...`` and its final DEF ``6fe907dd...``;
 the stage took about two minutes.
 
 On r39 the stage finds no pin over a limit and writes nothing, so the 1.175 GHz
-grade keeps r39: CI's flow on clean clones of ``b2d7689`` rebuilt r39's routed
+grade keeps r39: CI's flow on clean clones of ``b2d7689`` and ``8e87ea5`` rebuilt r39's routed
 DEF byte for byte (``58dee021...``).
 
 Seen failing: with ``ECO_SLEW_MARGIN=-20`` on r38 the stage upsized nothing,
-routed the two nets' cells again, read one pin over the limit and stopped with
+routed the two cells' nets again, read one pin over the limit and stopped with
 an error, writing no database. One violation written into the stage's router
 report made the flow gate fail with ``flow_router_drc``; the real report gives 0
 failures.
