@@ -94,13 +94,13 @@ drop is spread over the whole stack and not only over the 1.6 um M8 and M9
 straps. The load is 2.8 W/mm2, with 205 mW in the macros by their Liberty,
 against the 163 to 173 mW of the plan's grid estimate.
 
-Run r18 tried wider bump straps. The tech LEF allows at most 2 um on M8 and
-M9 (the grid generator refused 8 um; the layout tool's log excerpts, "Tools",
-section "Log excerpts", item "r17 grid"), so three 2 um straps 3 um apart went under each bump
-row and column, with M7 straps at twice the density. The grid generator left
-out the middle strap of each three, and the source points on the bump centres
-then lay on no wire. A second IR run (ir18b) put two source points on the outer
-straps, 3 um either side of each bump centre and still under its 16 um pad::
+Run r18 tried wider bump straps. The tech LEF allows at most 2 um on M8 and M9
+(the grid generator refused 8 um; "Tools", section "Log excerpts", item "r17
+grid"), so three 2 um straps 3 um apart went under each bump row and column,
+with M7 straps at twice the density. The grid generator left out the middle
+strap of each three, and the source points on the bump centres then lay on no
+wire. A second IR run (ir18b) put two source points on the outer straps, 3 um
+either side of each bump centre and still under its 16 um pad::
 
     fail drop/VDD: 2.8866 % (at most 2.4), 20.2 mV at u_page.u_index.gen_macro[1].u_sram.u_macro (310.076, 142.464)
     fail drop/VSS: 3.7193 % (at most 2.4), 26 mV at clkbuf_macro_24 (118.557, 2.16)

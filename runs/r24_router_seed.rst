@@ -10,12 +10,13 @@ it back unseen. We rebuilt the flow with the default seed to find it.
 The released flow at the default seed
 -------------------------------------
 
-A clone of ``fea9800`` (the flow of r23) with only the seed line removed was built
-from synthesis to GDS at four threads in its own build folder, in 5.2 minutes.
-Everything up to the detailed route is that of r23: the clock tree DEF is r23's
-byte for byte. The detailed router ran to its 10th optimization iteration,
-where r23's stopped after the 6th, and ended clean: one metal spacing
-violation on M6 after the 9th iteration, none after the 10th (the layout tool's log excerpts ("Tools", section "Log excerpts", item "r24 at the default seed")).
+A clone of ``fea9800`` (the flow of r23) with only the seed line removed was
+built from synthesis to GDS at four threads in its own build folder, in 5.2
+minutes. Everything up to the detailed route is that of r23: the clock tree DEF
+is r23's byte for byte. The detailed router ran to its 10th optimization
+iteration, where r23's stopped after the 6th, and ended clean: one metal spacing
+violation on M6 after the 9th iteration, none after the 10th ("Tools", section
+"Log excerpts", item "r24 at the default seed").
 
 The final report extracted all 124,887 nets, and the flow gate found
 no failure, with the same slacks as r23 (+20.7 ps setup at SS, +9.0 ps hold at
@@ -31,8 +32,9 @@ routed DEF. Both builds gave the same routed DEF and ended with four spacing
 markers on M4 and no short. The router warned that four pins, the first
 ``rd_out[0]`` of ``u_probe.gen_bank[7].u_bank.u_index.u_macro``, could be
 entered only through or beside a routing blockage, and left four metal spacing
-violations on M4, the first at (109.29, 43.03) um, at pins or wires hemmed in
-by obstructions or supply wires (the layout tool's log excerpts ("Tools", section "Log excerpts", item "53e5cb0 without the seed")).
+violations on M4, the first at (109.29, 43.03) um, at pins or wires hemmed in by
+obstructions or supply wires ("Tools", section "Log excerpts", item "53e5cb0
+without the seed").
 
 Those four markers sit at the pins of the index macros of that floorplan, and the
 router counts them as belonging to the cells and the grid, not to its wires. The

@@ -12,11 +12,11 @@ table.
 r28: the grade on release 1.1's flow (commit ``a9bba5b``)
 ----------------------------------------------------------
 
-Synthesis at 800 ps gave 84,868 cells and 53,616 um2, 21 um2 more than at
-851 ps, and an estimated miss of 35 ps (29 ps at 851 ps, where the layout
-then met with +30 ps). The repairs after the clock tree and after global
-routing both named the same worst path, from ``scan_en`` to
-``clockgate$_490/SE`` at -37.2 ps (the layout tool's log excerpts ("Tools", section "Log excerpts", item "r28 worst path")).
+Synthesis at 800 ps gave 84,868 cells and 53,616 um2, 21 um2 more than at 851
+ps, and an estimated miss of 35 ps (29 ps at 851 ps, where the layout then met
+with +30 ps). The repairs after the clock tree and after global routing both
+named the same worst path, from ``scan_en`` to ``clockgate$_490/SE`` at -37.2 ps
+("Tools", section "Log excerpts", item "r28 worst path").
 
 ``clockgate$_490`` gates TAP registers, so its test enable is a ``tck``
 endpoint. In the layout flow ``scan_en`` is left free, and the crossing bound

@@ -30,7 +30,7 @@ gate. r36 stopped in global routing, in the flow's own route check::
 
 The global router warned in between that this route had stored no congestion
 markers, and that the 7 markers in the report came from an earlier route
-(the layout tool's log excerpts ("Tools", section "Log excerpts", item "r36 route check")).
+("Tools", section "Log excerpts", item "r36 route check").
 
 The fresh route that the check runs after the repairs had no overflow, but
 it wrote the markers of the last incremental route into its report, and the
@@ -54,15 +54,15 @@ the func reports were written) read the same end at -0.4 ps at SS::
       -0.0004   slack (VIOLATED)
 
 The port budget counts from the reference register that sign-off picks at the
-registers' mean arrival (339.5 ps), and this input register is clocked at
-289.5 ps, behind two hold cells that the short paths from
-``s_axis_tdata[162]`` into the same gate need (+33.7 ps of hold at FF with
-them). The repair on the routed design had read the end at +5.0 ps (its first
-round kept setup at +5.008 ps and hold at +7.475 ps, with two pins at or over
-their limits; the layout tool's log excerpts ("Tools", section "Log excerpts", item "r36 routed repair")),
-because it timed the ports against the reference register that the clock
-tree step had chosen (``u_page.u_output.m_axis_tkeep[10]``), whose arrival
-moved with repair and routing. With a margin of 0 it then stopped.
+registers' mean arrival (339.5 ps), and this input register is clocked at 289.5
+ps, behind two hold cells that the short paths from ``s_axis_tdata[162]`` into
+the same gate need (+33.7 ps of hold at FF with them). The repair on the routed
+design had read the end at +5.0 ps (its first round kept setup at +5.008 ps and
+hold at +7.475 ps, with two pins at or over their limits; "Tools", section "Log
+excerpts", item "r36 routed repair"), because it timed the ports against the
+reference register that the clock tree step had chosen
+(``u_page.u_output.m_axis_tkeep[10]``), whose arrival moved with repair and
+routing. With a margin of 0 it then stopped.
 
 The fix (``0c2abf2``, ``e888e5b``): the routed repair reads the port budgets
 again against the routed tree, as the flow gate and sign-off do, and aims at
@@ -72,12 +72,13 @@ each grade's setup target (``ROUTED_SETUP_MARGIN``, +20 ps at 1.175 GHz and
 r37 and r38: the release layouts
 --------------------------------
 
-r37 (1.175 GHz) and r38 (1.25 GHz) are r35 and r36 with the new routed
-repair. On r38 it read the same end at -8.3 ps (-12.3 ps in all, hold +4.2 ps)
-and closed it in two rounds, to +10.1 and then +11.5 ps of setup with +7.5 ps
-of hold, two pins at or over their limits throughout. On r37 it found no setup
-end under its margin (+39.3 ps) and repaired hold only, from +0.1 to +6.1 ps,
-with no pin at or over a limit (the layout tool's log excerpts ("Tools", section "Log excerpts", item "r37 and r38 routed repair")).
+r37 (1.175 GHz) and r38 (1.25 GHz) are r35 and r36 with the new routed repair.
+On r38 it read the same end at -8.3 ps (-12.3 ps in all, hold +4.2 ps) and
+closed it in two rounds, to +10.1 and then +11.5 ps of setup with +7.5 ps of
+hold, two pins at or over their limits throughout. On r37 it found no setup end
+under its margin (+39.3 ps) and repaired hold only, from +0.1 to +6.1 ps, with
+no pin at or over a limit ("Tools", section "Log excerpts", item "r37 and r38
+routed repair").
 
 ============================ ========== ========== ========== ==========
 flow gate                    r35        r37        r36        r38
